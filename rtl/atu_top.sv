@@ -216,4 +216,683 @@ module atu_top (
   output logic [35:0]  scan_out
 );
 
+  // CLOCKS AND RESETS
+  logic                fabric_clk;
+  logic                fabric_rst_n;
+  logic                register_clk;
+  logic                register_rst_n;
+
+  // PARTITION AXI PORTS
+  logic [7:0]          axi_awvalid;
+  logic [7:0]          axi_awready;
+  logic [7:0]          axi_wvalid;
+  logic [7:0]          axi_wready;
+  logic [7:0][127:0]   axi_wdata;
+  logic [7:0][15:0]    axi_wstrb;
+  logic [7:0]          axi_bvalid;
+  logic [7:0]          axi_bready;
+  logic [7:0][1:0]     axi_bresp;
+  logic [7:0]          axi_arvalid;
+  logic [7:0]          axi_arready;
+  logic [7:0][3:0]     axi_arid;
+  logic [7:0]          axi_rvalid;
+  logic [7:0]          axi_rready;
+  logic [7:0][3:0]     axi_rid;
+  logic [7:0][127:0]   axi_rdata;
+  logic [7:0][1:0]     axi_rresp;
+  logic [7:0]          axi_rlast;
+  logic [7:0][47:4]    aw_beat_addr;
+  logic [7:0][3:0]     aw_beats_m1;
+  logic [7:0][47:4]    ar_beat_addr;
+  logic [7:0][3:0]     ar_beats_m1;
+
+  // Beats are aligned, bursts hold at most 16 beats and their length comes
+  // from AWLEN, so these partition outputs are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0][47:0]    axi_awaddr;
+  logic [7:0][7:0]     axi_awlen;
+  logic [7:0]          axi_wlast;
+  logic [7:0][47:0]    axi_araddr;
+  logic [7:0][7:0]     axi_arlen;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // PARTITION REGISTER PORTS
+  logic [7:0]          port_req;
+  logic [7:0]          port_ack;
+  logic                port_we;
+  logic [11:0]         port_addr;
+  logic [31:0]         port_wdata;
+  logic [7:0][31:0]    port_rdata;
+
+  // TOP CLOCKS AND RESETS
+  atu_clock_mux2 u_fclk_mux (
+    .clk       (fclk),
+    .sclk      (sclk),
+    .test_mode (test_mode),
+    .clk_out   (fabric_clk)
+  );
+
+  atu_clock_mux2 u_cclk_mux (
+    .clk       (cclk),
+    .sclk      (sclk),
+    .test_mode (test_mode),
+    .clk_out   (register_clk)
+  );
+
+  atu_reset_sync u_frst_sync (
+    .clk       (fabric_clk),
+    .test_mode (test_mode),
+    .rst_in_n  (frst_n),
+    .rst_n     (fabric_rst_n)
+  );
+
+  atu_reset_sync u_crst_sync (
+    .clk       (register_clk),
+    .test_mode (test_mode),
+    .rst_in_n  (crst_n),
+    .rst_n     (register_rst_n)
+  );
+
+  // PORT 0
+  atu_port u_port0 (
+    .lclk5       (p0_lclk5),
+    .lclk4       (p0_lclk4),
+    .lrst_n      (p0_lrst_n),
+    .rate_sel    (p0_rate_sel),
+    .rate_ack    (p0_rate_ack),
+    .rx_valid    (p0_rx_valid),
+    .rx_ready    (p0_rx_ready),
+    .rx_np_ready (p0_rx_np_ready),
+    .rx_sop      (p0_rx_sop),
+    .rx_eop      (p0_rx_eop),
+    .rx_data     (p0_rx_data),
+    .tx_valid    (p0_tx_valid),
+    .tx_ready    (p0_tx_ready),
+    .tx_sop      (p0_tx_sop),
+    .tx_eop      (p0_tx_eop),
+    .tx_data     (p0_tx_data),
+    .axi_awvalid (axi_awvalid[0]),
+    .axi_awready (axi_awready[0]),
+    .axi_awaddr  (axi_awaddr[0]),
+    .axi_awlen   (axi_awlen[0]),
+    .axi_wvalid  (axi_wvalid[0]),
+    .axi_wready  (axi_wready[0]),
+    .axi_wdata   (axi_wdata[0]),
+    .axi_wstrb   (axi_wstrb[0]),
+    .axi_wlast   (axi_wlast[0]),
+    .axi_bvalid  (axi_bvalid[0]),
+    .axi_bready  (axi_bready[0]),
+    .axi_bresp   (axi_bresp[0]),
+    .axi_arvalid (axi_arvalid[0]),
+    .axi_arready (axi_arready[0]),
+    .axi_arid    (axi_arid[0]),
+    .axi_araddr  (axi_araddr[0]),
+    .axi_arlen   (axi_arlen[0]),
+    .axi_rvalid  (axi_rvalid[0]),
+    .axi_rready  (axi_rready[0]),
+    .axi_rid     (axi_rid[0]),
+    .axi_rdata   (axi_rdata[0]),
+    .axi_rresp   (axi_rresp[0]),
+    .axi_rlast   (axi_rlast[0]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[0]),
+    .reg_ack     (port_ack[0]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[0]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (scan_out[3:0])
+  );
+
+  // PORT 1
+  atu_port u_port1 (
+    .lclk5       (p1_lclk5),
+    .lclk4       (p1_lclk4),
+    .lrst_n      (p1_lrst_n),
+    .rate_sel    (p1_rate_sel),
+    .rate_ack    (p1_rate_ack),
+    .rx_valid    (p1_rx_valid),
+    .rx_ready    (p1_rx_ready),
+    .rx_np_ready (p1_rx_np_ready),
+    .rx_sop      (p1_rx_sop),
+    .rx_eop      (p1_rx_eop),
+    .rx_data     (p1_rx_data),
+    .tx_valid    (p1_tx_valid),
+    .tx_ready    (p1_tx_ready),
+    .tx_sop      (p1_tx_sop),
+    .tx_eop      (p1_tx_eop),
+    .tx_data     (p1_tx_data),
+    .axi_awvalid (axi_awvalid[1]),
+    .axi_awready (axi_awready[1]),
+    .axi_awaddr  (axi_awaddr[1]),
+    .axi_awlen   (axi_awlen[1]),
+    .axi_wvalid  (axi_wvalid[1]),
+    .axi_wready  (axi_wready[1]),
+    .axi_wdata   (axi_wdata[1]),
+    .axi_wstrb   (axi_wstrb[1]),
+    .axi_wlast   (axi_wlast[1]),
+    .axi_bvalid  (axi_bvalid[1]),
+    .axi_bready  (axi_bready[1]),
+    .axi_bresp   (axi_bresp[1]),
+    .axi_arvalid (axi_arvalid[1]),
+    .axi_arready (axi_arready[1]),
+    .axi_arid    (axi_arid[1]),
+    .axi_araddr  (axi_araddr[1]),
+    .axi_arlen   (axi_arlen[1]),
+    .axi_rvalid  (axi_rvalid[1]),
+    .axi_rready  (axi_rready[1]),
+    .axi_rid     (axi_rid[1]),
+    .axi_rdata   (axi_rdata[1]),
+    .axi_rresp   (axi_rresp[1]),
+    .axi_rlast   (axi_rlast[1]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[1]),
+    .reg_ack     (port_ack[1]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[1]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[7:4]),
+    .scan_out    (scan_out[7:4])
+  );
+
+  // PORT 2
+  atu_port u_port2 (
+    .lclk5       (p2_lclk5),
+    .lclk4       (p2_lclk4),
+    .lrst_n      (p2_lrst_n),
+    .rate_sel    (p2_rate_sel),
+    .rate_ack    (p2_rate_ack),
+    .rx_valid    (p2_rx_valid),
+    .rx_ready    (p2_rx_ready),
+    .rx_np_ready (p2_rx_np_ready),
+    .rx_sop      (p2_rx_sop),
+    .rx_eop      (p2_rx_eop),
+    .rx_data     (p2_rx_data),
+    .tx_valid    (p2_tx_valid),
+    .tx_ready    (p2_tx_ready),
+    .tx_sop      (p2_tx_sop),
+    .tx_eop      (p2_tx_eop),
+    .tx_data     (p2_tx_data),
+    .axi_awvalid (axi_awvalid[2]),
+    .axi_awready (axi_awready[2]),
+    .axi_awaddr  (axi_awaddr[2]),
+    .axi_awlen   (axi_awlen[2]),
+    .axi_wvalid  (axi_wvalid[2]),
+    .axi_wready  (axi_wready[2]),
+    .axi_wdata   (axi_wdata[2]),
+    .axi_wstrb   (axi_wstrb[2]),
+    .axi_wlast   (axi_wlast[2]),
+    .axi_bvalid  (axi_bvalid[2]),
+    .axi_bready  (axi_bready[2]),
+    .axi_bresp   (axi_bresp[2]),
+    .axi_arvalid (axi_arvalid[2]),
+    .axi_arready (axi_arready[2]),
+    .axi_arid    (axi_arid[2]),
+    .axi_araddr  (axi_araddr[2]),
+    .axi_arlen   (axi_arlen[2]),
+    .axi_rvalid  (axi_rvalid[2]),
+    .axi_rready  (axi_rready[2]),
+    .axi_rid     (axi_rid[2]),
+    .axi_rdata   (axi_rdata[2]),
+    .axi_rresp   (axi_rresp[2]),
+    .axi_rlast   (axi_rlast[2]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[2]),
+    .reg_ack     (port_ack[2]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[2]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[11:8]),
+    .scan_out    (scan_out[11:8])
+  );
+
+  // PORT 3
+  atu_port u_port3 (
+    .lclk5       (p3_lclk5),
+    .lclk4       (p3_lclk4),
+    .lrst_n      (p3_lrst_n),
+    .rate_sel    (p3_rate_sel),
+    .rate_ack    (p3_rate_ack),
+    .rx_valid    (p3_rx_valid),
+    .rx_ready    (p3_rx_ready),
+    .rx_np_ready (p3_rx_np_ready),
+    .rx_sop      (p3_rx_sop),
+    .rx_eop      (p3_rx_eop),
+    .rx_data     (p3_rx_data),
+    .tx_valid    (p3_tx_valid),
+    .tx_ready    (p3_tx_ready),
+    .tx_sop      (p3_tx_sop),
+    .tx_eop      (p3_tx_eop),
+    .tx_data     (p3_tx_data),
+    .axi_awvalid (axi_awvalid[3]),
+    .axi_awready (axi_awready[3]),
+    .axi_awaddr  (axi_awaddr[3]),
+    .axi_awlen   (axi_awlen[3]),
+    .axi_wvalid  (axi_wvalid[3]),
+    .axi_wready  (axi_wready[3]),
+    .axi_wdata   (axi_wdata[3]),
+    .axi_wstrb   (axi_wstrb[3]),
+    .axi_wlast   (axi_wlast[3]),
+    .axi_bvalid  (axi_bvalid[3]),
+    .axi_bready  (axi_bready[3]),
+    .axi_bresp   (axi_bresp[3]),
+    .axi_arvalid (axi_arvalid[3]),
+    .axi_arready (axi_arready[3]),
+    .axi_arid    (axi_arid[3]),
+    .axi_araddr  (axi_araddr[3]),
+    .axi_arlen   (axi_arlen[3]),
+    .axi_rvalid  (axi_rvalid[3]),
+    .axi_rready  (axi_rready[3]),
+    .axi_rid     (axi_rid[3]),
+    .axi_rdata   (axi_rdata[3]),
+    .axi_rresp   (axi_rresp[3]),
+    .axi_rlast   (axi_rlast[3]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[3]),
+    .reg_ack     (port_ack[3]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[3]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[15:12]),
+    .scan_out    (scan_out[15:12])
+  );
+
+  // PORT 4
+  atu_port u_port4 (
+    .lclk5       (p4_lclk5),
+    .lclk4       (p4_lclk4),
+    .lrst_n      (p4_lrst_n),
+    .rate_sel    (p4_rate_sel),
+    .rate_ack    (p4_rate_ack),
+    .rx_valid    (p4_rx_valid),
+    .rx_ready    (p4_rx_ready),
+    .rx_np_ready (p4_rx_np_ready),
+    .rx_sop      (p4_rx_sop),
+    .rx_eop      (p4_rx_eop),
+    .rx_data     (p4_rx_data),
+    .tx_valid    (p4_tx_valid),
+    .tx_ready    (p4_tx_ready),
+    .tx_sop      (p4_tx_sop),
+    .tx_eop      (p4_tx_eop),
+    .tx_data     (p4_tx_data),
+    .axi_awvalid (axi_awvalid[4]),
+    .axi_awready (axi_awready[4]),
+    .axi_awaddr  (axi_awaddr[4]),
+    .axi_awlen   (axi_awlen[4]),
+    .axi_wvalid  (axi_wvalid[4]),
+    .axi_wready  (axi_wready[4]),
+    .axi_wdata   (axi_wdata[4]),
+    .axi_wstrb   (axi_wstrb[4]),
+    .axi_wlast   (axi_wlast[4]),
+    .axi_bvalid  (axi_bvalid[4]),
+    .axi_bready  (axi_bready[4]),
+    .axi_bresp   (axi_bresp[4]),
+    .axi_arvalid (axi_arvalid[4]),
+    .axi_arready (axi_arready[4]),
+    .axi_arid    (axi_arid[4]),
+    .axi_araddr  (axi_araddr[4]),
+    .axi_arlen   (axi_arlen[4]),
+    .axi_rvalid  (axi_rvalid[4]),
+    .axi_rready  (axi_rready[4]),
+    .axi_rid     (axi_rid[4]),
+    .axi_rdata   (axi_rdata[4]),
+    .axi_rresp   (axi_rresp[4]),
+    .axi_rlast   (axi_rlast[4]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[4]),
+    .reg_ack     (port_ack[4]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[4]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[19:16]),
+    .scan_out    (scan_out[19:16])
+  );
+
+  // PORT 5
+  atu_port u_port5 (
+    .lclk5       (p5_lclk5),
+    .lclk4       (p5_lclk4),
+    .lrst_n      (p5_lrst_n),
+    .rate_sel    (p5_rate_sel),
+    .rate_ack    (p5_rate_ack),
+    .rx_valid    (p5_rx_valid),
+    .rx_ready    (p5_rx_ready),
+    .rx_np_ready (p5_rx_np_ready),
+    .rx_sop      (p5_rx_sop),
+    .rx_eop      (p5_rx_eop),
+    .rx_data     (p5_rx_data),
+    .tx_valid    (p5_tx_valid),
+    .tx_ready    (p5_tx_ready),
+    .tx_sop      (p5_tx_sop),
+    .tx_eop      (p5_tx_eop),
+    .tx_data     (p5_tx_data),
+    .axi_awvalid (axi_awvalid[5]),
+    .axi_awready (axi_awready[5]),
+    .axi_awaddr  (axi_awaddr[5]),
+    .axi_awlen   (axi_awlen[5]),
+    .axi_wvalid  (axi_wvalid[5]),
+    .axi_wready  (axi_wready[5]),
+    .axi_wdata   (axi_wdata[5]),
+    .axi_wstrb   (axi_wstrb[5]),
+    .axi_wlast   (axi_wlast[5]),
+    .axi_bvalid  (axi_bvalid[5]),
+    .axi_bready  (axi_bready[5]),
+    .axi_bresp   (axi_bresp[5]),
+    .axi_arvalid (axi_arvalid[5]),
+    .axi_arready (axi_arready[5]),
+    .axi_arid    (axi_arid[5]),
+    .axi_araddr  (axi_araddr[5]),
+    .axi_arlen   (axi_arlen[5]),
+    .axi_rvalid  (axi_rvalid[5]),
+    .axi_rready  (axi_rready[5]),
+    .axi_rid     (axi_rid[5]),
+    .axi_rdata   (axi_rdata[5]),
+    .axi_rresp   (axi_rresp[5]),
+    .axi_rlast   (axi_rlast[5]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[5]),
+    .reg_ack     (port_ack[5]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[5]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[23:20]),
+    .scan_out    (scan_out[23:20])
+  );
+
+  // PORT 6
+  atu_port u_port6 (
+    .lclk5       (p6_lclk5),
+    .lclk4       (p6_lclk4),
+    .lrst_n      (p6_lrst_n),
+    .rate_sel    (p6_rate_sel),
+    .rate_ack    (p6_rate_ack),
+    .rx_valid    (p6_rx_valid),
+    .rx_ready    (p6_rx_ready),
+    .rx_np_ready (p6_rx_np_ready),
+    .rx_sop      (p6_rx_sop),
+    .rx_eop      (p6_rx_eop),
+    .rx_data     (p6_rx_data),
+    .tx_valid    (p6_tx_valid),
+    .tx_ready    (p6_tx_ready),
+    .tx_sop      (p6_tx_sop),
+    .tx_eop      (p6_tx_eop),
+    .tx_data     (p6_tx_data),
+    .axi_awvalid (axi_awvalid[6]),
+    .axi_awready (axi_awready[6]),
+    .axi_awaddr  (axi_awaddr[6]),
+    .axi_awlen   (axi_awlen[6]),
+    .axi_wvalid  (axi_wvalid[6]),
+    .axi_wready  (axi_wready[6]),
+    .axi_wdata   (axi_wdata[6]),
+    .axi_wstrb   (axi_wstrb[6]),
+    .axi_wlast   (axi_wlast[6]),
+    .axi_bvalid  (axi_bvalid[6]),
+    .axi_bready  (axi_bready[6]),
+    .axi_bresp   (axi_bresp[6]),
+    .axi_arvalid (axi_arvalid[6]),
+    .axi_arready (axi_arready[6]),
+    .axi_arid    (axi_arid[6]),
+    .axi_araddr  (axi_araddr[6]),
+    .axi_arlen   (axi_arlen[6]),
+    .axi_rvalid  (axi_rvalid[6]),
+    .axi_rready  (axi_rready[6]),
+    .axi_rid     (axi_rid[6]),
+    .axi_rdata   (axi_rdata[6]),
+    .axi_rresp   (axi_rresp[6]),
+    .axi_rlast   (axi_rlast[6]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[6]),
+    .reg_ack     (port_ack[6]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[6]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[27:24]),
+    .scan_out    (scan_out[27:24])
+  );
+
+  // PORT 7
+  atu_port u_port7 (
+    .lclk5       (p7_lclk5),
+    .lclk4       (p7_lclk4),
+    .lrst_n      (p7_lrst_n),
+    .rate_sel    (p7_rate_sel),
+    .rate_ack    (p7_rate_ack),
+    .rx_valid    (p7_rx_valid),
+    .rx_ready    (p7_rx_ready),
+    .rx_np_ready (p7_rx_np_ready),
+    .rx_sop      (p7_rx_sop),
+    .rx_eop      (p7_rx_eop),
+    .rx_data     (p7_rx_data),
+    .tx_valid    (p7_tx_valid),
+    .tx_ready    (p7_tx_ready),
+    .tx_sop      (p7_tx_sop),
+    .tx_eop      (p7_tx_eop),
+    .tx_data     (p7_tx_data),
+    .axi_awvalid (axi_awvalid[7]),
+    .axi_awready (axi_awready[7]),
+    .axi_awaddr  (axi_awaddr[7]),
+    .axi_awlen   (axi_awlen[7]),
+    .axi_wvalid  (axi_wvalid[7]),
+    .axi_wready  (axi_wready[7]),
+    .axi_wdata   (axi_wdata[7]),
+    .axi_wstrb   (axi_wstrb[7]),
+    .axi_wlast   (axi_wlast[7]),
+    .axi_bvalid  (axi_bvalid[7]),
+    .axi_bready  (axi_bready[7]),
+    .axi_bresp   (axi_bresp[7]),
+    .axi_arvalid (axi_arvalid[7]),
+    .axi_arready (axi_arready[7]),
+    .axi_arid    (axi_arid[7]),
+    .axi_araddr  (axi_araddr[7]),
+    .axi_arlen   (axi_arlen[7]),
+    .axi_rvalid  (axi_rvalid[7]),
+    .axi_rready  (axi_rready[7]),
+    .axi_rid     (axi_rid[7]),
+    .axi_rdata   (axi_rdata[7]),
+    .axi_rresp   (axi_rresp[7]),
+    .axi_rlast   (axi_rlast[7]),
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .cclk        (cclk),
+    .crst_n      (crst_n),
+    .reg_req     (port_req[7]),
+    .reg_ack     (port_ack[7]),
+    .reg_we      (port_we),
+    .reg_addr    (port_addr),
+    .reg_wdata   (port_wdata),
+    .reg_rdata   (port_rdata[7]),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[31:28]),
+    .scan_out    (scan_out[31:28])
+  );
+
+  // The top's own chains are stitched after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]          top_scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign top_scan_in = scan_in[35:32];
+  assign scan_out[35:32] = 4'd0;
+
+  // NOC PORTS
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      aw_beat_addr[n] = axi_awaddr[n][47:4];
+      aw_beats_m1[n] = axi_awlen[n][3:0];
+      ar_beat_addr[n] = axi_araddr[n][47:4];
+      ar_beats_m1[n] = axi_arlen[n][3:0];
+    end
+  end
+
+  atu_noc u_noc0 (
+    .clk          (fabric_clk),
+    .rst_n        (fabric_rst_n),
+    .scan_en      (scan_en),
+    .part_awvalid (axi_awvalid[3:0]),
+    .part_awready (axi_awready[3:0]),
+    .part_awaddr  (aw_beat_addr[3:0]),
+    .part_awlen   (aw_beats_m1[3:0]),
+    .part_wvalid  (axi_wvalid[3:0]),
+    .part_wready  (axi_wready[3:0]),
+    .part_wdata   (axi_wdata[3:0]),
+    .part_wstrb   (axi_wstrb[3:0]),
+    .part_bvalid  (axi_bvalid[3:0]),
+    .part_bready  (axi_bready[3:0]),
+    .part_bresp   (axi_bresp[3:0]),
+    .part_arvalid (axi_arvalid[3:0]),
+    .part_arready (axi_arready[3:0]),
+    .part_arid    (axi_arid[3:0]),
+    .part_araddr  (ar_beat_addr[3:0]),
+    .part_arlen   (ar_beats_m1[3:0]),
+    .part_rvalid  (axi_rvalid[3:0]),
+    .part_rready  (axi_rready[3:0]),
+    .part_rid     (axi_rid[3:0]),
+    .part_rdata   (axi_rdata[3:0]),
+    .part_rresp   (axi_rresp[3:0]),
+    .part_rlast   (axi_rlast[3:0]),
+    .noc_awvalid  (noc0_awvalid),
+    .noc_awready  (noc0_awready),
+    .noc_awid     (noc0_awid),
+    .noc_awaddr   (noc0_awaddr),
+    .noc_awlen    (noc0_awlen),
+    .noc_wvalid   (noc0_wvalid),
+    .noc_wready   (noc0_wready),
+    .noc_wdata    (noc0_wdata),
+    .noc_wstrb    (noc0_wstrb),
+    .noc_wlast    (noc0_wlast),
+    .noc_bvalid   (noc0_bvalid),
+    .noc_bready   (noc0_bready),
+    .noc_bid      (noc0_bid),
+    .noc_bresp    (noc0_bresp),
+    .noc_arvalid  (noc0_arvalid),
+    .noc_arready  (noc0_arready),
+    .noc_arid     (noc0_arid),
+    .noc_araddr   (noc0_araddr),
+    .noc_rvalid   (noc0_rvalid),
+    .noc_rready   (noc0_rready),
+    .noc_rid      (noc0_rid),
+    .noc_rdata    (noc0_rdata),
+    .noc_rresp    (noc0_rresp)
+  );
+
+  atu_noc u_noc1 (
+    .clk          (fabric_clk),
+    .rst_n        (fabric_rst_n),
+    .scan_en      (scan_en),
+    .part_awvalid (axi_awvalid[7:4]),
+    .part_awready (axi_awready[7:4]),
+    .part_awaddr  (aw_beat_addr[7:4]),
+    .part_awlen   (aw_beats_m1[7:4]),
+    .part_wvalid  (axi_wvalid[7:4]),
+    .part_wready  (axi_wready[7:4]),
+    .part_wdata   (axi_wdata[7:4]),
+    .part_wstrb   (axi_wstrb[7:4]),
+    .part_bvalid  (axi_bvalid[7:4]),
+    .part_bready  (axi_bready[7:4]),
+    .part_bresp   (axi_bresp[7:4]),
+    .part_arvalid (axi_arvalid[7:4]),
+    .part_arready (axi_arready[7:4]),
+    .part_arid    (axi_arid[7:4]),
+    .part_araddr  (ar_beat_addr[7:4]),
+    .part_arlen   (ar_beats_m1[7:4]),
+    .part_rvalid  (axi_rvalid[7:4]),
+    .part_rready  (axi_rready[7:4]),
+    .part_rid     (axi_rid[7:4]),
+    .part_rdata   (axi_rdata[7:4]),
+    .part_rresp   (axi_rresp[7:4]),
+    .part_rlast   (axi_rlast[7:4]),
+    .noc_awvalid  (noc1_awvalid),
+    .noc_awready  (noc1_awready),
+    .noc_awid     (noc1_awid),
+    .noc_awaddr   (noc1_awaddr),
+    .noc_awlen    (noc1_awlen),
+    .noc_wvalid   (noc1_wvalid),
+    .noc_wready   (noc1_wready),
+    .noc_wdata    (noc1_wdata),
+    .noc_wstrb    (noc1_wstrb),
+    .noc_wlast    (noc1_wlast),
+    .noc_bvalid   (noc1_bvalid),
+    .noc_bready   (noc1_bready),
+    .noc_bid      (noc1_bid),
+    .noc_bresp    (noc1_bresp),
+    .noc_arvalid  (noc1_arvalid),
+    .noc_arready  (noc1_arready),
+    .noc_arid     (noc1_arid),
+    .noc_araddr   (noc1_araddr),
+    .noc_rvalid   (noc1_rvalid),
+    .noc_rready   (noc1_rready),
+    .noc_rid      (noc1_rid),
+    .noc_rdata    (noc1_rdata),
+    .noc_rresp    (noc1_rresp)
+  );
+
+  // REGISTER PORT
+  atu_reg_port u_reg_port (
+    .clk        (register_clk),
+    .rst_n      (register_rst_n),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .port_req   (port_req),
+    .port_ack   (port_ack),
+    .port_we    (port_we),
+    .port_addr  (port_addr),
+    .port_wdata (port_wdata),
+    .port_rdata (port_rdata)
+  );
+
 endmodule

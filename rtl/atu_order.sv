@@ -1,0 +1,129 @@
+// Posted write counters and the read queue that holds each read behind the writes received before it.
+module atu_order
+  import atu_pkg::*;
+#(
+  parameter int QUEUE_LOG2 = 3
+) (
+  // LINK SIDE
+  input  logic  lclk,
+  input  logic  lclear_n,
+  input  logic  flush,                  // release queued reads without the fence
+  input  logic  write_issue,            // a write piece entered the command FIFO
+  input  logic  read_valid,
+  output logic  read_ready,
+  input  rcmd_t read_cmd,
+  output logic  head_valid,
+  input  logic  head_take,
+  output rcmd_t head_cmd,
+  output logic  queue_empty,
+
+  // FABRIC SIDE
+  input  logic  fclk,
+  input  logic  fclear_n,
+  input  logic  write_done              // one write piece done, in issue order
+);
+
+  localparam int QUEUE = 1 << QUEUE_LOG2;
+
+  rcmd_t                store [QUEUE];
+  logic [ORDER_W-1:0]   mark [QUEUE];
+  logic [QUEUE_LOG2:0]  write_slot;
+  logic [QUEUE_LOG2:0]  read_slot;
+  logic                 queue_full;
+  logic                 push;
+  logic [ORDER_W-1:0]   issued;
+  logic [ORDER_W-1:0]   issued_next;
+  logic [ORDER_W-1:0]   done_gray_sync;
+  logic [ORDER_W-1:0]   done_seen;
+  logic [ORDER_W-1:0]   head_mark;
+  logic [ORDER_W-1:0]   head_distance;
+
+  logic [ORDER_W-1:0]   done;
+  logic [ORDER_W-1:0]   done_next;
+  logic [ORDER_W-1:0]   done_gray;
+
+  function automatic logic [ORDER_W-1:0] gray_to_binary(input logic [ORDER_W-1:0] gray);
+    logic [ORDER_W-1:0] binary;
+    binary[ORDER_W-1] = gray[ORDER_W-1];
+    for (int i = ORDER_W - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // WRITES ISSUED
+  assign issued_next = issued + {{(ORDER_W-1){1'b0}}, write_issue};
+
+  always_ff @(posedge lclk) begin
+    if (!lclear_n) begin
+      issued <= '0;
+    end else begin
+      issued <= issued_next;
+    end
+  end
+
+  // WRITES DONE
+  assign done_next = done + {{(ORDER_W-1){1'b0}}, write_done};
+
+  always_ff @(posedge fclk) begin
+    if (!fclear_n) begin
+      done <= '0;
+      done_gray <= '0;
+    end else begin
+      done <= done_next;
+      done_gray <= done_next ^ (done_next >> 1);
+    end
+  end
+
+  atu_sync #(.WIDTH(ORDER_W)) u_done_sync (
+    .clk   (lclk),
+    .rst_n (lclear_n),
+    .d     (done_gray),
+    .q     (done_gray_sync)
+  );
+
+  always_ff @(posedge lclk) begin
+    if (!lclear_n) begin
+      done_seen <= '0;
+    end else begin
+      done_seen <= gray_to_binary(done_gray_sync);
+    end
+  end
+
+  // READ QUEUE
+  // Each read keeps the count of writes issued up to and including its own
+  // cycle, and may leave once that many writes are done.
+  assign queue_full = (write_slot[QUEUE_LOG2] != read_slot[QUEUE_LOG2])
+                    & (write_slot[QUEUE_LOG2-1:0] == read_slot[QUEUE_LOG2-1:0]);
+  assign queue_empty = write_slot == read_slot;
+  assign read_ready = ~queue_full;
+  assign push = read_valid & ~queue_full;
+
+  always_ff @(posedge lclk) begin
+    if (push) begin
+      store[write_slot[QUEUE_LOG2-1:0]] <= read_cmd;
+      mark[write_slot[QUEUE_LOG2-1:0]] <= issued_next;
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!lclear_n) begin
+      write_slot <= '0;
+      read_slot <= '0;
+    end else begin
+      if (push) begin
+        write_slot <= write_slot + 1'b1;
+      end
+      if (head_take) begin
+        read_slot <= read_slot + 1'b1;
+      end
+    end
+  end
+
+  // FENCE
+  assign head_cmd = store[read_slot[QUEUE_LOG2-1:0]];
+  assign head_mark = mark[read_slot[QUEUE_LOG2-1:0]];
+  assign head_distance = done_seen - head_mark;
+  assign head_valid = ~queue_empty & (~head_distance[ORDER_W-1] | flush);
+
+endmodule
