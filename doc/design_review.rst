@@ -1,0 +1,193 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and had only the requirements and the plan. The
+first review gave R1 to R11 and the second gave S1 to S6. M1 to M5 are faults that the ordering model found in
+the settled design, and X1 to X4 are faults found while the specification was written. Each fix is in the
+Silchar-ATU specification. Bench runs are runs of the top-level bench, named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lone 4-byte write, then a read, then nothing. The write-combining line never fills, no swap comes, B never
+       returns and the read waits at the fence forever. A swap while another partition's line is half written
+       strands that line the same way.
+     - high
+     - A line closes at its burst's last beat, and a swap closes all open lines of the filling buffer, which
+       drains with the bytes it holds.
+     - the ordering model, bench run test=strobes
+   * - R2
+     - Strobes built from start and length. A 1 DW write with First BE 1001 writes bytes 0 to 3, and two 8-byte
+       writes to adjacent lines merged into one run write 56 bytes that were never sent.
+     - high
+     - Bursts are never merged, each NoC burst ends at 4 KB, and strobes come from the start and the strobes of
+       the first and last beat.
+     - bench run test=strobes
+   * - R3
+     - Four ports at 16 GB/s give 3.64 beats a fclk cycle against 2 masked beat writes into two single-port
+       macros. Each port gets about 55% of the link rate.
+     - high
+     - An assembly register per partition at the boundary, written into the macros a half line (one word) at a
+       time, 0.91 word writes a cycle per macro.
+     - bench run test=workload (FIGURE link_beats_pct)
+   * - R4
+     - A link reset with a 512-byte write half received and 16 reads outstanding. An issued AW never gets its
+       last beats, the write buffer pointers disagree, stale R beats land for a reused ID and the order counters
+       differ.
+     - high
+     - An AW is issued only with its whole payload in the buffer. One handshake per partition drains the fabric
+       side and clears both ends of all crossings together.
+     - bench run test=link_reset, the ordering model
+   * - R5
+     - A fabric reset alone. The B count jumps from 34 to 0, releasing a fenced read early and then stranding
+       later reads, and a command FIFO whose read side alone resets replays old commands.
+     - high
+     - The same handshake, and each accepted read whose data has not landed ends with one CA completion.
+     - bench run test=fabric_reset, the ordering model
+   * - R6
+     - A register access to a port whose link clock is stopped never acknowledges and blocks all eight ports. A
+       window written in six accesses is matched half written.
+     - high
+     - Registers in cclk reset by ``crst_n``, enables synchronized, locked fields writable only while disabled
+       at both ends, window fields carried with the piece.
+     - bench runs test=regs and test=reg_reset
+   * - R7
+     - A 512-byte write at 0x4000_0700 across the limit of window 0 into window 1 sends its second half with
+       window 0's offset.
+     - high
+     - Each piece is matched by itself (S1). A translated address outside 48 bits misses.
+     - bench run test=windows
+   * - R8
+     - A crossing bound of one destination period is 2 ns from fclk into lclk4, two source periods. A Gray
+       count is then sampled two steps off and a read passes a write.
+     - high
+     - All crossings are bounded at 0.9 ns in all modes.
+     - sign-off timing, modes gen5 and gen4 (sdc, exceptions and constrained checks)
+   * - R9
+     - With the macros at the east end, the east-edge nets and the macro nets need 104 to 130% of the horizontal
+       tracks at the row, and a back-to-back pair turns one macro away from its logic.
+     - high
+     - The row stands at the link-to-fabric boundary with the fclk logic east of it, all six macros unmirrored
+       with pin channels of at most 12 um.
+     - global-route overflow and congestion map of the first placed partition (run record to be written in
+       runs/)
+   * - R10
+     - Assembly, hold and NoC port registers are about 12,000 flops, beyond the top's 15,000-cell estimate with
+       any logic.
+     - medium
+     - No change of function. The first quarter of an R beat bypasses the hold register. The planned size is
+       corrected after the first synthesis.
+     - cell count of the first top synthesis (run record to be written in runs/)
+   * - R11
+     - Case analysis on both mux enables removes the live clock's gating check.
+     - medium
+     - Each mode disables only the idle input's enable.
+     - sign-off timing, modes gen5 and gen4 (gating slack), the rate-switch netlist simulation
+   * - S1
+     - Matching only the first and last byte. A 4 KB read from 0x1000 with window 0 ending at 0x17FF and window 1
+       starting at 0x1900 translates the 256-byte gap with a window's offset.
+     - high
+     - Cut at 256-byte boundaries before matching and match each piece by its block address.
+     - bench run test=windows
+   * - S2
+     - Completions held back by ``tx_ready`` fill the tracker, reads block the cutter and posted writes wait
+       behind them. Posted requests cannot pass non-posted ones.
+     - high
+     - Read headers queue aside, writes go first at the cutter, and ``rx_np_ready`` guards the read header
+       queue.
+     - bench run test=ordering
+   * - S3
+     - A 512-byte read whose first piece misses gets UR and then a successful completion, which the requester
+       sees after the request has ended.
+     - high
+     - After the first UR or CA completion, the rest of the request is discarded.
+     - bench runs test=windows and test=ordering
+   * - S4
+     - Nothing stopped traffic during a rate switch. A beat could be offered while the mux output is off or on
+       the transaction layer's old clock.
+     - high
+     - The transaction layer holds ``rx_valid`` and ``tx_ready`` low from before ``rate_sel`` changes until
+       ``rate_ack`` has followed and its clock has changed.
+     - bench run test=rate_switch, the rate-switch netlist simulation
+   * - S5
+     - A register reset clears window fields at once while the link side still sees the old enables. A piece
+       is then translated with half-cleared fields.
+     - high
+     - ``crst_n`` clears the enables first and the fields once the link side reports all entries disabled.
+     - bench run test=reg_reset
+   * - S6
+     - After a fabric reset the NoC still returns B and R beats of the old transactions, which land on reused
+       IDs.
+     - high
+     - ``frst_n`` resets the NoC's ports that face the design as well, and no transaction survives it.
+     - bench run test=fabric_reset
+   * - M1
+     - A fabric reset alone, or a fabric reset overlapping a link reset. The link side raises and lowers its hold
+       within a cycle or two while the fabric side is in reset or slow to sample, so the fabric side never sees
+       it and both sides wait forever. A 0.909 ns fclk pulse is missed outright by lclk4.
+     - high
+     - Holds are low in reset, each hold level lasts a minimum time that covers the other side's synchronizer
+       (8 fclk or 4 lclk cycles), and the link side lowers its hold first.
+     - the ordering model, bench runs test=fabric_reset and test=link_reset (a fabric reset asserted while a link
+       reset is asserted and released, then an access in the first cycle after)
+   * - M2
+     - A link reset clears the write buffer pointer while the fabric side still samples it. The fabric side
+       enters RUN with a stale copy and takes a stale entry as payload, and a Gray count cleared in one step can
+       be caught as any mix of old and new bits.
+     - high
+     - A reset keeps the crossing ends. Each side clears its own ends in HOLD after seeing the other hold high,
+       and waits a settling time after the other hold falls.
+     - the ordering model, bench run test=link_reset (reset in a half-received write with a second write queued,
+       then a write and a read of that address)
+   * - M3
+     - A fabric reset in the middle of a write TLP. After the handshake the rest of its payload arrives without a
+       header, and waiting for its end with ``rx_ready`` low deadlocks.
+     - high
+     - In a fabric-caused flush ``rx_ready`` stays high to the TLP's ``rx_eop``, and its beats are dropped.
+     - the ordering model, bench run test=fabric_reset (reset during a 512-byte write payload, then a write and a
+       read of that address)
+   * - M4
+     - A fabric reset during the handshake of a link reset, with a read outstanding. Its hold falls in reset,
+       which the link side takes for a release, and a stale landing then completes the read.
+     - high
+     - RUN only when every crossing FIFO reads empty and the done count reads 0, else back to HOLD.
+     - the ordering model, bench run test=fabric_reset (reset in the handshake of a link reset, no completion
+       for the read)
+   * - M5
+     - A read cut while a write piece waits at the cutter for room in the command FIFO records a count without
+       that write and returns old data.
+     - medium
+     - A read is cut only when no write piece waits at the cutter.
+     - the ordering model, bench run test=ordering (``noc*_awready`` held low until the command FIFO is full,
+       then a write and a read of one address)
+   * - X1
+     - More than 127 short writes waiting for B. The fence's 8-bit signed distance wraps and a read leaves ahead
+       of a write.
+     - high
+     - ``atu_axi`` keeps at most 16 write pieces not done, and counts them done in issue order.
+     - bench run test=ordering, with B held back over more than 16 short writes before a read
+   * - X2
+     - A fabric reset while reads wait in the read header queue. Clearing the front drops them. They never get a
+       completion and the host times out.
+     - high
+     - In a fabric-caused flush the cutter keeps cutting queued reads, and each request gets one CA completion.
+     - bench run test=fabric_reset, with ``tx_ready`` low so that reads queue
+   * - X3
+     - A register access to a port whose link clock has never run. The lock and STATUS come from flops that were
+       never reset. Field writes are taken or not at random.
+     - medium
+     - ``atu_regs`` samples ``lrst_n`` in cclk, and the lock is open while it is low.
+     - bench run test=regs
+   * - X4
+     - A register reset while reads are outstanding clears CPL_ID under completions still to be sent.
+     - low
+     - None, because the completer ID does not route a completion. Those completions may carry either ID.
+     - bench run test=reg_reset, which does not check the completer ID across the reset

@@ -1,0 +1,793 @@
+=========================
+Silchar-ATU specification
+=========================
+
+Silchar-ATU takes inbound PCIe memory requests from eight x4 endpoints, translates their addresses and issues
+them as AXI4 transactions to the SoC's NoC. Each endpoint has a port partition, ``atu_port``, which is
+hardened once and placed eight times (``u_port0`` to ``u_port7``) under the top, ``atu_top``. A partition takes
+its transaction layer's 128-bit receive TLP stream, matches each request against six BARs and ``WINDOWS``
+translation windows, issues the translated request on a 128-bit AXI4 manager port and returns read data as
+completions on the 128-bit transmit stream. The top merges partitions 0 to 3 onto NoC port 0 (``u_noc0``) and
+partitions 4 to 7 onto NoC port 1 (``u_noc1``), both 512 bits wide, and serves the register port.
+
+The design runs in three modes on one layout. In ``gen5`` the link side runs on lclk5 (1,000 MHz), in ``gen4`` on
+lclk4 (500 MHz), and in ``shift`` every flop is clocked by sclk for scan. The AXI and NoC side runs on fclk
+(1,100 MHz) and the configuration on cclk (100 MHz). The ports and registers are specified in the Silchar-ATU
+interface specification, which this document relies on for names and widths.
+
+Data flow
+=========
+
+A request passes these units of the partition, in this order from the west edge to the east edge:
+
+- ``atu_rx`` registers the stream at the west pins, decodes each header and queues write headers and read
+  headers apart. Write payload is realigned to the AXI byte lanes and written into the posted write buffer.
+- ``atu_split`` cuts each request into 256-byte pieces, one piece a cycle, with write headers served first.
+- ``atu_match`` compares the piece's block address with all BARs and windows in one cycle.
+- ``atu_xlate`` picks the hit window, adds its offset and checks the result against 48 bits.
+- A write piece enters the write command FIFO of ``atu_cmd_cdc``, which crosses to fclk. Its payload waits in
+  ``atu_wbuf`` (64 entries of 128 bits, written in lclk and read in fclk).
+- A read piece waits in the read queue of ``atu_order`` until all posted writes received before it are done. It
+  then takes a tracker entry in ``atu_tracker`` and crosses to fclk in the read command FIFO.
+- ``atu_axi`` drives AW, W and AR in fclk, counts B responses and lands R beats in the reorder buffer
+  ``atu_rob``.
+- ``atu_cpl`` sends completions in the order in which the tracker entries were allocated.
+- ``atu_regs`` holds BARs, windows and control in cclk.
+
+In the top, each ``atu_noc`` arbitrates four partition AXI ports onto one NoC port. Writes pass through
+write-combining buffers and reads go out as 64-byte single-beat reads. ``atu_reg_port`` forwards each register
+access to the partition that the address selects.
+
+Stream format and TLP subset
+============================
+
+A beat is 128 bits with DW0 in bits 31:0. A TLP is one header beat (3 or 4 DW, DW3 of a 3 DW header ignored)
+followed by its payload beats, with payload DW0 in bits 31:0 of the second beat. Header fields use the PCIe
+bit numbering of the PCIe Base Specification. The design reads these fields of a request header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - DW
+     - Fields (bits)
+   * - 0
+     - Fmt (31:29), Type (28:24), TC (22:20), Attr[2] (18), TD (15), EP (14), Attr[1:0] (13:12), Length (9:0,
+       0 encodes 1,024 DW)
+   * - 1
+     - Requester ID (31:16), Tag (15:8), Last BE (7:4), First BE (3:0)
+   * - 2
+     - address 31:2 (bits 31:2) in a 3 DW header, address 63:32 in a 4 DW header
+   * - 3
+     - address 31:2 (bits 31:2) in a 4 DW header
+
+Only MRd (Fmt 000 or 001, Type 00000) and MWr (Fmt 010 or 011, Type 00000) are served. Every other TLP,
+including MRdLk, I/O, configuration, message and completion TLPs, is consumed with its payload and gets no
+completion, because the transaction layer owns them. A poisoned write (EP set) is consumed and dropped. A
+write's payload ends after the DWs that its Length gives, and a digest DW after them is dropped with the rest
+of the beat. Reads may be 1 to 1,024 DW and writes 1 to 128 DW (512 bytes,
+the maximum payload). A read must not cross 4 KB, and one that does is still cut and served piece by piece.
+The link's Max_Payload_Size must be at least 256 bytes, the largest completion.
+
+A request whose address bits 63:48 are not all zero misses. A read of Length 1 with First BE 0000 is served as a
+read of one byte, as the PCIe Base Specification requires. A write whose byte enables are all zero is issued on
+AXI with zero strobes and counts as a posted write.
+
+Address matching and translation
+================================
+
+Pieces
+------
+
+Every request is cut at 256-byte address boundaries before it is matched. BARs are at least 4 KB and windows are
+256-byte granular. A piece therefore lies in one window or in none, and matching its block address (address 47:8)
+matches its first and last byte together. Each piece is then one AXI burst of at most 16 beats, one tracker
+entry for a read, and one completion. Pieces are never merged.
+
+BARs and windows
+----------------
+
+A piece hits window ``w`` when all of these hold in the cycle in which it is matched:
+
+- the synchronized enables of window ``w`` and of the BAR that ``w`` names are high,
+- the piece's address 47:n equals the BAR base 47:n, where n is the BAR's SIZE_LOG2 (12 to 47),
+- base 47:8 of ``w`` is at most the piece's block address, and the block address is at most limit 47:8 of ``w``.
+
+When several windows hit, the lowest-numbered one wins. The AXI address is the piece address plus the window's
+offset, a two's complement value of 49 bits with bits 7:0 zero. A result below 0 or at 2\ :sup:`48` or above is a
+miss. The hit window's offset travels with the piece, and a later change of the window cannot reach it.
+
+Software keeps each window at least 4 KB long with base, limit and offset on 256-byte boundaries. The hardware
+works at 256-byte granularity whatever the size. A smaller window behaves consistently but is not a
+supported setting.
+
+A missed write piece is dropped. Its payload is consumed, nothing is issued on AXI, and it counts as done for the
+fence. A missed read piece gets an Unsupported Request completion in its place.
+
+Splitting
+=========
+
+The cutter takes one piece a cycle from the head of the write header queue, or from the read header queue when
+no write header waits. A write piece carries its AXI address (aligned to 16 bytes), its beat count and the
+strobes of its first and last beat. Middle beats have all strobes set. The first piece of a write takes its
+first strobes from First BE and the last piece its last strobes from Last BE, and a 1 DW write uses First BE
+alone. Payload is shifted by address 3:2 DW on its way into the write buffer, and each piece's payload starts in
+a fresh 128-bit entry. An AW leaves only once the whole payload of its piece is in the buffer.
+
+Because the offset keeps 256-byte alignment, no AXI burst of a partition crosses a 4 KB boundary.
+
+Ordering
+========
+
+- ``atu_order`` counts write pieces entering the write command FIFO (``wr_issued``, lclk, 8 bits) and write
+  pieces done (``wr_done``, fclk, 8 bits). Pieces are done in issue order. A piece is done when its B response
+  arrives, and a dropped piece once its payload has been consumed and every earlier piece is done, because a
+  dropped piece counted early would release a read ahead of an earlier write. ``wr_done`` moves at most one step
+  a fclk cycle and crosses to lclk as a Gray count.
+- A read piece records ``wr_issued`` when it enters the read queue. It leaves the head of the queue once the
+  synchronized ``wr_done`` minus the recorded count, taken as an 8-bit signed value, is zero or more. No read
+  therefore passes a posted write received before it.
+- Posted writes may pass waiting reads. Read headers queue aside in the read header queue (8 headers), and write
+  pieces have strict priority at the cutter. A read is cut only when no write piece waits there, whether or not
+  that write can move, because a read cut past a waiting write would record a count without it.
+- ``rx_ready`` never falls because of the read path. When reads back up, only ``rx_np_ready`` falls, and the
+  transaction layer keeps sending posted writes.
+- The top gives all writes of a partition one NoC ID and returns a partition's B only once the NoC has
+  acknowledged all lines of the burst. A read that leaves the fence therefore reaches the NoC after the writes
+  it waited for are complete there.
+
+The signed comparison is exact only while fewer than 128 write pieces are issued and not done. B responses can
+lag far behind the AW when writes are short. ``atu_axi`` therefore keeps at most 16 write pieces taken from the
+command FIFO and not done, and takes the next one only when one is done. With the command FIFOs in front of it,
+fewer than 32 are ever counted and not done. At 256 bytes a piece, 16 pieces are 4 KB, the same amount that the
+tracker covers for reads, and full rate then needs a write round trip (AW to B at the NoC port) below about 200
+fclk cycles, as for reads.
+
+Tracker, reorder buffer and completions
+=======================================
+
+The tracker has 16 entries, and the entry number is the AXI read ID. Entries are allocated in ring order when a
+read piece leaves the fence, which keeps entries free while reads wait there, and freed in the same order.
+Allocation looks at the entry's state before the clock edge, so an entry freed in one cycle is allocated again at
+the earliest in the next. A missed piece also takes an entry, which is marked landed at once with status UR.
+The read command FIFO and the ID FIFO are 16 deep and have no full flag. Each holds at most one item per
+allocated entry and cannot overflow, while a full flag taken from a synchronized pointer could stall allocation
+with an entry free. An entry holds the requester ID, tag, TC, attributes, byte count,
+lower address, length in DW, lane offset, a flag for the last piece of its request, and the status.
+
+``atu_rob`` writes each R beat to line {ID, beat} in fclk. Bank ID[3] holds IDs 0 to 7 or 8 to 15, and each bank
+is two ``fakeregfile_128x64`` side by side (128 lines of 128 bits). The last beat of an ID, with a flag for any
+RRESP other than OKAY, passes to lclk through a small Gray-pointer ID FIFO.
+
+``atu_cpl`` sends the completion of the oldest entry as soon as its data has landed. A completion is a header
+beat followed by its data beats, with data realigned so that its first DW is in lane 0. The header beat holds
+these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - DW
+     - Fields (bits)
+   * - 0
+     - Fmt 010 for CplD or 000 for Cpl, Type 01010, TC and Attr of the request in their request positions,
+       Length in DW (0 for Cpl)
+   * - 1
+     - Completer ID from register CPL_ID (31:16), Status (15:13, 000 SC, 001 UR, 100 CA), BCM 0 (12), Byte Count
+       (11:0)
+   * - 2
+     - Requester ID (31:16), Tag (15:8), Lower Address (6:0)
+   * - 3
+     - zero
+
+Byte Count is the number of bytes from this completion's first byte to the end of the request (4,096 encodes as
+0), and Lower Address is address 6:0 of the completion's first enabled byte. Unused lanes of the last data beat
+are zero. Completions leave back to back. A completion is sent from its first beat to its last without an idle
+cycle other than those where ``tx_ready`` is low, and the next one may start in the following cycle. An
+aligned 512-byte read thus returns 34 beats in 34 link cycles. Pieces end on 256-byte boundaries, which are multiples
+of both read completion boundaries (64 and 128 bytes).
+
+A UR or CA completion carries no data. Its Byte Count and Lower Address are those that a successful completion
+of the same piece would carry. A piece whose R beats include any RRESP other than OKAY gets a CA completion.
+After the first UR or CA completion of a request, ``atu_cpl`` sends nothing more for that request. It waits for
+the data of each remaining piece that was issued on AXI, discards it and frees the entries. A BRESP other than
+OKAY is not reported, since writes are posted, and counts as done like OKAY.
+
+Write combining in the top
+==========================
+
+The write-combining macros (``fakeram7_64x256``) are single-port and have no write mask. Each NoC port has a
+ping buffer and a pong buffer, each two macros side by side holding 64 lines of 512 bits (bits 255:0 in one
+macro, 511:256 in the other). Partition ``p`` of the NoC port (0 to 3) owns lines 16p to 16p + 15 of each
+buffer.
+
+- Assembly. Each partition's W beats are captured at the boundary in an assembly register of one line (four
+  beats). Each half line is written to its macro as one whole word once it is complete, or earlier when the
+  burst ends, with each macro column granting one word write a cycle. ``wready`` to the partition is low while
+  the register has no room for the next beat.
+- Lines. A burst starts in a fresh line and never shares a line with another burst. A line closes at its burst's
+  last beat and when it is full. A partition burst lies within one 256-byte block and fills at most four
+  lines.
+- Swap. One buffer fills while the other drains. They swap whenever the draining buffer is empty and the filling
+  buffer holds data. At a swap, all open lines of the filling buffer closes and drains with the bytes it holds,
+  and the rest of each interrupted burst continues in a fresh line of the other buffer.
+- Drain. The drain sends each closed burst, or the part of it in the draining buffer, as one NoC burst of one to
+  four 512-bit beats, serving the partitions round-robin one burst at a time. AWADDR is the 64-byte aligned
+  address of the first line and AWLEN the line count less one. A NoC burst also ends at every 4 KB boundary,
+  which no partition burst crosses.
+- Strobes. WSTRB is built from the burst's start and the strobes of its first and last beat. Bytes before the
+  first beat and after the last beat are off, the first and last beats use their strobes and all bytes in
+  between are on. No strobe is ever derived from a start and a length.
+- IDs and B. Each NoC write of partition ``p`` carries AWID {p, 0000}, and the NoC keeps a partition's writes in
+  order. The partition's B is returned once all NoC bursts of its burst have been acknowledged, with the first
+  non-OKAY response among them, else OKAY.
+
+At full rate each macro takes 0.91 word writes a cycle (see Budgets). It is free in about one cycle in eleven,
+and an assembly register seldom waits.
+
+Read return in the top
+======================
+
+Each partition read becomes one NoC read for every 64-byte line that its beats touch. A NoC read is a single
+512-bit beat, ARADDR is 64-byte aligned and ARID is {p, partition ARID}. ``atu_noc`` issues them round-robin over
+the four partitions, one line a turn, and in-order returns then interleave the partitions.
+
+Each partition has a hold register of three 128-bit quarters. When a NoC R beat arrives, the first quarter that
+the partition burst needs passes straight through to the partition's R channel, and the quarters after it follow
+from the hold register one a cycle. RID is the partition ARID, RRESP is that of the NoC beat, and RLAST is set on
+the burst's last beat. While a partition's hold register is busy, a NoC R beat for that partition waits with
+``rready`` low.
+
+Registers
+=========
+
+The register file is in cclk and is reset by ``crst_n`` only. An access never waits on a link clock. The map,
+the access protocol and the lock on window fields are given in the interface specification, section Partition
+registers. Each BAR and window enable crosses to lclk through a two-flop synchronizer, and the match uses an
+entry only while its synchronized enable is high. The link side reports its synchronized enables back to cclk,
+and the fields of an entry can be written only while its enable is low in cclk and reported low by the link side.
+Fields are therefore stable whenever the match can see them.
+
+``atu_regs`` also samples ``lrst_n`` through a two-flop synchronizer in cclk. While the link reset is seen
+asserted, the link side cannot be matching. The lock is then open and STATUS reports the link side not ready. A
+port whose link clock has never run then still has a defined lock and status.
+
+Resets
+======
+
+Each clock domain has a reset of its own. ``lrst_n`` resets the link side of its port, ``frst_n`` the fabric side
+of all partitions and of the top, and ``crst_n`` the registers. Each reset is taken through a two-flop reset
+synchronizer of its domain. Its output asserts at the first clock edge after the input falls and releases at the
+second edge after it rises. A reset acts only while its clock runs, because all flops have synchronous resets. The
+integrator must hold each reset low for at least 8 cycles of its clock, and ``lrst_n`` must be low while a link
+clock starts. No port accepts a transfer while the logic behind it is in reset.
+
+``frst_n`` resets the whole fabric clock domain, including the NoC's ports that face the design. The integrator
+resets them with it, and no AXI or NoC transaction survives a fabric reset. Inside the top the partitions' fabric
+sides, ``u_noc0``, ``u_noc1`` and the write-combining buffers reset together.
+
+Crossing reset handshake
+------------------------
+
+All crossings of a partition between lclk and fclk (the write buffer, both command FIFOs, the ID FIFO, the
+reorder buffer and the order counters) share one reset handshake. The link controller L in lclk drives
+``l_hold`` and the fabric controller F in fclk drives ``f_hold``, and each crosses through a two-flop
+synchronizer.
+
+A domain reset clears its controller and its traffic state but keeps its crossing ends (the Gray pointers of
+the FIFOs, the write buffer and ID FIFO pointers, ``wr_done``) as they are, because the other side may still be
+sampling them. Its hold is low during the reset and its synchronizers are held at 0. A side clears its own ends
+only in HOLD, once it has seen the other hold high, since the other side then no longer samples them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - State
+     - Hold
+     - Behaviour
+   * - RUN
+     - low
+     - Traffic flows. On seeing the other hold high, the side goes to FLUSH.
+   * - FLUSH
+     - low
+     - The side ends what it holds (listed below), then goes to HOLD.
+   * - own reset
+     - low
+     - Controller and traffic state are cleared and the crossing ends are kept. On release, HOLD.
+   * - HOLD
+     - low, then high
+     - The hold rises once its low level has lasted the minimum hold time. With its hold high and the other hold
+       seen high, the side clears its own ends.
+   * - RELEASE (L only)
+     - low
+     - L lowers ``l_hold`` once its ends are clear and the high level has lasted the minimum hold time. On seeing
+       ``f_hold`` fall, L waits the settling time and enters RUN if every crossing FIFO reads empty and
+       ``wr_done`` reads 0. Otherwise it goes back to HOLD.
+   * - HOLD to RUN (F only)
+     - high, then low
+     - F, with its ends clear and having seen ``l_hold`` high and then low, waits the settling time and enters
+       RUN, lowering ``f_hold``, if every crossing FIFO reads empty. Otherwise it forgets that it saw ``l_hold``
+       high and waits for it again.
+
+L always lowers its hold first, and F lowers its hold as it enters RUN. A side that sees the other hold fall
+cannot tell a release from a reset of the other side, whose ends may not be clear yet. The empty check tells
+them apart. A side that sees anything but empty FIFOs returns to HOLD, and the handshake runs again once the
+other side leaves its reset. ``rx_ready`` and ``rx_np_ready`` are high only in RUN, apart from the end of a TLP
+in progress described below.
+
+The minimum hold time lets the other side's synchronizer catch every level of a hold. A two-flop synchronizer
+takes up to three destination cycles, and the crossing bound adds 0.9 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Direction
+     - Slowest destination
+     - Needed
+     - Minimum hold
+   * - fclk to lclk
+     - lclk4, 2.0 ns
+     - 3 x 2.0 + 0.9 = 6.9 ns
+     - 8 fclk cycles (7.27 ns)
+   * - lclk to fclk
+     - fclk, 0.909 ns
+     - 3 x 0.909 + 0.9 = 3.63 ns
+     - 4 lclk cycles (4.0 ns at Gen5)
+
+The settling time is 4 cycles of the receiving side's own clock after it sees the hold change. Every count was
+sent at least one source cycle before the hold, so its copy has landed by then.
+
+FLUSH on the link side follows a fabric reset only, since a link reset takes L straight to HOLD. In it L does
+this:
+
+- A write TLP in progress is taken to its ``rx_eop`` with ``rx_ready`` high and its beats are dropped, so the
+  transaction layer never has half a TLP left. ``rx_ready`` and ``rx_np_ready`` then stay low.
+- Write headers and their payload are dropped.
+- The cutter keeps cutting the queued read headers. Every read piece that reaches the back end during the flush,
+  every piece in the read queue and every allocated entry whose data has not landed ends as a CA completion
+  without AXI. A read whose landing L has already seen completes normally. Under the discard rule a request gets
+  one CA completion and nothing after it.
+- The flush ends once the front end holds no read header and no piece.
+
+In FLUSH F stops issuing AW and AR, sends the remaining W beats of each AW already issued (each has its whole
+payload in the buffer), takes and discards all outstanding R and B, and then goes to HOLD. A B taken in FLUSH
+still counts in ``wr_done``, which is cleared afterwards.
+
+Outcome of each reset
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - In reset and at the ports
+     - Requests in flight
+     - First access after the reset ends
+   * - ``lrst_n`` of port N
+     - Port N's link side. ``rx_ready``, ``rx_np_ready`` and ``tx_valid`` are low, and a completion being sent
+       stops where it is. Registers, the fabric side and other ports keep working.
+     - All requests of port N held in the link side are dropped, with their pending completions. F runs on until
+       it sees ``l_hold`` high, so a write piece already in the write command FIFO with its whole payload may
+       still be issued. Writes issued on AXI complete in memory, and reads issued are taken and discarded.
+     - ``rx_ready`` rises once both controllers are in RUN. A beat offered in the first cycle after
+       ``lrst_n`` rises waits for it and is then served normally.
+   * - ``frst_n``
+     - The fabric side of all partitions, both NoC ports of the top and the NoC's ports. Each partition's
+       ``rx_ready`` and ``rx_np_ready`` go low while its handshake runs. Registers keep working.
+     - Each accepted read whose landing the link side has not seen ends with one CA completion for its
+       request, and a read accepted while the handshake is pending may also get CA. Writes not yet issued on AXI
+       are dropped, writes issued on the NoC may or may not have reached memory, and a write split by a swap may
+       be applied in part. The reorder buffer keeps its contents (the macros have no reset).
+     - The fabric side ports are idle until the synchronizer releases. ``rx_ready`` then rises as for a link
+       reset, and traffic restarts with empty buffers.
+   * - ``crst_n``
+     - The register file and ``atu_reg_port``. ``reg_ack`` stays low and a request waits. Link and fabric
+       traffic keep flowing.
+     - All EN bits clear at once. Pieces matched after the link side sees the enables fall miss (writes
+       dropped, reads UR, the rest of a read request discarded). Pieces matched earlier complete as matched.
+       Fields and CPL_ID clear once the link side reports every entry disabled, or at once while ``lrst_n`` is
+       low.
+     - All registers but STATUS read their reset values. A field write is taken when the reset lasted 8 cclk
+       cycles or more and the link clock ran or ``lrst_n`` was low, because the lock is then open.
+
+A completion sent while a register reset clears CPL_ID may carry the old or the cleared completer ID. No fix is
+made because the completer ID does not route a completion. The bench does not check it across a register reset.
+
+Rate switch
+===========
+
+The transaction layer changes the link rate as follows:
+
+1. It holds ``rx_valid`` low and ``tx_ready`` low from before ``rate_sel`` changes.
+2. It changes ``rate_sel`` (1 for lclk5, 0 for lclk4).
+3. The enable of the old clock falls after two of its falling edges, and only then does the enable of the new
+   clock rise, after two falling edges of the new clock. ``rate_ack``, a register in lclk, follows on the first
+   rising edges of the new clock.
+4. Once ``rate_ack`` equals ``rate_sel`` and its clock has changed, the transaction layer releases
+   ``rx_valid`` and ``tx_ready``.
+
+The link side only pauses while its clock is off, and the crossings keep their state. Requests in flight complete
+after the switch without loss, duplication or reordering. The fabric side and AXI traffic continue throughout, and
+R beats land in the reorder buffer while the link clock is off. The switch takes two periods of each clock plus
+the synchronization, under 15 ns from Gen5 to Gen4. Because each enable changes only while its clock is low, the
+mux output has no high or low pulse shorter than half a lclk5 period (500 ps, against the specification's 450 ps).
+At Gen4 the partition moves one beat per lclk4 cycle, 8 GB/s each way.
+
+Clocks and test
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 20 38
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+     - Tree target
+   * - lclk5
+     - PHY, per port
+     - 1.000 ns
+     - ``gen5``
+     - after the mux, skew 80 ps, insertion 350 ps
+   * - lclk4
+     - same PLL, per port
+     - 2.000 ns
+     - ``gen4``
+     - the same tree and targets
+   * - fclk
+     - NoC PLL
+     - 0.909 ns
+     - ``gen5``, ``gen4``
+     - top port to every register, skew 100 ps, insertion 600 ps
+   * - cclk
+     - register port
+     - 10 ns
+     - ``gen5``, ``gen4``
+     -
+   * - sclk
+     - tester
+     - 10 ns
+     - ``shift``
+     -
+
+At the top the link clocks are ``p<N>_lclk5`` and ``p<N>_lclk4``. No other clock is created.
+
+- ``atu_lclk_mux`` is built from kit cells. Each input has a two-flop enable synchronizer on its falling edge,
+  and each input may request its enable only while the other input's final enable is low. The gated clocks are
+  ORed. The last enable stages are ``u_en5_q`` and ``u_en4_q``. The four mux flops have no reset and no scan and
+  settle within three falling edges of their running clocks.
+- The mux output passes a test mux (``atu_clock_mux2``, sclk while ``test_mode`` is high) and drives one tree
+  for both rates in each partition.
+- Each partition passes its fclk and cclk pins through the same test mux and is a complete scan unit by
+  itself. The top muxes fclk and cclk for its own logic only and feeds the partitions from its ports unmuxed,
+  so each register sees one test mux on its path.
+- Mode ``gen5`` holds the output of ``u_en4_q`` at 0 by case analysis and mode ``gen4`` holds that of
+  ``u_en5_q``. Only the idle input is disabled. The live input keeps its clock-gating check, and no generated
+  clock is needed. Both modes hold ``test_mode`` at 0 and mode ``shift`` holds it at 1.
+- Link ports are timed against lclk5 in ``gen5`` and lclk4 in ``gen4``, the clocks that reach the boundary.
+- Registers on port paths are within 30 ps of its clock's mean arrival, because port budgets count from
+  that mean.
+- fclk's 600 ps and 100 ps are shared between the levels. The top brings fclk to the partition pins within
+  250 ps and 30 ps of each other, and the partition's tree from its pin takes at most 350 ps with 70 ps of skew.
+  The top's own fclk registers are balanced to the partitions' mean arrival.
+
+Crossings use four schemes. Data crosses in Gray-pointer FIFOs or the two-clock macros, single
+bits, hold signals and ``rate_sel`` pass two-flop synchronizers, and each domain has a reset synchronizer.
+
+Scan
+----
+
+- Each partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), balanced, and the top has four of its
+  own (bits 35:32 of the top's scan ports). Bits 4N+3 to 4N of the top's scan ports belong to partition N.
+- All flops are scan flops except the four flops of each link mux.
+- Each flop takes a synchronous reset from its domain's reset
+  synchronizer, because the kit's scan flop has no asynchronous reset. In test mode each synchronizer's output
+  is held inactive, and the chains alone set the flops.
+- Clock gates are the kit's ICG behind ``atu_clock_gate``, with SE on ``scan_en``. They are open during shift.
+- Mode ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and times sclk alone.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 10 18 30
+
+   * - Use
+     - Macro (um)
+     - Count
+     - Clocks
+     - Organisation
+   * - Posted write buffer
+     - ``fakeregfile_64x64`` (8.36 x 28.0)
+     - 2 per partition
+     - write lclk, read fclk
+     - 64 entries of 128 bits
+   * - Reorder buffer
+     - ``fakeregfile_128x64`` (8.36 x 33.6)
+     - 4 per partition
+     - write fclk, read lclk
+     - two banks of 128 lines of 128 bits, 16 lines per ID
+   * - Write combining
+     - ``fakeram7_64x256`` (33.25 x 46.8)
+     - 8 in the top
+     - fclk, one port
+     - per NoC port, ping and pong of 64 lines of 512 bits
+
+There are 56 macros. Each sits behind a wrapper (``atu_regfile_64x64``, ``atu_regfile_128x64``,
+``atu_ram_64x256``) and is simulated with a model of our own that has the LEF's pin names, because the kit's
+models have other ports or are empty. The macros have only a typical timing view. They are derated by 10%,
+and the figures that rest on them (macro paths, power, IR drop) are estimates.
+
+Budgets
+=======
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - lclk5 register to register
+     - 1,000 ps less 30 ps of setup uncertainty, with 5% derates (10% on the macros)
+   * - Link ports at the partition pins
+     - 40% of the link period outside (400 ps at Gen5, 800 ps at Gen4), so 600 ps and 1,200 ps inside less
+       uncertainty
+   * - Link ports at the top
+     - The top has no link-clock register. Its ``p<N>_`` link ports carry the same 40% and are checked by flat
+       timing across the hierarchy, with the strip's west edge at the top's west edge
+   * - Partition AXI pins
+     - Registered on both sides. The partition's constraints put 65% of the fclk period (591 ps) outside, which
+       leaves 318 ps from a port register to the pin or back, less 27 ps of uncertainty
+   * - Top side of the AXI pins
+     - The remaining 65% carries the top's wire of up to about 250 um, the fclk skew between the two registers
+       (at most 100 ps) and the uncertainty, so about 460 ps of wire and cell delay. Flat timing checks the whole
+       path
+   * - Partition register and scan pins
+     - 50% of the cclk or sclk period outside, far from binding
+   * - NoC ports
+     - 50% of the fclk period (455 ps) outside
+   * - Register port of the top
+     - 5 ns outside, against cclk
+   * - Crossings
+     - ``set_max_delay -ignore_clock_latency 0.9`` with ``set_false_path -hold`` on every crossing in every
+       mode
+   * - Port registers
+     - within 30 ps of their clock's mean arrival
+
+We split the AXI pins 35% to 65% because the partition's AXI logic stands at its east edge next to the pins,
+while the top's side must cross the channel and the logic column to ``u_noc0`` or ``u_noc1``, which are beside
+four strips and span about 240 um.
+
+A Gray count is safe only while its bits arrive within one period of the clock that launches them. The fastest
+source is fclk at 0.909 ns, so one bound of 0.9 ns serves all crossings in all modes. A bound of one
+destination period would allow 2 ns from fclk into lclk4 at Gen4, two source periods, and a count could then be
+sampled two steps off and release a read ahead of a write.
+
+Header path
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``atu_rx``
+     - input registers at the west pins
+   * - 1
+     - ``atu_rx``
+     - decode, header into the write or read header queue
+   * - 2
+     - ``atu_split``
+     - cut, one piece a cycle
+   * - 3
+     - ``atu_match``
+     - block address against 6 BARs and ``WINDOWS`` windows, one cycle, fixed
+   * - 4
+     - ``atu_xlate``
+     - lowest hit, offset add, 48-bit check
+   * - 5
+     - ``atu_cmd_cdc``, ``atu_order``
+     - write command FIFO, or read queue
+
+A header that finds the cutter free reaches the crossing in 6 link cycles, against the specification's 8.
+Later pieces of the same request follow one a cycle, and a read header waits while write headers are cut.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Path
+     - Rate
+   * - Link, each way, per port
+     - 128 bits at 1.0 GHz = 16 GB/s at Gen5
+   * - Partition AXI port, each channel
+     - 128 bits at 1.1 GHz = 17.6 GB/s, 91% busy at the link rate
+   * - NoC port, each way
+     - 512 bits at 1.1 GHz = 70.4 GB/s, of which four ports use 64 GB/s (91%)
+   * - Write-combining macro
+     - 64 GB/s in 32-byte words over two macros = 1.0 G words a second per macro = 0.91 per fclk cycle
+   * - NoC reads
+     - 64 GB/s in 64-byte reads = 0.91 AR and R beats a fclk cycle
+   * - Completions
+     - 17 beats for 256 bytes, 15.1 GB/s of read data at 100% of the beats
+
+Without assembly registers, four ports would give 3.64 W beats a fclk cycle (64 GB/s in 16-byte beats) against
+at most 2 masked beat writes into two macros, and each port would get about 55% of the link rate.
+
+The tracker holds 16 pieces of 256 bytes, 4 KB in flight, which is 256 link cycles of transmit data at Gen5. An
+entry is also held for its 17 transmit beats, both crossings and the spread of its four NoC reads, about 70
+ns together. The NoC round trip (AR to R at the NoC port) must therefore stay below about 200 fclk cycles
+(180 ns) for the transmit stream to stay full. Reads also wait at the fence for the writes before them, but they
+hold no tracker entry there.
+
+Throughput measurement
+======================
+
+Both figures come from the top-level bench, which drives all eight ports and both NoC ports.
+
+- ``FIGURE link_beats_pct``, run ``test=workload``. Each port's transaction layer keeps ``rx_valid`` high,
+  offering aligned 512-byte writes and 512-byte reads in turn to its windows (a read waits while
+  ``rx_np_ready`` is low), and keeps ``tx_ready`` high. The bench's NoC answers after 50 ns with 4 ns of jitter.
+  The bench counts, for each port and each direction, the beats transferred in a window of 2,000 ns that starts
+  1,000 ns after every port is ready. The figure is the lowest of the sixteen counts divided by the window's link
+  cycles, in percent rounded down. The specification requires 100. The run also gives the activity for power.
+- ``FIGURE read512_cycles``, run ``test=read512``. Aligned 512-byte reads, one at a time on an idle port with
+  ``tx_ready`` high, on ports 0, 3, 4, 7 and 0 again. For each read the bench counts link cycles from the first
+  beat of the first completion to the last beat of the second, both included, and the figure is the largest
+  count. The specification requires at most 34.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a 5:1 strip of about 255 x 51 um (13,000 um\ :sup:`2`), set at RTL freeze so that cells and
+macros fill 53% of the core. That is about 6,900 um\ :sup:`2`, of which the six macros take 1,590 um\ :sup:`2`,
+leaving about 5,300 um\ :sup:`2` for the estimated 26,000 cells (about 0.20 um\ :sup:`2` a cell). The strip is
+sized again from the synthesized area at RTL freeze.
+
+- Link pins and lclk (270 pins) are on the west short edge. AXI, fclk, cclk, register and scan pins (502) are on
+  the east short edge. Both fit the 51 um edge on M4 and M6 tracks (48 and 64 nm pitch).
+- Logic is placed in data-flow order from west to east. The receive and transmit registers come first, then
+  match, translation and cutter, the tracker and completion builder, the macro row at the link-to-fabric
+  boundary, and the fclk AXI logic at the east edge.
+- The six macros stand unmirrored (R0), flush with the south edge, pins facing west to the link logic. Each has a
+  placement-blocked pin channel of at most 12 um in front of it, so the row is at most 6 x (8.36 + 12) = 122 um
+  long.
+- The 502 east-edge nets then never cross the row. Only the fclk-side macro nets (about 440, the read side of the
+  write buffer and the write side of the reorder buffer) pass over it on M5 and M6, where the 33.6 um row height
+  gives 525 M6 tracks.
+- Signals route on M1 to M6.
+
+Top
+---
+
+- The eight strips are stacked north to south along the west (PHY) edge, port 0 at the north, with channels of
+  at most 12 um, which makes the stack 8 x 51 + 7 x 12 = 492 um tall.
+- East of the stack, a logic column holds ``u_noc0`` beside ports 0 to 3, the register port in the middle and
+  ``u_noc1`` beside ports 4 to 7.
+- The eight ``fakeram7_64x256`` stand in a column along the east edge (8 x 46.8 = 374 um), pins facing west, with
+  the NoC pins (2,462) behind them on the east edge.
+- The fclk spine runs north to south between the strips and the logic column.
+- Signals route on M1 to M7, and only M7 crosses a partition.
+
+Power
+-----
+
+- The partition has M1 rails and M5 and M6 straps, and the straps are its supply pins.
+- The top joins them with M7 straps and feeds an M8 and M9 mesh from bump points at a 50 um pitch.
+- The specification's 3% static IR drop per rail is shared as 1.0% in the partition and 2.0% in the top, since
+  the drops add. The partition takes the smaller share because M7 feeds its straps across its whole area and its
+  current runs only a short way down to the rails. The top's mesh carries the current of all eight partitions
+  and the macros from the bumps.
+- Macro power for the IR analysis is 2.0 mW per ``fakeregfile_128x64``, 1.2 mW per ``fakeregfile_64x64`` and 4.5
+  mW per ``fakeram7_64x256``, which is 10.4 mW of macros per partition and 36 mW in the top. These rest on the
+  typical-only models and are estimates.
+
+Sizing
+======
+
+The requirements estimate 26,000 cells per partition and 15,000 of the top's own. The assembly registers (8 x 512
+bits) and hold registers (8 x 384 bits) alone are about 7,200 flops, and the top may come out nearer 25,000. The
+first synthesis measures both, and this document is corrected then.
+
+``WINDOWS`` moves the size most. Each window adds about 130 flops of fields and enables, two 40-bit compares and a
+share of the offset select. The accepted range of 4 to 16 (planned 8) changes the partition by several thousand
+cells. Throughput does not change with ``WINDOWS``, because the match is one cycle for any count.
+
+Protocol models
+===============
+
+The ordering protocol and the read pipeline were model-checked in Murphi before their RTL was written.
+``make model`` builds each model with rumur, compiles the verifier with ``-O2 -mcx16``, runs it on two threads
+and fails on any error, on a verifier that cannot be built and on a run longer than 300 s.
+
+- The ordering model is the message model. It holds port 0 completely, the fabric side of port 1 as a single
+  writer, the ping and pong buffers of one NoC port, the NoC and the memory. Port 0 receives two posted writes to
+  one address and one read of it, in any order, and one link reset and one fabric reset can be asserted and
+  released at any point, overlapping too. Every hold and every group of pointers crosses with a delay of its
+  own. It checks that no read returns data older than the newest earlier write that no reset touched, that
+  writes are applied in order and never twice, that a CA goes only to a read that a fabric reset overlapped,
+  that no message arrives in a state that does not expect it, that both sides' ends are clear when a handshake
+  ends, and that every state can reach idle with no request open.
+- The pipeline model is clocked, one rule per lclk edge and one per fclk edge, with every input chosen freely at
+  every edge, a synchronizer's late resolution included. It holds two tracker entries, two requests of two
+  pieces each with two R beats per hit piece, a read queue of two, the read command FIFO, the reorder lines,
+  the ID FIFO and the completion sender, with only the plan's stall (allocation waits for the next entry in
+  ring order) and its bypass (completions back to back). It checks ownership of entries, the data of every beat
+  sent, completion order, the discard rule and the UR, CA and SC status, and that every piece can end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 14 16 14
+
+   * - Model
+     - Size
+     - States
+     - Run time
+     - Result
+   * - ordering
+     - 2 writes, 1 read, 2 ports, 1 link and 1 fabric reset
+     - 9,128,255
+     - 180 to 200 s
+     - no error
+   * - pipeline
+     - 2 entries, 4 pieces in 2 requests, 2 beats
+     - 9,208
+     - under 1 s
+     - no error
+
+The ordering model is near the five-minute limit, so any growth of it needs a cut elsewhere. Each check was
+shown able to fail by a one- or two-line change of a scratch copy (a read cut past a waiting write, lines that
+close only when full, a swap that leaves lines open, a flush that drops a TLP in progress, RUN without the empty
+check, no discard after a failure, allocation without a free entry, an ID FIFO push one beat early), and every
+one gave an error.
+
+The models found these faults, now fixed in this document:
+
+- The contract's handshake deadlocked when a side missed a short hold pulse, with a fabric reset alone and with
+  overlapping resets. A 0.909 ns pulse of fclk is missed outright by lclk4. Holds are now low in reset, every
+  level lasts the minimum hold time and L lowers its hold first.
+- Clearing a side's crossing ends at its reset let the other side run with a stale pointer copy, and a Gray
+  count cleared in one step can be caught as any mix of old and new bits. The ends are now kept at reset and
+  cleared in HOLD.
+- A fabric-caused flush in mid-TLP left the rest of a write to arrive without its header. The TLP in progress is
+  now taken to its end and dropped.
+- With holds low in reset, a reset of one side in mid-handshake looked like a release. RUN now requires every
+  FIFO to read empty.
+- A read cut while a write piece waited at the cutter passed that write. Write priority is now strict.
+- Review finding R1 was confirmed, with a lone write then a read and with a swap that left another port's line
+  open. The fix as specified passes.
+
+The pipeline model found no fault once two decisions were taken: the read command FIFO and the ID FIFO have no
+full flag, and an entry freed in a cycle is allocated at the earliest in the next.
+
+The models leave out addresses, translation, windows, byte enables, strobes and lane realignment, merging and
+the 4 KB cut at the NoC, the read header queue and ``rx_np_ready``, the top's 64-byte read split and the NoC's
+interleaving, the register reset, the rate switch and the register port. A model holds one reset of each domain,
+one read in the message model and two tracker entries. The sixteen entries and the wrap of the 8-bit counts are
+argued in this document, not checked. Metastability is a delay of any length in the message model and a first
+stage that resolves one cycle late in the pipeline model, so the minimum hold and settling times are guards in
+the models and rest on the arithmetic above and on the crossing bound in the constraints.
+
+Status of the figures
+=====================
+
+Apart from the model runs above, the figures in this document are derived from the requirements, the kit's LEF and
+the arithmetic shown. None is measured yet. Measured figures (cell counts, timing, utilization, IR drop, the two
+bench figures) are recorded in the run records with the run that made them.
