@@ -56,21 +56,20 @@ module atu_noc (
   input  logic [1:0]          noc_rresp
 );
 
-  localparam int SLOTS = 4;             // NoC bursts per partition in one buffer
-  localparam int FLAGS = 16;            // NoC write bursts in flight per partition
+  localparam int QUEUE = 20;                // NoC write bursts queued for the drain
+  localparam int QUEUE_BITS = $clog2(QUEUE);
+  localparam int BURST_LIMIT = QUEUE - 4;   // NoC bursts started in the filling buffer; three more may start at once
+  localparam int FLAGS = 16;                // NoC write bursts in flight per partition
 
-  // One NoC write burst as the drain sends it
+  // One NoC write burst
   typedef struct packed {
-    logic [1:0]  part;
-    logic [3:0]  line;                  // first line in the partition's region
-    logic [2:0]  lines_m1;
-    logic [1:0]  low;                   // first quarter of the first line
-    logic [1:0]  high;                  // last quarter of the last line
-    logic        head;
-    logic [15:0] head_strb;
-    logic        tail;
-    logic [15:0] tail_strb;
-  } job_t;
+    logic        buffer;
+    logic [1:0]  lines_m1;
+    logic [1:0]  low;                       // quarter of the first beat
+    logic [1:0]  high;                      // quarter of the last beat
+    logic [15:0] first_strb;
+    logic [15:0] last_strb;
+  } burst_t;
 
   function automatic logic [1:0] next_in_turn(input logic [3:0] request, input logic [1:0] last);
     logic       found;
@@ -95,12 +94,12 @@ module atu_noc (
   logic [3:0]            aw_take;
   logic [3:0]            beat;
   logic [3:0]            beat_last;
+  logic [3:0]            cur_load;
   logic [3:0]            cur_valid;
   logic [3:0]            cur_valid_d;
-  logic [3:0]            cur_first;
-  logic [3:0]            cur_first_d;
-  logic [3:0][47:4]      cur_addr;
-  logic [3:0][47:4]      cur_addr_d;
+  logic [3:0][47:8]      cur_block;     // 256-byte block of the burst
+  logic [3:0][3:0]       cur_beat;      // beat expected next, within the block
+  logic [3:0][3:0]       cur_beat_d;
   logic [3:0][3:0]       cur_left;      // beats after the expected one
   logic [3:0][3:0]       cur_left_d;
   logic [3:0]            next_valid;
@@ -111,107 +110,107 @@ module atu_noc (
   logic [3:0]            wready_q;
   logic [3:0]            wready_d;
 
-  // Assembly registers, one line per partition
-  logic [3:0][3:0][127:0] assembly;
+  // Half-line assembly registers
+  logic [3:0][127:0]     even_quarter;
+  logic [3:0][127:0]     odd_quarter;
 
   // Lines and NoC bursts of the filling buffer
   logic                  fill;          // buffer that takes writes, the other drains
   logic                  fill_d;
+  logic                  drain;
+  logic                  swap;
   logic                  has_closed;    // the filling buffer holds a closed line
   logic                  has_closed_d;
-  logic                  swap;
   logic [3:0]            line_open;
   logic [3:0]            line_open_d;
   logic [3:0][3:0]       line_index;
   logic [3:0][3:0]       line_index_d;
   logic [3:0][4:0]       lines_used;
   logic [3:0][4:0]       lines_used_d;
-  logic [3:0]            slot_open;
-  logic [3:0]            slot_open_d;
-  logic [3:0][1:0]       slot_index;
-  logic [3:0][1:0]       slot_index_d;
-  logic [3:0][3:0]       slot_beats;    // beats of the open NoC burst, less one
-  logic [3:0][3:0]       slot_beats_d;
-  logic [1:0][3:0][2:0]  slots_used;
-  logic [1:0][3:0][2:0]  slots_used_d;
+  logic [3:0]            half_open;
+  logic [3:0]            half_open_d;
+  logic [3:0]            job_open;
+  logic [3:0]            job_open_d;
+  logic [3:0]            job_start;
+  logic [3:0]            job_close;
+  logic [3:0][1:0]       job_first;     // first line of the burst within the block
+  logic [3:0][1:0]       job_low;
+  logic [3:0][15:0]      job_first_strb;
 
-  // Half lines waiting for a macro word write
-  logic [3:0][1:0]       open_half;
-  logic [3:0][1:0]       open_half_d;
-  logic [3:0][1:0]       pending;
-  logic [3:0][1:0]       pending_d;
-  logic [3:0][1:0]       pending_buffer;
-  logic [3:0][1:0]       pending_buffer_d;
-  logic [3:0][1:0][3:0]  pending_line;
-  logic [3:0][1:0][3:0]  pending_line_d;
+  // Half lines waiting for a macro word write, at most one per partition
+  logic [3:0]            pend_valid;
+  logic [3:0]            pend_valid_d;
+  logic [3:0]            pend_column;
+  logic [3:0]            pend_column_d;
+  logic [3:0]            pend_buffer;
+  logic [3:0]            pend_buffer_d;
+  logic [3:0][3:0]       pend_line;
+  logic [3:0][3:0]       pend_line_d;
+  logic                  pend_to_drain;
 
   // Word write grants, one per macro column, used in the next cycle
   logic [1:0]            grant_valid;
   logic [1:0]            grant_valid_d;
   logic [1:0][1:0]       grant_part;
   logic [1:0][1:0]       grant_part_d;
-  logic [1:0][3:0]       writing;       // [column][partition], this cycle
+  logic [1:0][3:0]       grant_select;  // one-hot copy of the grants
+  logic [1:0][3:0]       grant_select_d;
+  logic [1:0]            write_buffer;
+  logic [1:0][3:0]       write_line;
+  logic [3:0]            granted_next;
+  logic [3:0]            written;
 
-  // Slot table: [buffer][partition][slot]
-  logic [1:0][3:0][3:0]        open_enable;
-  logic [1:0][3:0][3:0]        close_enable;
-  logic [3:0][3:0]             close_beats;
-  logic [3:0]                  close_tail;
-  logic [1:0][3:0][3:0][47:4]  slot_addr;
-  logic [1:0][3:0][3:0]        slot_head;
-  logic [1:0][3:0][3:0][15:0]  slot_head_strb;
-  logic [1:0][3:0][3:0][3:0]   slot_count;
-  logic [1:0][3:0][3:0]        slot_tail;
-  logic [1:0][3:0][3:0][15:0]  slot_tail_strb;
+  // Closed NoC bursts waiting for the queue
+  logic [3:0]            stage_valid;
+  logic [3:0]            stage_valid_d;
+  burst_t [3:0]          stage_burst;
+  burst_t [3:0]          stage_burst_d;
+  logic [3:0][47:6]      stage_addr;
+  logic [3:0][47:6]      stage_addr_d;
+  logic [3:0]            stage_tail;    // last NoC burst of its partition burst
+  logic [3:0]            stage_tail_d;
+  logic [3:0]            pushed;
+  logic                  swap_blocked;
 
-  // DRAIN STATE
+  // Burst queue, in NoC AW order
+  logic [QUEUE-1:0][1:0] queue_part;
+  burst_t [QUEUE-1:0]    queue_burst;
+  logic [QUEUE-1:0]      queue_head;    // one-hot
+  logic [QUEUE-1:0]      queue_tail;    // one-hot
+  logic [QUEUE_BITS:0]   queue_count;
+  logic                  push;
+  logic [1:0]            push_part;
+  logic [1:0]            push_turn;
+  logic [3:0]            push_request;
+  burst_t                push_burst;
+  logic [47:6]           push_addr;
+  logic [1:0][5:0]       jobs;          // closed and not yet read, per buffer
+  logic [1:0][5:0]       jobs_d;
 
-  logic                  drain;
-  logic [3:0][2:0]       drain_slot;
-  logic [3:0][2:0]       drain_slot_d;
-  logic [3:0][3:0]       drain_line;
-  logic [3:0][3:0]       drain_line_d;
-  logic                  drain_done;
-  logic                  drain_blocked;
-
-  // Address issue
-  logic [1:0]            aw_turn;
-  logic [3:0]            aw_request;
-  logic [1:0]            aw_part;
-  logic                  aw_issue;
-  logic                  aw_free;
-  logic [47:4]           aw_slot_addr;
-  logic [3:0]            aw_slot_count;
-  logic [1:0]            aw_low;
-  logic [3:0]            aw_end;
-  job_t                  aw_job;
+  // NoC write address
   logic                  noc_awvalid_q;
-  logic [47:6]           noc_awaddr_q;
-  logic [2:0]            noc_awlen_q;
+  logic [47:6]           noc_awaddr_n;
+  logic [1:0]            noc_awlen_q;
   logic [1:0]            noc_awpart_q;
 
-  // Job queue between address issue and line reads
-  job_t [1:0]            job;
-  logic                  job_head;
-  logic [1:0]            job_count;
-  job_t                  job_now;
-  logic [2:0]            job_line;
-  logic                  job_pop;
-
-  // Line reads and the NoC write data register
+  // Drain: line reads, the macro output and a skid register
+  logic [1:0]            head_part;
+  burst_t                head;
+  logic [3:0][3:0]       drain_line;    // next line to read, per partition
+  logic [3:0]            head_line;
   logic                  read_issue;
   logic                  read_last;
-  logic [3:0][15:0]      quarter_strb;
+  logic [1:0]            read_line;
   logic [5:0]            read_addr;
-  logic                  read_valid;
-  logic [63:0]           read_strb;
-  logic                  read_final;
-  logic                  w_free;
-  logic                  w_load;
-  logic                  noc_wvalid_q;
-  logic [511:0]          noc_wdata_q;
-  logic [63:0]           noc_wstrb_q;
-  logic                  noc_wlast_q;
+  logic [3:0][15:0]      read_strb;
+  logic                  pop;
+  logic                  line_valid;    // a line read waits at the macro outputs
+  logic [63:0]           line_strb;
+  logic                  line_final;
+  logic                  skid_valid;
+  logic [511:0]          skid_data;
+  logic [63:0]           skid_strb_n;
+  logic                  skid_final;
 
   // Macro ports: [buffer][column]
   logic [1:0][1:0]       ram_ce;
@@ -219,8 +218,6 @@ module atu_noc (
   logic [1:0][1:0][5:0]  ram_addr;
   logic [1:0][255:0]     ram_wdata;
   logic [1:0][1:0][255:0] ram_rdata;
-  logic [1:0][5:0]       write_addr;
-  logic [1:0]            write_buffer;
 
   // WRITE RESPONSE STATE
 
@@ -228,7 +225,6 @@ module atu_noc (
   logic [3:0][3:0]       flag_write;
   logic [3:0][3:0]       flag_read;
   logic [3:0][4:0]       flag_count;
-  logic [3:0]            flag_room;
   logic                  b_take;
   logic [1:0]            b_part;
   logic                  b_flag;
@@ -246,16 +242,18 @@ module atu_noc (
   logic [3:0]            ar_take;
   logic [3:0]            ar_valid;
   logic [3:0]            ar_valid_d;
-  logic [3:0][47:6]      ar_line;
+  logic [3:0][47:8]      ar_block;
+  logic [3:0][1:0]       ar_line;       // line within the block
   logic [3:0][3:0]       ar_id;
-  logic [3:0][2:0]       ar_left;       // NoC reads still to issue, less one
+  logic [3:0]            ar_pick;
+  logic [3:0][1:0]       ar_left;       // NoC reads still to issue, less one
   logic [3:0]            arready_q;
   logic [1:0]            ar_turn;
   logic                  ar_free;
   logic                  ar_issue;
   logic [1:0]            ar_part;
   logic                  noc_arvalid_q;
-  logic [47:6]           noc_araddr_q;
+  logic [47:6]           noc_araddr_n;
   logic [5:0]            noc_arid_q;
 
   // Per partition and ARID: first quarter of the next line and beats left, less one
@@ -275,177 +273,243 @@ module atu_noc (
 
   // Move into a hold register
   logic                  transfer;
+  logic                  xfer_direct;   // the first quarter goes straight to the R register
   logic [1:0]            xfer_low;
   logic [3:0]            xfer_left;
   logic [1:0]            xfer_room;
   logic [1:0]            xfer_count_m1;
   logic                  xfer_last;
-  logic [127:0]          xfer_quarter;
+  logic [3:0]            xfer_select;   // quarter of the input register, one-hot
+  logic [15:0]           read_entry;    // read table entry of the input register, one-hot
+  logic [127:0]          first_quarter; // shared source of the R registers
 
-  // Hold and partition R registers
-  logic [3:0][2:0]       hold_count;
+  // Hold registers, the shared quarter-0 register and the partition R registers
+  logic [3:0][2:0]       hold_count;    // quarters still to send
   logic [3:0][2:0]       hold_count_d;
-  logic [3:0][1:0]       hold_next;
+  logic [3:0][3:0]       hold_select;   // quarter to send next, one-hot; 0 is the shared register
   logic [3:0]            hold_last;
   logic [3:0][3:0]       hold_id;
   logic [3:0][1:0]       hold_resp;
+  logic                  zero_valid;    // quarter 0 of a line whose partition was not ready
+  logic                  zero_valid_d;
+  logic                  zero_read;
+  logic [127:0]          zero_data_n;
   logic [3:0]            r_free;
   logic [3:0]            r_load;
   logic [3:0]            r_from_rin;
+  logic [3:0]            r_first;       // the R register loads from the shared source
   logic [3:0]            rvalid_q;
   logic [3:0][127:0]     r_data;
   logic [3:0]            r_last;
   logic [3:0][3:0]       r_id;
   logic [3:0][1:0]       r_resp;
 
-  // WRITE INTAKE AND LINE FILLING
+  // WRITE INTAKE
 
   assign drain = ~fill;
 
   always_comb begin
-    logic [1:0]  quarter;
-    logic        cur_load;
-    logic        new_line;
-    logic        new_slot;
-    logic [3:0]  line;
-    logic [1:0]  slot;
-    logic [3:0]  beats;
-    logic        line_closes;
-    logic        closing;
-    logic        here;
-    logic        next_half;
-    logic        half_ready;
-    logic        line_ready;
-    logic        slot_ready;
-
-    swap = drain_done & has_closed;
-    fill_d = swap ? drain : fill;
-    has_closed_d = has_closed;
-    slots_used_d = slots_used;
-    open_enable = '0;
-    close_enable = '0;
-
     for (int p = 0; p < 4; p++) begin
       aw_take[p] = part_awvalid[p] & awready_q[p];
       beat[p] = part_wvalid[p] & wready_q[p];
       beat_last[p] = cur_left[p] == 4'd0;
-      quarter = cur_addr[p][5:4];
-
-      // Burst registers
-      cur_load = ~cur_valid[p] | (beat[p] & beat_last[p]);
-      cur_valid_d[p] = cur_valid[p];
-      cur_first_d[p] = cur_first[p];
-      cur_addr_d[p] = cur_addr[p];
-      cur_left_d[p] = cur_left[p];
-      next_valid_d[p] = next_valid[p];
-      if (cur_load && next_valid[p]) begin
-        cur_valid_d[p] = 1'b1;
-        cur_first_d[p] = 1'b1;
-        cur_addr_d[p] = next_addr[p];
+      cur_load[p] = ~cur_valid[p] | (beat[p] & beat_last[p]);
+      cur_valid_d[p] = ~cur_load[p] | next_valid[p];
+      next_valid_d[p] = (next_valid[p] & ~cur_load[p]) | aw_take[p];
+      if (cur_load[p]) begin
+        cur_beat_d[p] = next_addr[p][7:4];
         cur_left_d[p] = next_len[p];
-        next_valid_d[p] = aw_take[p];
-      end else if (cur_load) begin
-        cur_valid_d[p] = aw_take[p];
-        cur_first_d[p] = 1'b1;
-        cur_addr_d[p] = part_awaddr[p];
-        cur_left_d[p] = part_awlen[p];
       end else begin
-        if (beat[p]) begin
-          cur_first_d[p] = 1'b0;
-          // A burst never crosses 4 KB, so only the page offset counts.
-          cur_addr_d[p] = {cur_addr[p][47:12], cur_addr[p][11:4] + 8'd1};
-          cur_left_d[p] = cur_left[p] - 4'd1;
-        end
-        next_valid_d[p] = next_valid[p] | aw_take[p];
+        cur_beat_d[p] = cur_beat[p] + {3'd0, beat[p]};
+        cur_left_d[p] = cur_left[p] - {3'd0, beat[p]};
       end
-
-      // Line and NoC burst of this beat
-      new_line = ~line_open[p];
-      new_slot = ~slot_open[p];
-      line = new_line ? lines_used[p][3:0] : line_index[p];
-      slot = new_slot ? slots_used[fill][p][1:0] : slot_index[p];
-      beats = new_slot ? 4'd0 : slot_beats[p] + 4'd1;
-      line_closes = quarter == 2'd3 || beat_last[p];
-
-      line_open_d[p] = line_open[p];
-      line_index_d[p] = line_index[p];
-      lines_used_d[p] = lines_used[p];
-      slot_open_d[p] = slot_open[p];
-      slot_index_d[p] = slot_index[p];
-      slot_beats_d[p] = slot_beats[p];
-      close_beats[p] = slot_beats[p];
-      close_tail[p] = 1'b0;
-      if (beat[p]) begin
-        line_open_d[p] = ~line_closes;
-        line_index_d[p] = line;
-        lines_used_d[p] = lines_used[p] + {4'd0, new_line};
-        slot_open_d[p] = ~beat_last[p];
-        slot_index_d[p] = slot;
-        slot_beats_d[p] = beats;
-        slots_used_d[fill][p] = slots_used[fill][p] + {2'd0, new_slot};
-        close_beats[p] = beats;
-        close_tail[p] = beat_last[p];
-        open_enable[fill][p][slot] = new_slot;
-        close_enable[fill][p][slot] = beat_last[p] | swap;
-        if (line_closes)
-          has_closed_d = 1'b1;
-      end else if (swap && slot_open[p]) begin
-        close_enable[fill][p][slot_index[p]] = 1'b1;
-      end
-
-      // Every open line and NoC burst of the filling buffer closes at a swap.
-      if (swap) begin
-        line_open_d[p] = 1'b0;
-        lines_used_d[p] = '0;
-        slot_open_d[p] = 1'b0;
-      end
-
-      // Half lines
-      for (int s = 0; s < 2; s++) begin
-        here = beat[p] && quarter[1] == s[0];
-        closing = (here && (quarter[0] || beat_last[p] || swap)) || (swap && open_half[p][s]);
-        open_half_d[p][s] = (open_half[p][s] | here) & ~closing;
-        pending_d[p][s] = (pending[p][s] & ~writing[s][p]) | closing;
-        pending_buffer_d[p][s] = closing ? fill : pending_buffer[p][s];
-        pending_line_d[p][s] = pending_line[p][s];
-        if (closing)
-          pending_line_d[p][s] = here ? line : line_index[p];
-      end
-    end
-
-    if (swap) begin
-      has_closed_d = 1'b0;
-      slots_used_d[drain] = '0;
-    end
-
-    // Word write grants for the next cycle
-    for (int s = 0; s < 2; s++) begin
-      logic [3:0] request;
-      for (int p = 0; p < 4; p++)
-        request[p] = pending_d[p][s];
-      grant_valid_d[s] = |request;
-      grant_part_d[s] = next_in_turn(request, grant_part[s]);
-    end
-
-    // Registered ready: the next beat must find its half free or being written
-    for (int p = 0; p < 4; p++) begin
-      next_half = cur_addr_d[p][5];
-      half_ready = ~pending_d[p][next_half] | (grant_valid_d[next_half] & grant_part_d[next_half] == 2'(p));
-      line_ready = line_open_d[p] | ~lines_used_d[p][4];
-      slot_ready = slot_open_d[p] | slots_used_d[fill_d][p] != 3'(SLOTS);
-      wready_d[p] = cur_valid_d[p] & half_ready & line_ready & slot_ready;
     end
   end
 
-  // Macro column writes of this cycle
+  // Registers that feed a pin or another register directly are kept inverted.
+  // The kit's flops have only a QN output, so each bit then needs no inverter.
+  for (genvar p = 0; p < 4; p++) begin : g_intake
+    logic        block_clk;
+    logic        next_clk;
+    logic [47:8] block_n;
+    logic [47:4] addr;
+    logic [3:0]  len;
+
+    atu_clock_gate u_block_gate (
+      .clk     (clk),
+      .enable  (cur_load[p]),
+      .scan_en (scan_en),
+      .gclk    (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      block_n <= ~next_addr[p][47:8];
+    end
+
+    assign cur_block[p] = ~block_n;
+
+    atu_clock_gate u_next_gate (
+      .clk     (clk),
+      .enable  (aw_take[p]),
+      .scan_en (scan_en),
+      .gclk    (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      addr <= part_awaddr[p];
+      len <= part_awlen[p];
+    end
+
+    assign next_addr[p] = addr;
+    assign next_len[p] = len;
+  end
+
+  // ASSEMBLY REGISTERS
+  // A half line is one macro word: even quarters in bits 127:0, odd quarters in 255:128.
+  for (genvar p = 0; p < 4; p++) begin : g_assembly
+    logic         even_clk;
+    logic         odd_clk;
+    logic [127:0] even;
+    logic [127:0] odd;
+
+    atu_clock_gate u_even_gate (
+      .clk     (clk),
+      .enable  (beat[p] & ~cur_beat[p][0]),
+      .scan_en (scan_en),
+      .gclk    (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even <= part_wdata[p];
+    end
+
+    atu_clock_gate u_odd_gate (
+      .clk     (clk),
+      .enable  (beat[p] & cur_beat[p][0]),
+      .scan_en (scan_en),
+      .gclk    (odd_clk)
+    );
+
+    always_ff @(posedge odd_clk) begin
+      odd <= part_wdata[p];
+    end
+
+    assign even_quarter[p] = even;
+    assign odd_quarter[p] = odd;
+  end
+
+  // SWAP
+  // A swap closes every open NoC burst into its staging register, so it waits
+  // while a partition that may still take beats has one staged.
+  always_comb begin
+    swap_blocked = |(stage_valid & (job_open | cur_valid));
+    swap = jobs[drain] == 6'd0 && !(line_valid && skid_valid) && has_closed && !swap_blocked;
+    fill_d = swap ? drain : fill;
+  end
+
+  // LINES, HALF LINES AND NOC BURSTS
+  always_comb begin
+    logic [1:0] quarter;
+    logic [3:0] line;
+    logic [3:0] last_beat;
+    logic [1:0] first_line;
+    logic       line_closes;
+    logic       half_close;
+    logic [2:0] closes;
+
+    has_closed_d = has_closed;
+    closes = '0;
+    for (int p = 0; p < 4; p++) begin
+      quarter = cur_beat[p][1:0];
+      line = line_open[p] ? line_index[p] : lines_used[p][3:0];
+      last_beat = beat[p] ? cur_beat[p] : cur_beat[p] - 4'd1;
+      line_closes = beat[p] & (quarter == 2'd3 | beat_last[p]);
+      half_close = (beat[p] & (quarter[0] | beat_last[p])) | (swap & (half_open[p] | beat[p]));
+      job_start[p] = beat[p] & ~job_open[p];
+      job_close[p] = (beat[p] & beat_last[p]) | (swap & (job_open[p] | beat[p]));
+      closes = closes + {2'd0, job_close[p]};
+      if (line_closes)
+        has_closed_d = 1'b1;
+
+      // Lines of the filling buffer
+      line_open_d[p] = ~swap & (beat[p] ? ~line_closes : line_open[p]);
+      line_index_d[p] = beat[p] ? line : line_index[p];
+      lines_used_d[p] = swap ? 5'd0 : lines_used[p] + {4'd0, beat[p] & ~line_open[p]};
+      half_open_d[p] = (half_open[p] | beat[p]) & ~half_close;
+      job_open_d[p] = ~swap & (beat[p] ? ~beat_last[p] : job_open[p]);
+
+      // Half line for a word write
+      pend_valid_d[p] = half_close | (pend_valid[p] & ~written[p]);
+      pend_column_d[p] = half_close ? last_beat[1] : pend_column[p];
+      pend_buffer_d[p] = half_close ? fill : pend_buffer[p];
+      pend_line_d[p] = half_close ? (beat[p] ? line : line_index[p]) : pend_line[p];
+
+      // NoC burst as it closes
+      first_line = job_start[p] ? cur_beat[p][3:2] : job_first[p];
+      stage_burst_d[p].buffer = fill;
+      stage_burst_d[p].lines_m1 = last_beat[3:2] - first_line;
+      stage_burst_d[p].low = job_start[p] ? quarter : job_low[p];
+      stage_burst_d[p].high = last_beat[1:0];
+      stage_burst_d[p].first_strb = job_start[p] ? part_wstrb[p] : job_first_strb[p];
+      stage_burst_d[p].last_strb = beat[p] ? part_wstrb[p] : 16'hffff;
+      stage_addr_d[p] = {cur_block[p], first_line};
+      stage_tail_d[p] = beat[p] & beat_last[p];
+      stage_valid_d[p] = job_close[p] | (stage_valid[p] & ~pushed[p]);
+    end
+
+    if (swap)
+      has_closed_d = 1'b0;
+
+    jobs_d = jobs;
+    jobs_d[fill] = jobs[fill] + {3'd0, closes};
+    jobs_d[drain] = jobs[drain] - {5'd0, pop};
+  end
+
+  // Word write grants for the next cycle. Writes into the draining buffer go
+  // first, because they hold up its line reads.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
+      logic [3:0] request;
+      logic [3:0] urgent;
+      for (int p = 0; p < 4; p++) begin
+        request[p] = pend_valid_d[p] & (pend_column_d[p] == s[0]);
+        urgent[p] = request[p] & (pend_buffer_d[p] != fill_d);
+      end
+      grant_valid_d[s] = |request;
+      grant_part_d[s] = next_in_turn(|urgent ? urgent : request, grant_part[s]);
       for (int p = 0; p < 4; p++)
-        writing[s][p] = grant_valid[s] && grant_part[s] == 2'(p);
-      write_buffer[s] = pending_buffer[grant_part[s]][s];
-      write_addr[s] = {grant_part[s], pending_line[grant_part[s]][s]};
-      ram_wdata[s] = {assembly[grant_part[s]][2*s+1], assembly[grant_part[s]][2*s]};
+        grant_select_d[s][p] = grant_valid_d[s] && grant_part_d[s] == 2'(p);
     end
+    for (int p = 0; p < 4; p++)
+      granted_next[p] = grant_valid_d[pend_column_d[p]] && grant_part_d[pend_column_d[p]] == 2'(p);
+  end
+
+  // Registered ready: the next beat needs its assembly half free or being
+  // written, a line to go to and, if it ends the burst, a staging register.
+  // A new NoC burst waits while the filling buffer holds its share of bursts,
+  // so the partitions pause between bursts rather than within them.
+  always_comb begin
+    logic       slot_ok;
+    logic       line_ok;
+    logic       close_ok;
+    logic       start_ok;
+    logic [5:0] started;
+    started = jobs_d[fill_d];
+    for (int p = 0; p < 4; p++)
+      started = started + {5'd0, job_open_d[p]};
+    for (int p = 0; p < 4; p++) begin
+      slot_ok = ~pend_valid_d[p] | granted_next[p];
+      line_ok = line_open_d[p] | ~lines_used_d[p][4];
+      close_ok = cur_left_d[p] != 4'd0 || !stage_valid_d[p];
+      start_ok = job_open_d[p] || started < 6'(BURST_LIMIT);
+      wready_d[p] = cur_valid_d[p] & slot_ok & line_ok & close_ok & start_ok;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      written[p] = grant_select[0][p] | grant_select[1][p];
+    pend_to_drain = |(pend_valid & (pend_buffer ^ {4{fill}}));
   end
 
   always_ff @(posedge clk) begin
@@ -458,12 +522,14 @@ module atu_noc (
       has_closed <= 1'b0;
       line_open <= '0;
       lines_used <= '0;
-      slot_open <= '0;
-      slots_used <= '0;
-      open_half <= '0;
-      pending <= '0;
+      half_open <= '0;
+      job_open <= '0;
+      pend_valid <= '0;
       grant_valid <= '0;
       grant_part <= '0;
+      grant_select <= '0;
+      stage_valid <= '0;
+      jobs <= '0;
     end else begin
       cur_valid <= cur_valid_d;
       next_valid <= next_valid_d;
@@ -473,28 +539,29 @@ module atu_noc (
       has_closed <= has_closed_d;
       line_open <= line_open_d;
       lines_used <= lines_used_d;
-      slot_open <= slot_open_d;
-      slots_used <= slots_used_d;
-      open_half <= open_half_d;
-      pending <= pending_d;
+      half_open <= half_open_d;
+      job_open <= job_open_d;
+      pend_valid <= pend_valid_d;
       grant_valid <= grant_valid_d;
       grant_part <= grant_part_d;
+      grant_select <= grant_select_d;
+      stage_valid <= stage_valid_d;
+      jobs <= jobs_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    cur_first <= cur_first_d;
-    cur_addr <= cur_addr_d;
+    cur_beat <= cur_beat_d;
     cur_left <= cur_left_d;
     line_index <= line_index_d;
-    slot_index <= slot_index_d;
-    slot_beats <= slot_beats_d;
-    pending_buffer <= pending_buffer_d;
-    pending_line <= pending_line_d;
+    pend_column <= pend_column_d;
+    pend_buffer <= pend_buffer_d;
+    pend_line <= pend_line_d;
     for (int p = 0; p < 4; p++) begin
-      if (aw_take[p]) begin
-        next_addr[p] <= part_awaddr[p];
-        next_len[p] <= part_awlen[p];
+      if (job_start[p]) begin
+        job_first[p] <= cur_beat[p][3:2];
+        job_low[p] <= cur_beat[p][1:0];
+        job_first_strb[p] <= part_wstrb[p];
       end
     end
   end
@@ -502,134 +569,66 @@ module atu_noc (
   assign part_awready = awready_q;
   assign part_wready = wready_q;
 
-  // ASSEMBLY REGISTERS
-  for (genvar p = 0; p < 4; p++) begin : g_assembly
-    for (genvar k = 0; k < 4; k++) begin : g_quarter
-      logic         gated_clk;
-      logic [127:0] data;
+  // STAGING REGISTERS
+  for (genvar p = 0; p < 4; p++) begin : g_stage
+    logic        gated_clk;
+    burst_t      burst;
+    logic [47:6] addr;
+    logic        tail;
 
-      atu_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (beat[p] && cur_addr[p][5:4] == 2'(k)),
-        .scan_en (scan_en),
-        .gclk    (gated_clk)
-      );
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (job_close[p]),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
 
-      always_ff @(posedge gated_clk) begin
-        data <= part_wdata[p];
-      end
-
-      assign assembly[p][k] = data;
+    always_ff @(posedge gated_clk) begin
+      burst <= stage_burst_d[p];
+      addr <= stage_addr_d[p];
+      tail <= stage_tail_d[p];
     end
+
+    assign stage_burst[p] = burst;
+    assign stage_addr[p] = addr;
+    assign stage_tail[p] = tail;
   end
 
-  // SLOT TABLE
-  for (genvar b = 0; b < 2; b++) begin : g_slot_buffer
-    for (genvar p = 0; p < 4; p++) begin : g_slot_part
-      for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-        logic        open_clk;
-        logic        close_clk;
-        logic [47:4] addr;
-        logic        head;
-        logic [15:0] head_strb;
-        logic [3:0]  count;
-        logic        tail;
-        logic [15:0] tail_strb;
-
-        atu_clock_gate u_open_gate (
-          .clk     (clk),
-          .enable  (open_enable[b][p][k]),
-          .scan_en (scan_en),
-          .gclk    (open_clk)
-        );
-
-        atu_clock_gate u_close_gate (
-          .clk     (clk),
-          .enable  (close_enable[b][p][k]),
-          .scan_en (scan_en),
-          .gclk    (close_clk)
-        );
-
-        always_ff @(posedge open_clk) begin
-          addr <= cur_addr[p];
-          head <= cur_first[p];
-          head_strb <= part_wstrb[p];
-        end
-
-        always_ff @(posedge close_clk) begin
-          count <= close_beats[p];
-          tail <= close_tail[p];
-          tail_strb <= part_wstrb[p];
-        end
-
-        assign slot_addr[b][p][k] = addr;
-        assign slot_head[b][p][k] = head;
-        assign slot_head_strb[b][p][k] = head_strb;
-        assign slot_count[b][p][k] = count;
-        assign slot_tail[b][p][k] = tail;
-        assign slot_tail_strb[b][p][k] = tail_strb;
-      end
-    end
-  end
-
-  // DRAIN: NOC WRITE ADDRESS
-
+  // BURST QUEUE AND NOC WRITE ADDRESS
+  // A burst is queued and its AW issued in one step, so the drain sends W beats
+  // in AW order. Bursts of the draining buffer are queued before any of the
+  // filling buffer.
   always_comb begin
-    logic [1:0] slot;
-
+    logic [3:0] older;
+    for (int p = 0; p < 4; p++)
+      older[p] = stage_valid[p] & (stage_burst[p].buffer != fill);
+    for (int p = 0; p < 4; p++)
+      push_request[p] = (|older ? older[p] : stage_valid[p]) & ~flag_count[p][4];
+    push_part = next_in_turn(push_request, push_turn);
+    push = |push_request && (!noc_awvalid_q || noc_awready) && queue_count != (QUEUE_BITS+1)'(QUEUE);
+    push_burst = '0;
+    push_addr = '0;
     for (int p = 0; p < 4; p++) begin
-      flag_room[p] = ~flag_count[p][4];
-      aw_request[p] = drain_slot[p] != slots_used[drain][p] && flag_room[p];
-    end
-    aw_part = next_in_turn(aw_request, aw_turn);
-    aw_free = ~noc_awvalid_q | noc_awready;
-    aw_issue = |aw_request && aw_free && !job_count[1];
-
-    slot = drain_slot[aw_part][1:0];
-    aw_slot_addr = slot_addr[drain][aw_part][slot];
-    aw_slot_count = slot_count[drain][aw_part][slot];
-    aw_low = aw_slot_addr[5:4];
-    aw_end = {2'd0, aw_low} + aw_slot_count;
-
-    aw_job.part = aw_part;
-    aw_job.line = drain_line[aw_part];
-    aw_job.lines_m1 = 3'(aw_end[3:2]);
-    aw_job.low = aw_low;
-    aw_job.high = aw_end[1:0];
-    aw_job.head = slot_head[drain][aw_part][slot];
-    aw_job.head_strb = slot_head_strb[drain][aw_part][slot];
-    aw_job.tail = slot_tail[drain][aw_part][slot];
-    aw_job.tail_strb = slot_tail_strb[drain][aw_part][slot];
-
-    drain_slot_d = drain_slot;
-    drain_line_d = drain_line;
-    if (aw_issue) begin
-      drain_slot_d[aw_part] = drain_slot[aw_part] + 3'd1;
-      drain_line_d[aw_part] = drain_line[aw_part] + 4'(aw_end[3:2]) + 4'd1;
-    end
-    if (swap) begin
-      drain_slot_d = '0;
-      drain_line_d = '0;
-    end
-
-    drain_done = job_count == 2'd0 && !read_valid;
-    for (int p = 0; p < 4; p++) begin
-      if (drain_slot[p] != slots_used[drain][p])
-        drain_done = 1'b0;
+      pushed[p] = push && push_part == 2'(p);
+      push_burst = push_burst | ({$bits(burst_t){pushed[p]}} & stage_burst[p]);
+      push_addr = push_addr | ({42{pushed[p]}} & stage_addr[p]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_slot <= '0;
-      drain_line <= '0;
-      aw_turn <= '0;
+      push_turn <= '0;
+      queue_tail <= QUEUE'(1);
+      queue_head <= QUEUE'(1);
+      queue_count <= '0;
       noc_awvalid_q <= 1'b0;
     end else begin
-      drain_slot <= drain_slot_d;
-      drain_line <= drain_line_d;
-      if (aw_issue) begin
-        aw_turn <= aw_part;
+      if (pop)
+        queue_head <= {queue_head[QUEUE-2:0], queue_head[QUEUE-1]};
+      queue_count <= queue_count + (QUEUE_BITS+1)'(push) - (QUEUE_BITS+1)'(pop);
+      if (push) begin
+        push_turn <= push_part;
+        queue_tail <= {queue_tail[QUEUE-2:0], queue_tail[QUEUE-1]};
         noc_awvalid_q <= 1'b1;
       end else if (noc_awready) begin
         noc_awvalid_q <= 1'b0;
@@ -637,115 +636,174 @@ module atu_noc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_issue) begin
-      noc_awaddr_q <= aw_slot_addr[47:6];
-      noc_awlen_q <= aw_job.lines_m1;
-      noc_awpart_q <= aw_part;
-    end
-  end
-
-  assign noc_awvalid = noc_awvalid_q;
-  assign noc_awaddr = {noc_awaddr_q, 6'd0};
-  assign noc_awlen = {5'd0, noc_awlen_q};
-  assign noc_awid = {noc_awpart_q, 4'd0};
-
-  // DRAIN: LINE READS AND NOC WRITE DATA
-
-  always_comb begin
-    job_now = job[job_head];
-
-    // A line is read once its own half lines are written, and never in a cycle
-    // that writes the draining buffer.
-    drain_blocked = 1'b0;
-    for (int s = 0; s < 2; s++) begin
-      if (pending[job_now.part][s] && pending_buffer[job_now.part][s] == drain)
-        drain_blocked = 1'b1;
-      if (grant_valid[s] && write_buffer[s] == drain)
-        drain_blocked = 1'b1;
-    end
-
-    w_free = ~noc_wvalid_q | noc_wready;
-    w_load = read_valid & w_free;
-    read_issue = job_count != 2'd0 && !drain_blocked && (!read_valid || w_free);
-    read_last = job_line == job_now.lines_m1;
-    read_addr = {job_now.part, job_now.line + 4'(job_line)};
-    job_pop = read_issue & read_last;
-
-    // Strobes of the line: quarters outside the burst are empty, and the first
-    // and last beats of a partition burst bring their own strobes.
-    for (int k = 0; k < 4; k++) begin
-      quarter_strb[k] = '1;
-      if (job_now.head && job_line == 3'd0 && 2'(k) == job_now.low)
-        quarter_strb[k] = quarter_strb[k] & job_now.head_strb;
-      if (job_now.tail && read_last && 2'(k) == job_now.high)
-        quarter_strb[k] = quarter_strb[k] & job_now.tail_strb;
-      if (job_line == 3'd0 && 2'(k) < job_now.low)
-        quarter_strb[k] = '0;
-      if (read_last && 2'(k) > job_now.high)
-        quarter_strb[k] = '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      job_head <= 1'b0;
-      job_count <= '0;
-      job_line <= '0;
-      read_valid <= 1'b0;
-      noc_wvalid_q <= 1'b0;
-    end else begin
-      job_head <= job_head ^ job_pop;
-      job_count <= job_count + {1'b0, aw_issue} - {1'b0, job_pop};
-      if (read_issue)
-        job_line <= read_last ? 3'd0 : job_line + 3'd1;
-      read_valid <= read_issue | (read_valid & ~w_free);
-      noc_wvalid_q <= w_load | (noc_wvalid_q & ~noc_wready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_issue)
-      job[job_head ^ job_count[0]] <= aw_job;
-    if (read_issue) begin
-      read_strb <= quarter_strb;
-      read_final <= read_last;
-    end
-  end
-
-  // NoC write data register
-  begin : g_wdata
-    logic gated_clk;
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic       gated_clk;
+    logic [1:0] part;
+    burst_t     burst;
 
     atu_clock_gate u_gate (
       .clk     (clk),
-      .enable  (w_load),
+      .enable  (push & queue_tail[i]),
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      noc_wdata_q <= {ram_rdata[drain][1], ram_rdata[drain][0]};
-      noc_wstrb_q <= read_strb;
-      noc_wlast_q <= read_final;
+      part <= push_part;
+      burst <= push_burst;
+    end
+
+    assign queue_part[i] = part;
+    assign queue_burst[i] = burst;
+  end
+
+  begin : g_aw
+    logic gated_clk;
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      noc_awaddr_n <= ~push_addr;
+      noc_awlen_q <= push_burst.lines_m1;
+      noc_awpart_q <= push_part;
     end
   end
 
-  assign noc_wvalid = noc_wvalid_q;
-  assign noc_wdata = noc_wdata_q;
-  assign noc_wstrb = noc_wstrb_q;
-  assign noc_wlast = noc_wlast_q;
+  assign noc_awvalid = noc_awvalid_q;
+  assign noc_awaddr = {~noc_awaddr_n, 6'd0};
+  assign noc_awlen = {6'd0, noc_awlen_q};
+  assign noc_awid = {noc_awpart_q, 4'd0};
+
+  // DRAIN
+  // A line read lands at the macro outputs, which drive the NoC W channel. If
+  // the NoC does not take it, it moves into the skid register, so a read is
+  // issued on registered state alone.
+  always_comb begin
+    head_part = '0;
+    head = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      head_part = head_part | ({2{queue_head[i]}} & queue_part[i]);
+      head = head | ({$bits(burst_t){queue_head[i]}} & queue_burst[i]);
+    end
+    head_line = drain_line[head_part];
+    read_issue = queue_count != '0 && head.buffer == drain && !pend_to_drain && !(line_valid && skid_valid);
+    read_last = read_line == head.lines_m1;
+    read_addr = {head_part, head_line + 4'(read_line)};
+    pop = read_issue & read_last;
+
+    // Quarters outside the burst are empty, and its first and last beats
+    // bring their own strobes.
+    for (int k = 0; k < 4; k++) begin
+      read_strb[k] = '1;
+      if (read_line == 2'd0 && 2'(k) == head.low)
+        read_strb[k] = read_strb[k] & head.first_strb;
+      if (read_last && 2'(k) == head.high)
+        read_strb[k] = read_strb[k] & head.last_strb;
+      if (read_line == 2'd0 && 2'(k) < head.low)
+        read_strb[k] = '0;
+      if (read_last && 2'(k) > head.high)
+        read_strb[k] = '0;
+    end
+  end
+
+  // A partition's bursts take consecutive lines of a buffer and leave in order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_line <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (swap)
+          drain_line[p] <= '0;
+        else if (pop && head_part == 2'(p))
+          drain_line[p] <= drain_line[p] + 4'(head.lines_m1) + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_line <= '0;
+      line_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (read_issue)
+        read_line <= read_last ? 2'd0 : read_line + 2'd1;
+      line_valid <= read_issue | (line_valid & skid_valid);
+      skid_valid <= skid_valid ? ~noc_wready : line_valid & ~noc_wready;
+    end
+  end
+
+  begin : g_line_strb
+    logic gated_clk;
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (read_issue),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      line_strb <= read_strb;
+      line_final <= read_last;
+    end
+  end
+
+  // The skid register loads from the W outputs, which carry the macro outputs
+  // whenever it is empty.
+  begin : g_skid
+    logic gated_clk;
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (line_valid & ~skid_valid & ~noc_wready),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      skid_data <= noc_wdata;
+      skid_strb_n <= ~line_strb;
+      skid_final <= line_final;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 512; i++)
+      noc_wdata[i] = (skid_valid & skid_data[i]) | (~skid_valid & fill & ram_rdata[0][i / 256][i % 256]) | (~skid_valid & drain & ram_rdata[1][i / 256][i % 256]);
+  end
+
+  assign noc_wvalid = line_valid | skid_valid;
+  assign noc_wstrb = skid_valid ? ~skid_strb_n : line_strb;
+  assign noc_wlast = skid_valid ? skid_final : line_final;
 
   // WRITE COMBINING BUFFERS
 
-  // Reads of the draining buffer wait until no word write is due there, so a
-  // macro never sees a read and a write in one cycle.
+  // Macro reads and word writes never meet: the filling buffer is only
+  // written, and a half line due in the draining buffer after a swap is written
+  // before its first line read. A write also changes the macro outputs, which
+  // is why no line read may run ahead of it.
   always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      ram_wdata[s] = '0;
+      write_buffer[s] = 1'b0;
+      write_line[s] = '0;
+      for (int p = 0; p < 4; p++) begin
+        ram_wdata[s] = ram_wdata[s] | ({256{grant_select[s][p]}} & {odd_quarter[p], even_quarter[p]});
+        write_buffer[s] = write_buffer[s] | (grant_select[s][p] & pend_buffer[p]);
+        write_line[s] = write_line[s] | ({4{grant_select[s][p]}} & pend_line[p]);
+      end
+    end
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < 2; s++) begin
         ram_we[b][s] = grant_valid[s] && write_buffer[s] == b[0];
         ram_ce[b][s] = ram_we[b][s] || (read_issue && drain == b[0]);
-        ram_addr[b][s] = ram_we[b][s] ? write_addr[s] : read_addr;
+        ram_addr[b][s] = ram_we[b][s] ? {grant_part[s], write_line[s]} : read_addr;
       end
     end
   end
@@ -789,7 +847,7 @@ module atu_noc (
   // WRITE RESPONSES
 
   // Every write of a partition carries one NoC ID, so its responses return in
-  // address order and one flag per NoC burst says where a partition burst ends.
+  // AW order and one flag per NoC burst says where a partition burst ends.
   always_comb begin
     b_take = noc_bvalid & bready_q;
     b_part = noc_bid[5:4];
@@ -812,13 +870,13 @@ module atu_noc (
       bready_q <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (aw_issue && aw_part == 2'(p))
+        if (pushed[p])
           flag_write[p] <= flag_write[p] + 4'd1;
         if (b_take && b_part == 2'(p)) begin
           flag_read[p] <= flag_read[p] + 4'd1;
           b_error[p] <= b_flag ? 2'b00 : b_merged;
         end
-        flag_count[p] <= flag_count[p] + {4'd0, aw_issue && aw_part == 2'(p)} - {4'd0, b_take && b_part == 2'(p)};
+        flag_count[p] <= flag_count[p] + {4'd0, pushed[p]} - {4'd0, b_take && b_part == 2'(p)};
       end
       b_count <= b_count_d;
       bready_q <= 1'b1;
@@ -831,8 +889,8 @@ module atu_noc (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (aw_issue && aw_part == 2'(p))
-        flag[p][flag_write[p]] <= aw_job.tail;
+      if (pushed[p])
+        flag[p][flag_write[p]] <= stage_tail[p];
       if (b_pop[p])
         b_queue[p][0] <= b_queue[p][1];
       if (b_push[p]) begin
@@ -858,9 +916,10 @@ module atu_noc (
     ar_issue = |ar_valid && ar_free;
     ar_part = next_in_turn(ar_valid, ar_turn);
     for (int p = 0; p < 4; p++) begin
+      ar_pick[p] = ar_issue && ar_part == 2'(p);
       ar_take[p] = part_arvalid[p] & arready_q[p];
       ar_valid_d[p] = ar_valid[p];
-      if (ar_issue && ar_part == 2'(p) && ar_left[p] == 3'd0)
+      if (ar_issue && ar_part == 2'(p) && ar_left[p] == 2'd0)
         ar_valid_d[p] = 1'b0;
       if (ar_take[p])
         ar_valid_d[p] = 1'b1;
@@ -885,67 +944,151 @@ module atu_noc (
     end
   end
 
+  // A partition read lies within one 256-byte block, so only the line number steps.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (ar_take[p]) begin
-        ar_line[p] <= part_araddr[p][47:6];
-        ar_id[p] <= part_arid[p];
-        ar_left[p] <= 3'(({3'd0, part_araddr[p][5:4]} + {1'b0, part_arlen[p]}) >> 2);
-      end else if (ar_issue && ar_part == 2'(p)) begin
-        ar_line[p] <= {ar_line[p][47:12], ar_line[p][11:6] + 6'd1};
-        ar_left[p] <= ar_left[p] - 3'd1;
+        ar_line[p] <= part_araddr[p][7:6];
+        ar_left[p] <= 2'(({3'd0, part_araddr[p][5:4]} + {1'b0, part_arlen[p]}) >> 2);
+      end else if (ar_pick[p]) begin
+        ar_line[p] <= ar_line[p] + 2'd1;
+        ar_left[p] <= ar_left[p] - 2'd1;
       end
     end
-    if (ar_issue) begin
-      noc_araddr_q <= ar_line[ar_part];
-      noc_arid_q <= {ar_part, ar_id[ar_part]};
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_ar_block
+    logic        gated_clk;
+    logic [47:8] block;
+    logic [3:0]  id;
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (ar_take[p]),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      block <= part_araddr[p][47:8];
+      id <= part_arid[p];
+    end
+
+    assign ar_block[p] = block;
+    assign ar_id[p] = id;
+  end
+
+  begin : g_ar
+    logic        gated_clk;
+    logic [47:6] addr;
+    logic [3:0]  id;
+
+    always_comb begin
+      addr = '0;
+      id = '0;
+      for (int p = 0; p < 4; p++) begin
+        addr = addr | ({42{ar_pick[p]}} & {ar_block[p], ar_line[p]});
+        id = id | ({4{ar_pick[p]}} & ar_id[p]);
+      end
+    end
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (ar_issue),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      noc_araddr_n <= ~addr;
+      noc_arid_q <= {ar_part, id};
     end
   end
 
   assign part_arready = arready_q;
   assign noc_arvalid = noc_arvalid_q;
-  assign noc_araddr = {noc_araddr_q, 6'd0};
+  assign noc_araddr = {~noc_araddr_n, 6'd0};
   assign noc_arid = noc_arid_q;
 
   // Read table: written when a partition read is taken, stepped per line returned
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < 16; i++) begin
-        if (ar_take[p] && part_arid[p] == 4'(i)) begin
-          read_low[p][i] <= part_araddr[p][5:4];
-          read_left[p][i] <= part_arlen[p];
-        end else if (transfer && rin_part == 2'(p) && rin_id == 4'(i)) begin
-          read_low[p][i] <= 2'd0;
-          read_left[p][i] <= xfer_left - 4'(xfer_count_m1) - 4'd1;
-        end
+  for (genvar p = 0; p < 4; p++) begin : g_read_part
+    for (genvar i = 0; i < 16; i++) begin : g_read_id
+      logic       start;
+      logic       step;
+      logic       gated_clk;
+      logic [1:0] low;
+      logic [3:0] left;
+
+      assign start = ar_take[p] && part_arid[p] == 4'(i);
+      assign step = transfer && rin_part == 2'(p) && rin_id == 4'(i);
+
+      atu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (start | step),
+        .scan_en (scan_en),
+        .gclk    (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        low <= start ? part_araddr[p][5:4] : 2'd0;
+        left <= start ? part_arlen[p] : xfer_left - 4'(xfer_count_m1) - 4'd1;
       end
+
+      assign read_low[p][i] = low;
+      assign read_left[p][i] = left;
     end
   end
 
   // READ RETURNS
 
   // The R input register is ready only when its next content is sure to move
-  // into an empty hold register in the next cycle, so rready stays a flop.
+  // into its partition's hold register in the next cycle, so rready stays a
+  // flop. Quarter 0 of a line whose partition is not ready waits in a shared
+  // register, so a move never depends on the partition's rready.
   always_comb begin
     r_take = noc_rvalid & rready_q;
-    transfer = rin_valid && hold_count[rin_part] == 3'd0;
-    rin_valid_d = r_take | (rin_valid & ~transfer);
-    rin_part_d = r_take ? noc_rid[5:4] : rin_part;
 
-    xfer_low = read_low[rin_part][rin_id];
-    xfer_left = read_left[rin_part][rin_id];
+    for (int i = 0; i < 16; i++)
+      read_entry[i] = rin_id == 4'(i);
+    xfer_low = '0;
+    xfer_left = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        xfer_low = xfer_low | ({2{rin_part == 2'(p) && read_entry[i]}} & read_low[p][i]);
+        xfer_left = xfer_left | ({4{rin_part == 2'(p) && read_entry[i]}} & read_left[p][i]);
+      end
+    end
     xfer_room = 2'd3 - xfer_low;
     xfer_last = xfer_left <= {2'd0, xfer_room};
     xfer_count_m1 = xfer_last ? xfer_left[1:0] : xfer_room;
-    xfer_quarter = rin_data[128*xfer_low +: 128];
 
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 4; p++)
       r_free[p] = ~rvalid_q[p] | part_rready[p];
-      r_from_rin[p] = transfer && rin_part == 2'(p) && r_free[p];
+    zero_read = 1'b0;
+    for (int p = 0; p < 4; p++)
+      zero_read = zero_read | (hold_count[p] != 3'd0 && r_free[p] && hold_select[p][0]);
+
+    // The shared quarter-0 register and a direct move use the same source,
+    // so no line moves in the cycle that empties the register.
+    xfer_direct = r_free[rin_part];
+    transfer = rin_valid && hold_count[rin_part] == 3'd0 && !zero_read && (xfer_direct || xfer_low != 2'd0 || !zero_valid);
+    rin_valid_d = r_take | (rin_valid & ~transfer);
+    rin_part_d = r_take ? noc_rid[5:4] : rin_part;
+
+    for (int k = 0; k < 4; k++)
+      xfer_select[k] = !zero_read && xfer_low == 2'(k);
+    first_quarter = {128{zero_read}} & ~zero_data_n;
+    for (int k = 0; k < 4; k++)
+      first_quarter = first_quarter | ({128{xfer_select[k]}} & rin_data[128*k +: 128]);
+
+    zero_valid_d = (zero_valid & ~zero_read) | (transfer && !xfer_direct && xfer_low == 2'd0);
+    for (int p = 0; p < 4; p++) begin
+      r_from_rin[p] = transfer && rin_part == 2'(p) && xfer_direct;
       r_load[p] = r_from_rin[p] || (hold_count[p] != 3'd0 && r_free[p]);
+      r_first[p] = r_from_rin[p] || hold_select[p][0];
       hold_count_d[p] = hold_count[p];
       if (transfer && rin_part == 2'(p))
-        hold_count_d[p] = {1'b0, xfer_count_m1} + {2'd0, ~r_free[p]};
+        hold_count_d[p] = {1'b0, xfer_count_m1} + {2'd0, ~xfer_direct};
       else if (r_load[p])
         hold_count_d[p] = hold_count[p] - 3'd1;
     end
@@ -956,11 +1099,13 @@ module atu_noc (
       rin_valid <= 1'b0;
       rready_q <= 1'b0;
       hold_count <= '0;
+      zero_valid <= 1'b0;
       rvalid_q <= '0;
     end else begin
       rin_valid <= rin_valid_d;
-      rready_q <= ~rin_valid_d | hold_count_d[rin_part_d] == 3'd0;
+      rready_q <= ~rin_valid_d | (hold_count_d[rin_part_d] == 3'd0 && !zero_valid_d);
       hold_count <= hold_count_d;
+      zero_valid <= zero_valid_d;
       rvalid_q <= r_load | (rvalid_q & ~part_rready);
     end
   end
@@ -984,15 +1129,32 @@ module atu_noc (
     end
   end
 
+  begin : g_zero
+    logic gated_clk;
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (transfer && !xfer_direct && xfer_low == 2'd0),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      zero_data_n <= ~rin_data[127:0];
+    end
+  end
+
+  // The quarter after the one sent is the next, and a direct move has sent the first.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (transfer && rin_part == 2'(p)) begin
-        hold_next[p] <= xfer_low + {1'b0, r_free[p]};
+        for (int k = 0; k < 4; k++)
+          hold_select[p][k] <= xfer_low == 2'(xfer_direct ? k - 1 : k);
         hold_last[p] <= xfer_last;
         hold_id[p] <= rin_id;
         hold_resp[p] <= rin_resp;
       end else if (r_load[p]) begin
-        hold_next[p] <= hold_next[p] + 2'd1;
+        hold_select[p] <= {hold_select[p][2:0], 1'b0};
       end
     end
   end
@@ -1000,11 +1162,11 @@ module atu_noc (
   for (genvar p = 0; p < 4; p++) begin : g_return
     logic         hold_clk;
     logic         out_clk;
-    logic [511:0] line;
-    logic [127:0] data;
-    logic         last;
-    logic [3:0]   id;
-    logic [1:0]   resp;
+    logic [3:1][127:0] line_n;
+    logic [127:0] data_n;
+    logic         last_n;
+    logic [3:0]   id_n;
+    logic [1:0]   resp_n;
 
     atu_clock_gate u_hold_gate (
       .clk     (clk),
@@ -1014,7 +1176,7 @@ module atu_noc (
     );
 
     always_ff @(posedge hold_clk) begin
-      line <= rin_data;
+      line_n <= ~rin_data[511:128];
     end
 
     atu_clock_gate u_out_gate (
@@ -1026,23 +1188,25 @@ module atu_noc (
 
     // The first quarter a read needs goes straight from the input register.
     always_ff @(posedge out_clk) begin
+      data_n <= ~(({128{r_first[p]}} & first_quarter)
+                | ({128{~r_first[p] & hold_select[p][1]}} & ~line_n[1])
+                | ({128{~r_first[p] & hold_select[p][2]}} & ~line_n[2])
+                | ({128{~r_first[p] & hold_select[p][3]}} & ~line_n[3]));
       if (r_from_rin[p]) begin
-        data <= xfer_quarter;
-        last <= xfer_last && xfer_count_m1 == 2'd0;
-        id <= rin_id;
-        resp <= rin_resp;
+        last_n <= !(xfer_last && xfer_count_m1 == 2'd0);
+        id_n <= ~rin_id;
+        resp_n <= ~rin_resp;
       end else begin
-        data <= line[128*hold_next[p] +: 128];
-        last <= hold_last[p] && hold_count[p] == 3'd1;
-        id <= hold_id[p];
-        resp <= hold_resp[p];
+        last_n <= !(hold_last[p] && hold_count[p] == 3'd1);
+        id_n <= ~hold_id[p];
+        resp_n <= ~hold_resp[p];
       end
     end
 
-    assign r_data[p] = data;
-    assign r_last[p] = last;
-    assign r_id[p] = id;
-    assign r_resp[p] = resp;
+    assign r_data[p] = ~data_n;
+    assign r_last[p] = ~last_n;
+    assign r_id[p] = ~id_n;
+    assign r_resp[p] = ~resp_n;
   end
 
   assign noc_rready = rready_q;
