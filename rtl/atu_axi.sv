@@ -3,7 +3,8 @@ module atu_axi
   import atu_pkg::*;
 (
   input  logic         fclk,
-  input  logic         fclear_n,
+  input  logic         frst_n,
+  input  logic         fclear_n,        // crossing clear: the claim pointer follows the buffer
   input  logic         running,         // low: issue nothing new
   output logic         idle,            // nothing issued is outstanding
 
@@ -107,7 +108,7 @@ module atu_axi
   // PORT READY
   // B and R are always taken once out of reset, so nothing backs up into the NoC.
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       port_ready <= 1'b0;
     end else begin
       port_ready <= 1'b1;
@@ -126,20 +127,20 @@ module atu_axi
   assign wcmd_take = claim;
 
   always_ff @(posedge fclk) begin
+    can_claim <= running & wcmd_valid & payload_in & ~claim;
+  end
+
+  always_ff @(posedge fclk) begin
     if (!fclear_n) begin
-      can_claim <= 1'b0;
       claim_ptr <= '0;
-    end else begin
-      can_claim <= running & wcmd_valid & payload_in & ~claim;
-      if (claim) begin
-        claim_ptr <= claim_ptr + {3'd0, wcmd.beats_m1} + 1'b1;
-      end
+    end else if (claim) begin
+      claim_ptr <= claim_ptr + {3'd0, wcmd.beats_m1} + 1'b1;
     end
   end
 
   // AW
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       axi_awvalid <= 1'b0;
     end else if (claim && !wcmd.drop) begin
       axi_awvalid <= 1'b1;
@@ -169,7 +170,7 @@ module atu_axi
     .DEPTH_LOG2 (2)
   ) u_burst_fifo (
     .clk       (fclk),
-    .rst_n     (fclear_n),
+    .rst_n     (frst_n),
     .push      (claim),
     .push_data (burst_in),
     .pop       (burst_pop),
@@ -188,7 +189,7 @@ module atu_axi
   assign w_strb = (w_first ? burst.first_strb : 16'hffff) & (w_final ? burst.last_strb : 16'hffff);
 
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       w_beat <= '0;
     end else if (entry_take) begin
       w_beat <= w_final ? 4'd0 : w_beat + 1'b1;
@@ -198,7 +199,7 @@ module atu_axi
   // The macro's output register is the first W stage: it holds its word
   // until the next read, and no read is made while the skid register is full.
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       stage_valid <= 1'b0;
     end else if (!skid_valid) begin
       stage_valid <= entry_read;
@@ -216,7 +217,7 @@ module atu_axi
   assign w_advance = ~axi_wvalid | axi_wready;
 
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
       skid_valid <= 1'b0;
@@ -247,7 +248,7 @@ module atu_axi
     .DEPTH_LOG2 (4)
   ) u_pending_fifo (
     .clk       (fclk),
-    .rst_n     (fclear_n),
+    .rst_n     (frst_n),
     .push      (claim),
     .push_data (wcmd.drop),
     .pop       (pending_pop),
@@ -260,7 +261,7 @@ module atu_axi
   assign write_done = pending_pop;
 
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       b_valid <= 1'b0;
       b_count <= '0;
     end else begin
@@ -273,7 +274,7 @@ module atu_axi
   assign arcmd_take = running & arcmd_valid & ~axi_arvalid;
 
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       axi_arvalid <= 1'b0;
     end else if (arcmd_take) begin
       axi_arvalid <= 1'b1;
@@ -295,7 +296,7 @@ module atu_axi
 
   // R
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= axi_rvalid & axi_rready;
@@ -310,7 +311,7 @@ module atu_axi
   end
 
   always_ff @(posedge fclk) begin
-    if (!fclear_n) begin
+    if (!frst_n) begin
       reads_out <= '0;
     end else begin
       reads_out <= reads_out + {4'd0, axi_arvalid & axi_arready} - {4'd0, beat_valid & beat_last};

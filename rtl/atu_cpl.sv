@@ -3,7 +3,7 @@ module atu_cpl
   import atu_pkg::*;
 (
   input  logic         lclk,
-  input  logic         lclear_n,
+  input  logic         lrst_n,
   input  logic [15:0]  completer_id,    // quasi-static, from the register clock
   output logic         busy,
 
@@ -109,7 +109,7 @@ module atu_cpl
   assign seq_done = seq_ready & (~seq_sends | (rob_read & (seq_line == look_beats_m1)));
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       seq_ptr <= '0;
       seq_line <= '0;
       seq_discarding <= 1'b0;
@@ -136,7 +136,7 @@ module atu_cpl
   end
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       line_write <= '0;
       line_read <= '0;
       line_count <= '0;
@@ -223,7 +223,7 @@ module atu_cpl
   end
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       out_busy <= 1'b0;
       out_beat <= '0;
       out_discarding <= 1'b0;
@@ -249,7 +249,7 @@ module atu_cpl
   assign tx_advance = ~tx_valid | tx_ready;
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       tx_valid <= 1'b0;
       tx_sop <= 1'b0;
       tx_eop <= 1'b0;

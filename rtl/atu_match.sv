@@ -22,46 +22,39 @@ module atu_match
   output logic [WINDOWS-1:0]              hit   // lowest matching window, one-hot
 );
 
-  logic [BARS-1:0] bar_hit;
+  logic [BARS-1:0]    bar_hit;
+  logic [7:0]         bar_number_hit;   // indexed by a window's 3-bit BAR number
   logic [WINDOWS-1:0] window_hit;
   logic [WINDOWS-1:0] lower_hit;
 
   // BAR DECODE
   // Only address bits at or above the BAR's size are compared.
-  always_comb begin
-    for (int b = 0; b < BARS; b++) begin
-      logic [47:12] base;
-      logic [5:0]   size;
-      logic [47:12] differ;
-      base = bar_base[b];
-      size = bar_size[b];
-      for (int k = 12; k < 48; k++)
-        differ[k] = (match_addr[k] ^ base[k]) & (6'(k) >= size);
-      bar_hit[b] = bar_enable[b] & (differ == '0);
+  for (genvar b = 0; b < BARS; b++) begin : g_bar
+    logic [47:12] differ;
+
+    for (genvar k = 12; k < 48; k++) begin : g_bit
+      assign differ[k] = (match_addr[k] ^ bar_base[b][k]) & (bar_size[b] <= 6'(k));
     end
+
+    assign bar_hit[b] = bar_enable[b] & (differ == '0);
   end
 
   // WINDOW RANGES
   // Fields are used without a register stage because they change only while
-  // their window is disabled.
-  always_comb begin
-    for (int w = 0; w < WINDOWS; w++) begin
-      logic bar_selected;
-      bar_selected = 1'b0;
-      for (int b = 0; b < BARS; b++) begin
-        if (win_bar[w] == 3'(b))
-          bar_selected = bar_hit[b];
-      end
-      window_hit[w] = win_enable[w] & bar_selected & ~match_high
-                      & (match_addr >= win_base[w]) & (match_addr <= win_limit[w]);
-    end
+  // their window is disabled. A BAR number above 5 selects no BAR.
+  assign bar_number_hit = 8'(bar_hit);
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+    assign window_hit[w] = win_enable[w] & bar_number_hit[win_bar[w]] & ~match_high
+                           & (match_addr >= win_base[w]) & (match_addr <= win_limit[w]);
   end
 
   // PRIORITY
   // The lowest-numbered window wins an overlap.
-  always_comb begin
-    for (int w = 0; w < WINDOWS; w++)
-      lower_hit[w] = (window_hit & ((WINDOWS'(1) << w) - WINDOWS'(1))) != '0;
+  assign lower_hit[0] = 1'b0;
+
+  for (genvar w = 1; w < WINDOWS; w++) begin : g_priority
+    assign lower_hit[w] = |window_hit[w-1:0];
   end
 
   always_ff @(posedge clk) begin

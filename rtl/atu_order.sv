@@ -6,6 +6,7 @@ module atu_order
 ) (
   // LINK SIDE
   input  logic  lclk,
+  input  logic  lrst_n,
   input  logic  lclear_n,
   input  logic  flush,                  // release queued reads without the fence
   input  logic  write_issue,            // a write piece entered the command FIFO
@@ -16,6 +17,7 @@ module atu_order
   input  logic  head_take,
   output rcmd_t head_cmd,
   output logic  queue_empty,
+  output logic  none_done,              // the link side sees no write done
 
   // FABRIC SIDE
   input  logic  fclk,
@@ -77,18 +79,16 @@ module atu_order
 
   atu_sync #(.WIDTH(ORDER_W)) u_done_sync (
     .clk   (lclk),
-    .rst_n (lclear_n),
+    .rst_n (lrst_n),
     .d     (done_gray),
     .q     (done_gray_sync)
   );
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
-      done_seen <= '0;
-    end else begin
-      done_seen <= gray_to_binary(done_gray_sync);
-    end
+    done_seen <= gray_to_binary(done_gray_sync);
   end
+
+  assign none_done = done_seen == '0;
 
   // READ QUEUE
   // Each read keeps the count of writes issued up to and including its own
@@ -107,7 +107,7 @@ module atu_order
   end
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       write_slot <= '0;
       read_slot <= '0;
     end else begin

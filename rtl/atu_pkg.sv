@@ -2,12 +2,9 @@
 package atu_pkg;
 
   // SIZES
-  localparam int ADDR_W = 48;
-  localparam int DATA_W = 128;
   localparam int ID_W = 4;
   localparam int ENTRIES = 16;          // tracker entries, one per AXI read ID
   localparam int BARS = 6;
-  localparam int WBUF_ENTRIES = 64;     // posted write buffer, 128 bits each
   localparam int ORDER_W = 8;           // posted write counters
   localparam int RDQ_HEADERS = 8;       // read headers queued aside before cutting
 

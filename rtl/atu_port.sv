@@ -93,10 +93,12 @@ module atu_port
   logic link_flushing;
   logic link_clear_n;
   logic link_flush_done;
+  logic link_ends_empty;
   logic fabric_hold;
   logic fabric_running;
   logic fabric_clear_n;
   logic fabric_flush_done;
+  logic fabric_ends_empty;
 
   // CONFIGURATION
   logic [BARS-1:0]                bar_enable;
@@ -110,6 +112,9 @@ module atu_port
   logic [15:0]                    cpl_id;
 
   // RECEIVE AND CUT
+  logic         rx_busy;
+  logic         split_busy;
+  logic         xlate_busy;
   logic         wbuf_push;
   logic [127:0] wbuf_data;
   logic [6:0]   wbuf_free;
@@ -154,15 +159,18 @@ module atu_port
   logic         wcmd_valid;
   logic         wcmd_ready;
   logic         write_issue;
+  logic         wbuf_lempty;
+  logic         cmd_lempty;
 
   // READS
   logic         head_valid;
   logic         head_take;
   rcmd_t        head_cmd;
   logic         order_empty;
+  logic         none_done;
   logic         arcmd_valid;
-  logic         arcmd_ready;
   arcmd_t       arcmd;
+  logic         landed_empty;
   logic         landed_valid;
   logic [3:0]   landed_id;
   logic         landed_error;
@@ -213,6 +221,9 @@ module atu_port
   logic [127:0] beat_data;
   logic         beat_error;
   logic         beat_last;
+  logic         wbuf_fempty;
+  logic         cmd_fempty;
+  logic         landed_fempty;
 
   // CLOCK MUXES
   atu_lclk_mux u_lclk_mux (
@@ -270,58 +281,75 @@ module atu_port
   );
 
   // CROSSING RESET HANDSHAKE
-  // The link side holds four cycles and the fabric side eight, so that each
-  // hold stays high for more than two cycles of the other clock even at Gen4.
-  // The link side flushes from the cycle it sees the fabric hold until its
-  // reads have all been answered.
-  assign link_flush_done = order_empty & tracker_empty & ~cpl_busy;
-  assign link_flushing = link_clear_n & ~link_running;
+  // The link side leads: it lowers its hold first, and the fabric side
+  // lowers its own as it starts running. Each hold level lasts long enough
+  // to pass the other side's synchronizer at the slowest link rate. The link
+  // side flushes until the front end has finished the read it was cutting
+  // and every read has been answered.
+  assign link_flush_done = ~rx_busy & ~split_busy & ~xlate_busy & order_empty & tracker_empty & ~cpl_busy;
+  assign link_ends_empty = wbuf_lempty & cmd_lempty & landed_empty & none_done;
+  assign fabric_ends_empty = wbuf_fempty & cmd_fempty & landed_fempty;
 
-  atu_xreset #(.MIN_HOLD(4)) u_link_xreset (
+  atu_xreset #(
+    .MIN_HOLD (4),
+    .SETTLE   (4),
+    .LEADER   (1'b1)
+  ) u_link_xreset (
     .clk        (link_clk),
     .rst_n      (link_rst_n),
     .other_hold (fabric_hold),
     .flush_done (link_flush_done),
+    .ends_empty (link_ends_empty),
     .hold       (link_hold),
     .running    (link_running),
+    .flushing   (link_flushing),
     .clear_n    (link_clear_n)
   );
 
-  atu_xreset #(.MIN_HOLD(8)) u_fabric_xreset (
+  atu_xreset #(
+    .MIN_HOLD (8),
+    .SETTLE   (4),
+    .LEADER   (1'b0)
+  ) u_fabric_xreset (
     .clk        (fabric_clk),
     .rst_n      (fabric_rst_n),
     .other_hold (link_hold),
     .flush_done (fabric_flush_done),
+    .ends_empty (fabric_ends_empty),
     .hold       (fabric_hold),
     .running    (fabric_running),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .flushing   (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clear_n    (fabric_clear_n)
   );
 
   // REGISTERS
   atu_regs #(.WINDOWS(WINDOWS)) u_regs (
-    .cclk         (register_clk),
-    .crst_n       (register_rst_n),
-    .lclk         (link_clk),
-    .lrst_n       (link_rst_n),
-    .scan_en      (scan_en),
-    .reg_req      (reg_req),
-    .reg_ack      (reg_ack),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_rdata    (reg_rdata),
-    .link_ready   (link_running),
-    .rate_ack     (rate_ack),
-    .fabric_ready (fabric_running),
-    .bar_enable   (bar_enable),
-    .win_enable   (win_enable),
-    .bar_base     (bar_base),
-    .bar_size     (bar_size),
-    .win_bar      (win_bar),
-    .win_base     (win_base),
-    .win_limit    (win_limit),
-    .win_offset   (win_offset),
-    .cpl_id       (cpl_id)
+    .cclk            (register_clk),
+    .crst_n          (register_rst_n),
+    .lclk            (link_clk),
+    .lrst_n          (link_rst_n),
+    .link_reset_in_n (lrst_n),
+    .scan_en         (scan_en),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .link_ready      (link_running),
+    .rate_ack        (rate_ack),
+    .fabric_ready    (fabric_running),
+    .bar_enable      (bar_enable),
+    .win_enable      (win_enable),
+    .bar_base        (bar_base),
+    .bar_size        (bar_size),
+    .win_bar         (win_bar),
+    .win_base        (win_base),
+    .win_limit       (win_limit),
+    .win_offset      (win_offset),
+    .cpl_id          (cpl_id)
   );
 
   // RECEIVE
@@ -330,6 +358,8 @@ module atu_port
     .rst_n           (link_rst_n),
     .scan_en         (scan_en),
     .link_ready      (link_running),
+    .link_flushing   (link_flushing),
+    .busy            (rx_busy),
     .rx_valid        (rx_valid),
     .rx_ready        (rx_ready),
     .rx_np_ready     (rx_np_ready),
@@ -366,6 +396,8 @@ module atu_port
     .clk              (link_clk),
     .rst_n            (link_rst_n),
     .link_ready       (link_running),
+    .link_flushing    (link_flushing),
+    .busy             (split_busy),
     .wh_valid         (wh_valid),
     .wh_high          (wh_high),
     .wh_addr          (wh_addr),
@@ -416,6 +448,7 @@ module atu_port
     .rst_n            (link_rst_n),
     .scan_en          (scan_en),
     .link_ready       (link_running),
+    .busy             (xlate_busy),
     .piece_valid      (piece_valid),
     .piece_write      (piece_write),
     .piece            (piece),
@@ -440,13 +473,17 @@ module atu_port
 
   atu_wbuf u_wbuf (
     .lclk       (link_clk),
+    .lrst_n     (link_rst_n),
     .lclear_n   (link_clear_n),
     .push       (wbuf_push),
     .push_data  (wbuf_data),
     .free_count (wbuf_free),
+    .lempty     (wbuf_lempty),
     .fclk       (fabric_clk),
+    .frst_n     (fabric_rst_n),
     .fclear_n   (fabric_clear_n),
     .filled_ptr (filled_ptr),
+    .fempty     (wbuf_fempty),
     .take       (entry_take),
     .read       (entry_read),
     .read_data  (entry_data)
@@ -454,14 +491,16 @@ module atu_port
 
   atu_cmd_cdc u_cmd_cdc (
     .lclk          (link_clk),
+    .lrst_n        (link_rst_n),
     .lclear_n      (link_clear_n),
     .wcmd_valid    (wcmd_valid),
     .wcmd_ready    (wcmd_ready),
     .wcmd          (xlate_wcmd),
     .arcmd_valid   (arcmd_valid),
-    .arcmd_ready   (arcmd_ready),
     .arcmd         (arcmd),
+    .lempty        (cmd_lempty),
     .fclk          (fabric_clk),
+    .frst_n        (fabric_rst_n),
     .fclear_n      (fabric_clear_n),
     .fenable       (fabric_running),
     .f_wcmd_valid  (f_wcmd_valid),
@@ -469,12 +508,14 @@ module atu_port
     .f_wcmd        (f_wcmd),
     .f_arcmd_valid (f_arcmd_valid),
     .f_arcmd_take  (f_arcmd_take),
-    .f_arcmd       (f_arcmd)
+    .f_arcmd       (f_arcmd),
+    .fempty        (cmd_fempty)
   );
 
   // READ FENCE AND TRACKER
   atu_order u_order (
     .lclk        (link_clk),
+    .lrst_n      (link_rst_n),
     .lclear_n    (link_clear_n),
     .flush       (link_flushing),
     .write_issue (write_issue),
@@ -485,6 +526,7 @@ module atu_port
     .head_take   (head_take),
     .head_cmd    (head_cmd),
     .queue_empty (order_empty),
+    .none_done   (none_done),
     .fclk        (fabric_clk),
     .fclear_n    (fabric_clear_n),
     .write_done  (write_done)
@@ -492,14 +534,13 @@ module atu_port
 
   atu_tracker u_tracker (
     .lclk              (link_clk),
-    .lclear_n          (link_clear_n),
+    .lrst_n            (link_rst_n),
     .running           (link_running),
     .flushing          (link_flushing),
     .piece_valid       (head_valid),
     .piece_take        (head_take),
     .piece             (head_cmd),
     .issue_valid       (arcmd_valid),
-    .issue_ready       (arcmd_ready),
     .issue             (arcmd),
     .landed_valid      (landed_valid),
     .landed_id         (landed_id),
@@ -531,6 +572,7 @@ module atu_port
   // REORDER BUFFER AND COMPLETIONS
   atu_rob u_rob (
     .fclk         (fabric_clk),
+    .frst_n       (fabric_rst_n),
     .fclear_n     (fabric_clear_n),
     .fenable      (fabric_running),
     .beat_valid   (beat_valid),
@@ -538,7 +580,9 @@ module atu_port
     .beat_data    (beat_data),
     .beat_error   (beat_error),
     .beat_last    (beat_last),
+    .fempty       (landed_fempty),
     .lclk         (link_clk),
+    .lrst_n       (link_rst_n),
     .lclear_n     (link_clear_n),
     .lenable      (link_running),
     .landed_valid (landed_valid),
@@ -547,12 +591,13 @@ module atu_port
     .read         (rob_read),
     .read_id      (rob_id),
     .read_line    (rob_line),
-    .read_data    (rob_data)
+    .read_data    (rob_data),
+    .lempty       (landed_empty)
   );
 
   atu_cpl u_cpl (
     .lclk              (link_clk),
-    .lclear_n          (link_clear_n),
+    .lrst_n            (link_rst_n),
     .completer_id      (cpl_id),
     .busy              (cpl_busy),
     .alloc_ptr         (alloc_ptr),
@@ -590,6 +635,7 @@ module atu_port
   // AXI MANAGER
   atu_axi u_axi (
     .fclk        (fabric_clk),
+    .frst_n      (fabric_rst_n),
     .fclear_n    (fabric_clear_n),
     .running     (fabric_running),
     .idle        (fabric_flush_done),

@@ -8,6 +8,7 @@ module atu_regs
   input  logic                      crst_n,
   input  logic                      lclk,
   input  logic                      lrst_n,
+  input  logic                      link_reset_in_n, // raw link reset, asynchronous
   input  logic                      scan_en,
 
   // REGISTER PORT
@@ -57,6 +58,9 @@ module atu_regs
 
   logic [BARS-1:0]          bar_en;
   logic [WINDOWS-1:0]       win_en;
+  logic [BARS-1:0]          bar_returned;
+  logic [WINDOWS-1:0]       win_returned;
+  logic                     link_out_of_reset;
   logic [BARS-1:0]          bar_reported;
   logic [WINDOWS-1:0]       win_reported;
   logic [2:0]               status;
@@ -140,8 +144,24 @@ module atu_regs
     .clk   (cclk),
     .rst_n (crst_n),
     .d     ({bar_enable, win_enable}),
-    .q     ({bar_reported, win_reported})
+    .q     ({bar_returned, win_returned})
   );
+
+  // While the link reset is asserted the link side counts as reporting every
+  // entry disabled, because its copies are stale or its clock may not run at
+  // all. A port whose link clock never started is then not locked.
+  atu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_link_reset_sync (
+    .clk   (cclk),
+    .rst_n (crst_n),
+    .d     (link_reset_in_n),
+    .q     (link_out_of_reset)
+  );
+
+  assign bar_reported = bar_returned & {BARS{link_out_of_reset}};
+  assign win_reported = win_returned & {WINDOWS{link_out_of_reset}};
 
   atu_sync #(
     .WIDTH (3)

@@ -2,6 +2,7 @@
 module atu_rob (
   // FABRIC SIDE
   input  logic         fclk,
+  input  logic         frst_n,
   input  logic         fclear_n,
   input  logic         fenable,         // low: read beats are taken and dropped
   input  logic         beat_valid,
@@ -9,9 +10,11 @@ module atu_rob (
   input  logic [127:0] beat_data,
   input  logic         beat_error,
   input  logic         beat_last,
+  output logic         fempty,
 
   // LINK SIDE
   input  logic         lclk,
+  input  logic         lrst_n,
   input  logic         lclear_n,
   input  logic         lenable,
   output logic         landed_valid,
@@ -20,7 +23,8 @@ module atu_rob (
   input  logic         read,
   input  logic [3:0]   read_id,
   input  logic [3:0]   read_line,
-  output logic [127:0] read_data        // one lclk cycle after read
+  output logic [127:0] read_data,       // one lclk cycle after read
+  output logic         lempty
 );
 
   logic [3:0]  next_line [16];
@@ -29,7 +33,6 @@ module atu_rob (
   logic        store;
   logic [6:0]  write_addr;
   logic        push;
-  logic        push_ready;
   logic        push_error;
 
   logic [6:0]   read_addr;
@@ -41,8 +44,10 @@ module atu_rob (
   assign store = beat_valid & fenable;
   assign write_addr = {beat_id[2:0], line};
   assign push_error = failed[beat_id] | beat_error;
-  assign push = store & beat_last & push_ready;
+  assign push = store & beat_last;
 
+  // A landing cut short by a flush leaves its line count behind, so the
+  // counts are cleared with the crossing ends.
   always_ff @(posedge fclk) begin
     if (!fclear_n) begin
       for (int i = 0; i < 16; i++) begin
@@ -61,23 +66,30 @@ module atu_rob (
   end
 
   // LANDED IDS TO THE LINK CLOCK
-  // Sixteen places hold every ID that can be outstanding, so the FIFO is
-  // never full and read data is never held back.
+  // Sixteen places hold every ID that can be outstanding, so the FIFO needs
+  // no full flag and read data is never held back.
   atu_async_fifo #(
     .WIDTH      (5),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (4),
+    .FULL_FLAG  (1'b0)
   ) u_landed_fifo (
-    .wclk    (fclk),
-    .wrst_n  (fclear_n),
-    .wvalid  (push),
-    .wready  (push_ready),
-    .wdata   ({beat_id, push_error}),
-    .rclk    (lclk),
-    .rrst_n  (lclear_n),
-    .renable (lenable),
-    .rvalid  (landed_valid),
-    .rready  (1'b1),
-    .rdata   ({landed_id, landed_error})
+    .wclk     (fclk),
+    .wrst_n   (frst_n),
+    .wclear_n (fclear_n),
+    .wvalid   (push),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wready   (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .wdata    ({beat_id, push_error}),
+    .wempty   (fempty),
+    .rclk     (lclk),
+    .rrst_n   (lrst_n),
+    .rclear_n (lclear_n),
+    .renable  (lenable),
+    .rvalid   (landed_valid),
+    .rready   (1'b1),
+    .rdata    ({landed_id, landed_error}),
+    .rempty   (lempty)
   );
 
   // READ SIDE

@@ -6,6 +6,8 @@ module atu_rx
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         link_ready,
+  input  logic         link_flushing,   // a fabric reset is being flushed
+  output logic         busy,            // a TLP is still being received
 
   // RECEIVE STREAM
   input  logic         rx_valid,
@@ -66,6 +68,9 @@ module atu_rx
     logic [2:0]  attr;
   } read_info_t;
 
+  logic         accept;
+  logic         in_tlp;                 // a TLP has started at the pins and not ended
+  logic         in_tlp_next;
   logic         in_valid;
   logic         in_sop;
   logic         in_eop;
@@ -113,11 +118,13 @@ module atu_rx
 
   // INPUT REGISTERS
   // Data registers load every cycle because the stage never stalls.
+  assign accept = rx_valid & rx_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_ready)
+    if (!rst_n)
       in_valid <= 1'b0;
     else
-      in_valid <= rx_valid & rx_ready;
+      in_valid <= accept;
   end
 
   always_ff @(posedge clk) begin
@@ -151,13 +158,16 @@ module atu_rx
   assign decoded_info.tc = in_data[22:20];
   assign decoded_info.attr = {in_data[18], in_data[13:12]};
 
+  // A read header taken in the cycle a flush starts is queued and served
+  // after the handshake. The write header queue is held empty outside the
+  // running state, which drops write headers and their payload.
   assign wq_push = header & is_write;
   assign rq_push = header & is_read;
 
   // WRITE PAYLOAD TRACKING
   // The header's length ends the payload, which drops a digest DW after the
-  // data. Beats of every other TLP, and beats that arrive without a header
-  // after a flush, are consumed and dropped.
+  // data. Beats of every other TLP, and the rest of a write cut off by a
+  // flush, are consumed and dropped.
   assign payload = in_valid & ~in_sop & write_active;
   assign payload_last = payload & (beats_left == 8'd0);
 
@@ -262,8 +272,9 @@ module atu_rx
   assign wh_lbe = wq_head.lbe;
 
   // READ HEADER QUEUE
+  // Only a link reset empties it. Reads not yet cut survive a flush.
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_ready) begin
+    if (!rst_n) begin
       rq_wr_ptr <= '0;
       rq_rd_ptr <= '0;
       rq_count <= '0;
@@ -317,20 +328,41 @@ module atu_rx
   assign rh_tc = rq_head_info.tc;
   assign rh_attr = rq_head_info.attr;
 
+  // TLP AT THE PINS
+  always_comb begin
+    in_tlp_next = in_tlp;
+    if (accept)
+      in_tlp_next = rx_sop ? ~rx_eop : (in_tlp & ~rx_eop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_tlp <= 1'b0;
+    else
+      in_tlp <= in_tlp_next;
+  end
+
   // FLOW CONTROL
   // Both readies are registered, and up to three beats (the one in the input
   // registers and two more) can still arrive after the queues are sampled.
   // Two write queue entries cover them because write headers are never
   // adjacent. Eight write buffer entries cover the same beats, a spill entry
-  // and the buffer's own count latency.
+  // and the buffer's own count latency. During a flush the TLP in progress is
+  // taken to its end and dropped, so that the transaction layer's framing
+  // survives a fabric reset, and nothing more is accepted after it.
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_ready) begin
+    if (!rst_n) begin
       rx_ready <= 1'b0;
       rx_np_ready <= 1'b0;
-    end else begin
+    end else if (link_ready) begin
       rx_ready <= (wq_count <= 3'd2) && (wbuf_free >= 7'd8);
       rx_np_ready <= (rq_count <= 4'd4);
+    end else begin
+      rx_ready <= link_flushing & in_tlp_next;
+      rx_np_ready <= 1'b0;
     end
   end
+
+  assign busy = rx_ready | in_tlp;
 
 endmodule

@@ -5,6 +5,8 @@ module atu_split
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_ready,
+  input  logic         link_flushing,   // a fabric reset is being flushed
+  output logic         busy,            // a read is being cut or a piece is in flight
 
   // WRITE HEADER QUEUE HEAD
   input  logic         wh_valid,
@@ -100,11 +102,15 @@ module atu_split
 
   // ISSUE
   // A piece is cut only when its command FIFO is sure to have room, which
-  // keeps the match and translation stages free of stalls. Writes go first.
+  // keeps the match and translation stages free of stalls. A read is cut only
+  // while no write header waits, even one that has no room, because the read
+  // must count every posted write received before it. A flush drops the
+  // writes and finishes the read already started, so that its last piece
+  // reaches the completions, and cuts no new one.
   assign write_room = (write_outstanding != WRITE_CREDITS) | write_popped;
   assign read_room = (read_outstanding != READ_CREDITS) | read_popped;
   assign issue_write = link_ready & wh_valid & write_room;
-  assign issue_read = link_ready & rh_valid & read_room & ~issue_write;
+  assign issue_read = rh_valid & read_room & (link_ready ? ~wh_valid : (link_flushing & ~read_first));
 
   assign write_cut_block = write_first ? wh_addr[47:8] : write_block;
   assign write_cut_left = write_first ? wh_end[10:6] : write_left;
@@ -115,18 +121,26 @@ module atu_split
   assign rh_pop = issue_read & (read_cut_left == 5'd0);
 
   // CUTTER STATE
+  // Write pieces in flight and the translation's write FIFO are dropped
+  // together outside the running state.
   always_ff @(posedge clk) begin
     if (!rst_n || !link_ready) begin
       write_first <= 1'b1;
-      read_first <= 1'b1;
       write_outstanding <= '0;
-      read_outstanding <= '0;
     end else begin
       if (issue_write)
         write_first <= wh_pop;
+      write_outstanding <= write_outstanding + {1'b0, issue_write} - {1'b0, write_popped};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_first <= 1'b1;
+      read_outstanding <= '0;
+    end else begin
       if (issue_read)
         read_first <= rh_pop;
-      write_outstanding <= write_outstanding + {1'b0, issue_write} - {1'b0, write_popped};
       read_outstanding <= read_outstanding + {1'b0, issue_read} - {1'b0, read_popped};
     end
   end
@@ -146,7 +160,7 @@ module atu_split
 
   // CUT REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_ready)
+    if (!rst_n)
       cut_valid <= 1'b0;
     else
       cut_valid <= issue_write | issue_read;
@@ -258,7 +272,7 @@ module atu_split
 
   // PIECE REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_ready)
+    if (!rst_n)
       piece_valid <= 1'b0;
     else
       piece_valid <= cut_valid;
@@ -281,5 +295,7 @@ module atu_split
     piece_first_strb <= first_strb;
     piece_last_strb <= last_strb;
   end
+
+  assign busy = ~read_first | cut_valid | piece_valid;
 
 endmodule

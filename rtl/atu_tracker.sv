@@ -3,7 +3,7 @@ module atu_tracker
   import atu_pkg::*;
 (
   input  logic         lclk,
-  input  logic         lclear_n,
+  input  logic         lrst_n,
   input  logic         running,         // issue reads on AXI
   input  logic         flushing,        // end every read with Completer Abort
 
@@ -13,8 +13,7 @@ module atu_tracker
   input  rcmd_t        piece,
 
   // READ ISSUE
-  output logic         issue_valid,
-  input  logic         issue_ready,
+  output logic         issue_valid,   // the read command FIFO has a place for every entry
   output arcmd_t       issue,
 
   // DATA LANDED
@@ -86,11 +85,11 @@ module atu_tracker
   assign issue.id = alloc_index;
   assign issue.addr = piece.addr;
   assign issue.beats_m1 = piece.beats_m1;
-  assign allocate = piece_valid & ~full & ((running & (piece.miss | issue_ready)) | flushing);
+  assign allocate = piece_valid & ~full & (running | flushing);
   assign piece_take = allocate;
 
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       alloc_ptr <= '0;
       free_ptr <= '0;
     end else begin
@@ -120,7 +119,7 @@ module atu_tracker
 
   // LANDING
   always_ff @(posedge lclk) begin
-    if (!lclear_n) begin
+    if (!lrst_n) begin
       occupied <= '0;
       landed <= '0;
       unsupported <= '0;

@@ -2,15 +2,19 @@
 module atu_wbuf (
   // LINK SIDE
   input  logic         lclk,
+  input  logic         lrst_n,
   input  logic         lclear_n,
   input  logic         push,
   input  logic [127:0] push_data,
   output logic [6:0]   free_count,      // 0 to 64, counts this cycle's push already
+  output logic         lempty,
 
   // FABRIC SIDE
   input  logic         fclk,
+  input  logic         frst_n,
   input  logic         fclear_n,
   output logic [6:0]   filled_ptr,      // write pointer as seen in fclk
+  output logic         fempty,
   input  logic         take,            // consume the entry at the read pointer
   input  logic         read,            // with take: also read it
   output logic [127:0] read_data        // one fclk cycle after read, held until the next read
@@ -44,19 +48,22 @@ module atu_wbuf (
     if (!lclear_n) begin
       write_ptr <= '0;
       write_gray <= '0;
-      read_ptr_seen <= '0;
-      free_count <= 7'd64;
     end else begin
       write_ptr <= write_ptr_next;
       write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
-      read_ptr_seen <= gray_to_binary(read_gray_sync);
-      free_count <= 7'd64 - (write_ptr_next - read_ptr_seen);
     end
   end
 
+  always_ff @(posedge lclk) begin
+    read_ptr_seen <= gray_to_binary(read_gray_sync);
+    free_count <= 7'd64 - (write_ptr_next - read_ptr_seen);
+  end
+
+  assign lempty = write_ptr == read_ptr_seen;
+
   atu_sync #(.WIDTH(7)) u_read_sync (
     .clk   (lclk),
-    .rst_n (lclear_n),
+    .rst_n (lrst_n),
     .d     (read_gray),
     .q     (read_gray_sync)
   );
@@ -69,17 +76,21 @@ module atu_wbuf (
     if (!fclear_n) begin
       read_ptr <= '0;
       read_gray <= '0;
-      filled_ptr <= '0;
     end else begin
       read_ptr <= read_ptr_next;
       read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
-      filled_ptr <= gray_to_binary(write_gray_sync);
     end
   end
 
+  always_ff @(posedge fclk) begin
+    filled_ptr <= gray_to_binary(write_gray_sync);
+  end
+
+  assign fempty = filled_ptr == read_ptr;
+
   atu_sync #(.WIDTH(7)) u_write_sync (
     .clk   (fclk),
-    .rst_n (fclear_n),
+    .rst_n (frst_n),
     .d     (write_gray),
     .q     (write_gray_sync)
   );

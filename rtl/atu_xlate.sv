@@ -8,6 +8,7 @@ module atu_xlate
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      link_ready,
+  output logic                      busy,             // a read command is queued
 
   // PIECE AND MATCH RESULT
   input  logic                      piece_valid,
@@ -131,13 +132,15 @@ module atu_xlate
   // READ COMMAND FIFO
   // A read is offered only after every write piece cut before it has been
   // taken, so the posted write count that the read records includes them.
+  // Reads pass a flush to be answered, while the writes ahead of them are
+  // dropped.
   assign writes_left = wq_count - {1'b0, write_popped};
   assign rcmd_valid = (rq_count != 2'd0) && (rq_ahead[rq_rd_ptr] == 2'd0);
   assign rcmd = rq_entry[rq_rd_ptr];
   assign read_popped = rcmd_valid & rcmd_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_ready) begin
+    if (!rst_n) begin
       rq_wr_ptr <= 1'b0;
       rq_rd_ptr <= 1'b0;
       rq_count <= '0;
@@ -183,5 +186,7 @@ module atu_xlate
     assign rq_entry[i] = entry;
     assign rq_ahead[i] = ahead;
   end
+
+  assign busy = rq_count != 2'd0;
 
 endmodule

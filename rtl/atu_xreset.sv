@@ -1,18 +1,25 @@
 // Crossing reset controller for one side of the link-to-fabric boundary.
 module atu_xreset #(
-  parameter int MIN_HOLD = 4            // own cycles that hold stays high at least
+  parameter int MIN_HOLD = 4,           // own cycles that each hold level lasts at least
+  parameter int SETTLE = 4,             // own cycles from seeing the other hold fall to the check
+  parameter bit LEADER = 1'b0           // lowers its hold first (link side)
 ) (
   input  logic clk,
   input  logic rst_n,                   // own domain reset, synchronized
   input  logic other_hold,              // hold of the other side, asynchronous
   input  logic flush_done,
+  input  logic ends_empty,              // every crossing FIFO reads empty and no write is counted done
   output logic hold,
   output logic running,
-  output logic clear_n                  // synchronous clear of this side's crossing logic
+  output logic flushing,
+  output logic clear_n                  // one-cycle clear of this side's crossing ends
 );
 
-  localparam int COUNT_W = $clog2(MIN_HOLD + 1);
-  localparam logic [COUNT_W-1:0] HOLD_LAST = COUNT_W'(MIN_HOLD);
+  localparam int LIMIT = (MIN_HOLD > SETTLE) ? MIN_HOLD : SETTLE;
+  localparam int TIMER_W = $clog2(LIMIT);
+  localparam logic [TIMER_W-1:0] HOLD_LAST = TIMER_W'(MIN_HOLD - 1);
+  localparam logic [TIMER_W-1:0] SETTLE_LAST = TIMER_W'(SETTLE - 1);
+  localparam logic [TIMER_W-1:0] TIMER_LAST = TIMER_W'(LIMIT - 1);
 
   typedef enum logic [1:0] {
     RUN,
@@ -22,72 +29,118 @@ module atu_xreset #(
   } state_t;
 
   state_t             state;
-  logic               active;
+  state_t             state_next;
+  logic               hold_next;
+  logic               seen_next;
+  logic               cleared_next;
   logic               other_hold_sync;
   logic               seen;
-  logic [COUNT_W-1:0] hold_count;
+  logic               cleared;
+  logic [TIMER_W-1:0] timer;
+  logic               held;             // the present hold level has lasted MIN_HOLD cycles
+  logic               settled;          // the other hold has been seen low for SETTLE cycles
+  logic               restart;          // timer waits for the other hold to be seen low
+  logic               clear_start;
 
-  // The synchronizer keeps running through the own reset, so that a hold
-  // seen during a long reset of this side is not lost.
   atu_sync #(.WIDTH(1)) u_other_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (other_hold),
     .q     (other_hold_sync)
   );
 
+  assign held = timer >= HOLD_LAST;
+  assign settled = ~other_hold_sync & (timer >= SETTLE_LAST);
+  assign clear_start = (state == HOLD) & hold & seen & ~cleared & clear_n;
+
+  if (LEADER) begin : g_leader
+    assign restart = (state == RELEASE) & other_hold_sync;
+  end else begin : g_follower
+    assign restart = (state == HOLD) & hold & (other_hold_sync | ~cleared);
+  end
+
   // HANDSHAKE
+  // A domain reset leaves the crossing ends alone, because the other side may
+  // still be reading them. They are cleared only once both holds are high.
+  always_comb begin
+    state_next = state;
+    hold_next = hold;
+    seen_next = seen;
+    cleared_next = cleared;
+    case (state)
+      RUN: begin
+        if (other_hold_sync) begin
+          state_next = FLUSH;
+        end
+      end
+      FLUSH: begin
+        if (flush_done) begin
+          state_next = HOLD;
+          seen_next = 1'b0;
+          cleared_next = 1'b0;
+        end
+      end
+      HOLD: begin
+        if (!hold) begin
+          hold_next = held;
+        end else begin
+          seen_next = seen | other_hold_sync;
+          cleared_next = cleared | ~clear_n;
+          if (LEADER && cleared && held) begin
+            state_next = RELEASE;
+            hold_next = 1'b0;
+          end else if (!LEADER && seen && cleared && settled) begin
+            if (ends_empty) begin
+              state_next = RUN;
+              hold_next = 1'b0;
+            end else begin
+              seen_next = 1'b0;
+            end
+          end
+        end
+      end
+      default: begin
+        if (settled) begin
+          if (ends_empty) begin
+            state_next = RUN;
+          end else begin
+            state_next = HOLD;
+            seen_next = 1'b0;
+            cleared_next = 1'b0;
+          end
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= HOLD;
-      hold <= 1'b1;
-      active <= 1'b0;
-      hold_count <= '0;
-    end else begin
-      case (state)
-        RUN: begin
-          if (other_hold_sync) begin
-            state <= FLUSH;
-          end
-        end
-        FLUSH: begin
-          if (flush_done) begin
-            state <= HOLD;
-            hold <= 1'b1;
-            active <= 1'b0;
-            hold_count <= '0;
-          end
-        end
-        HOLD: begin
-          if (hold_count != HOLD_LAST) begin
-            hold_count <= hold_count + 1'b1;
-          end else if (seen) begin
-            state <= RELEASE;
-            hold <= 1'b0;
-          end
-        end
-        default: begin
-          if (!other_hold_sync) begin
-            state <= RUN;
-            active <= 1'b1;
-          end
-        end
-      endcase
-    end
-  end
-
-  // A hold of the other side counts from any time outside RUN, own reset
-  // included, because that side may already have moved on by the time this
-  // side leaves its reset.
-  always_ff @(posedge clk) begin
-    if (rst_n && state == RUN) begin
+      hold <= 1'b0;
       seen <= 1'b0;
+      cleared <= 1'b0;
+      clear_n <= 1'b1;
     end else begin
-      seen <= seen | other_hold_sync;
+      state <= state_next;
+      hold <= hold_next;
+      seen <= seen_next;
+      cleared <= cleared_next;
+      clear_n <= ~clear_start;
     end
   end
 
-  assign running = (state == RUN) & ~other_hold_sync;
-  assign clear_n = rst_n & active;
+  // LEVEL AND SETTLING TIMER
+  // Counts own cycles since the hold last changed, and in the waiting states
+  // since the other hold was last seen high.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (hold_next != hold) || restart) begin
+      timer <= '0;
+    end else if (timer != TIMER_LAST) begin
+      timer <= timer + 1'b1;
+    end
+  end
+
+  assign running = state == RUN;
+  assign flushing = state == FLUSH;
 
 endmodule
