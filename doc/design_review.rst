@@ -2,20 +2,22 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had no part in it and had only the requirements and the plan. The
-first review gave R1 to R11 and the second gave S1 to S6. M1 to M5 are faults that the ordering model found in
-the settled design, and X1 to X4 are faults found while the specification was written. Each fix is in the
-Silchar-ATU specification. Bench runs are runs of the top-level bench, named by their plusargs.
+The plan was reviewed twice. The first review gave R1 to R11 and the second gave S1 to S6. M1 to M5 are faults
+that the ordering model found in the settled design, and X1 to X6 are cases found while the specification and the
+RTL were written and simulated. Each fix is in the Silchar-ATU specification. Bench runs are runs of the top-level
+bench, named by their plusargs. The status is fixed when the RTL or the constraints as built contain the fix,
+allowed when the case is accepted behaviour, and open while the case still stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 7 28 25
+   :widths: 5 31 7 26 23 8
 
    * - Case
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - R1
      - A lone 4-byte write, then a read, then nothing. The write-combining line never fills, no swap comes, B never
        returns and the read waits at the fence forever. A swap while another partition's line is half written
@@ -24,20 +26,23 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
      - A line closes at its burst's last beat, and a swap closes all open lines of the filling buffer, which
        drains with the bytes it holds.
      - the ordering model, bench run test=strobes
+     - fixed
    * - R2
      - Strobes built from start and length. A 1 DW write with First BE 1001 writes bytes 0 to 3, and two 8-byte
        writes to adjacent lines merged into one run write 56 bytes that were never sent.
      - high
-     - Bursts are never merged, each NoC burst ends at 4 KB, and strobes come from the start and the strobes of
-       the first and last beat.
+     - Bursts are never merged, a NoC burst stays inside its partition burst's 256-byte block, and its strobes
+       come from its start and the WSTRB of its own first and last beat.
      - bench run test=strobes
+     - fixed
    * - R3
      - Four ports at 16 GB/s give 3.64 beats a fclk cycle against 2 masked beat writes into two single-port
        macros. Each port gets about 55% of the link rate.
      - high
-     - An assembly register per partition at the boundary, written into the macros a half line (one word) at a
-       time, 0.91 word writes a cycle per macro.
+     - A half-line assembly register per partition at the boundary, written into its macro column as one word,
+       0.91 word writes a cycle per column at the link rate.
      - bench run test=workload (FIGURE link_beats_pct)
+     - fixed
    * - R4
      - A link reset with a 512-byte write half received and 16 reads outstanding. An issued AW never gets its
        last beats, the write buffer pointers disagree, stale R beats land for a reused ID and the order counters
@@ -46,12 +51,15 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
      - An AW is issued only with its whole payload in the buffer. One handshake per partition drains the fabric
        side and clears both ends of all crossings together.
      - bench run test=link_reset, the ordering model
+     - fixed
    * - R5
      - A fabric reset alone. The B count jumps from 34 to 0, releasing a fenced read early and then stranding
        later reads, and a command FIFO whose read side alone resets replays old commands.
      - high
-     - The same handshake, and each accepted read whose data has not landed ends with one CA completion.
+     - The same handshake. Reads in the read header queue are served after it, and each other accepted read whose
+       data has not landed ends with one CA completion.
      - bench run test=fabric_reset, the ordering model
+     - fixed
    * - R6
      - A register access to a port whose link clock is stopped never acknowledges and blocks all eight ports. A
        window written in six accesses is matched half written.
@@ -59,44 +67,53 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
      - Registers in cclk reset by ``crst_n``, enables synchronized, locked fields writable only while disabled
        at both ends, window fields carried with the piece.
      - bench runs test=regs and test=reg_reset
+     - fixed
    * - R7
      - A 512-byte write at 0x4000_0700 across the limit of window 0 into window 1 sends its second half with
        window 0's offset.
      - high
      - Each piece is matched by itself (S1). A translated address outside 48 bits misses.
      - bench run test=windows
+     - fixed
    * - R8
      - A crossing bound of one destination period is 2 ns from fclk into lclk4, two source periods. A Gray
        count is then sampled two steps off and a read passes a write.
      - high
      - All crossings are bounded at 0.9 ns in all modes.
-     - sign-off timing, modes gen5 and gen4 (sdc, exceptions and constrained checks)
+     - sign-off checks sdc, exceptions and constrained in modes gen5 and gen4
+     - fixed
    * - R9
      - With the macros at the east end, the east-edge nets and the macro nets need 104 to 130% of the horizontal
        tracks at the row, and a back-to-back pair turns one macro away from its logic.
      - high
      - The row stands at the link-to-fabric boundary with the fclk logic east of it, all six macros unmirrored
        with pin channels of at most 12 um.
-     - global-route overflow and congestion map of the first placed partition (run record to be written in
-       runs/)
+     - global-route congestion report of the placed partition (``make port-report``), run record to be written
+       in runs/
+     - fixed
    * - R10
      - Assembly, hold and NoC port registers are about 12,000 flops, beyond the top's 15,000-cell estimate with
        any logic.
      - medium
-     - No change of function. The first quarter of an R beat bypasses the hold register. The planned size is
-       corrected after the first synthesis.
-     - cell count of the first top synthesis (run record to be written in runs/)
+     - No change of function. The assembly register holds half a line and the first quarter of an R beat
+       bypasses the hold register. The top's own logic still comes to 34,513 cells (58,792 before the
+       ``atu_noc`` rework), off the estimate (Silchar-ATU specification, section Sizing).
+     - cell count of the flow's top synthesis (``make top-synth``) and the sign-off size check, run record to be
+       written in runs/
+     - open
    * - R11
      - Case analysis on both mux enables removes the live clock's gating check.
      - medium
      - Each mode disables only the idle input's enable.
-     - sign-off timing, modes gen5 and gen4 (gating slack), the rate-switch netlist simulation
+     - sign-off slack check (gating) in modes gen5 and gen4, sign-off gatesim of run test=rate_switch
+     - fixed
    * - S1
      - Matching only the first and last byte. A 4 KB read from 0x1000 with window 0 ending at 0x17FF and window 1
        starting at 0x1900 translates the 256-byte gap with a window's offset.
      - high
      - Cut at 256-byte boundaries before matching and match each piece by its block address.
      - bench run test=windows
+     - fixed
    * - S2
      - Completions held back by ``tx_ready`` fill the tracker, reads block the cutter and posted writes wait
        behind them. Posted requests cannot pass non-posted ones.
@@ -104,31 +121,38 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
      - Read headers queue aside, writes go first at the cutter, and ``rx_np_ready`` guards the read header
        queue.
      - bench run test=ordering
+     - fixed
    * - S3
      - A 512-byte read whose first piece misses gets UR and then a successful completion, which the requester
        sees after the request has ended.
      - high
      - After the first UR or CA completion, the rest of the request is discarded.
-     - bench runs test=windows and test=ordering
+     - bench runs test=windows and test=ordering, the pipeline model
+     - fixed
    * - S4
      - Nothing stopped traffic during a rate switch. A beat could be offered while the mux output is off or on
        the transaction layer's old clock.
      - high
      - The transaction layer holds ``rx_valid`` and ``tx_ready`` low from before ``rate_sel`` changes until
-       ``rate_ack`` has followed and its clock has changed.
-     - bench run test=rate_switch, the rate-switch netlist simulation
+       ``rate_ack`` has followed and its clock has changed. This is a rule for the transaction layer, and the
+       bench checks it.
+     - bench run test=rate_switch, sign-off gatesim of that run
+     - fixed
    * - S5
      - A register reset clears window fields at once while the link side still sees the old enables. A piece
        is then translated with half-cleared fields.
      - high
      - ``crst_n`` clears the enables first and the fields once the link side reports all entries disabled.
      - bench run test=reg_reset
+     - fixed
    * - S6
      - After a fabric reset the NoC still returns B and R beats of the old transactions, which land on reused
        IDs.
      - high
-     - ``frst_n`` resets the NoC's ports that face the design as well, and no transaction survives it.
+     - ``frst_n`` resets the NoC's ports that face the design as well, and no transaction survives it. Inside the
+       top the partitions' fabric sides and both ``atu_noc`` reset together.
      - bench run test=fabric_reset
+     - fixed
    * - M1
      - A fabric reset alone, or a fabric reset overlapping a link reset. The link side raises and lowers its hold
        within a cycle or two while the fabric side is in reset or slow to sample, so the fabric side never sees
@@ -138,6 +162,7 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
        (8 fclk or 4 lclk cycles), and the link side lowers its hold first.
      - the ordering model, bench runs test=fabric_reset and test=link_reset (a fabric reset asserted while a link
        reset is asserted and released, then an access in the first cycle after)
+     - fixed
    * - M2
      - A link reset clears the write buffer pointer while the fabric side still samples it. The fabric side
        enters RUN with a stale copy and takes a stale entry as payload, and a Gray count cleared in one step can
@@ -147,13 +172,16 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
        and waits a settling time after the other hold falls.
      - the ordering model, bench run test=link_reset (reset in a half-received write with a second write queued,
        then a write and a read of that address)
+     - fixed
    * - M3
      - A fabric reset in the middle of a write TLP. After the handshake the rest of its payload arrives without a
        header, and waiting for its end with ``rx_ready`` low deadlocks.
      - high
-     - In a fabric-caused flush ``rx_ready`` stays high to the TLP's ``rx_eop``, and its beats are dropped.
+     - In a fabric-caused flush ``rx_ready`` stays high to the ``rx_eop`` of the TLP in progress, whose beats are
+       dropped, and is low from the next cycle.
      - the ordering model, bench run test=fabric_reset (reset during a 512-byte write payload, then a write and a
        read of that address)
+     - fixed
    * - M4
      - A fabric reset during the handshake of a link reset, with a read outstanding. Its hold falls in reset,
        which the link side takes for a release, and a stale landing then completes the read.
@@ -161,6 +189,7 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
      - RUN only when every crossing FIFO reads empty and the done count reads 0, else back to HOLD.
      - the ordering model, bench run test=fabric_reset (reset in the handshake of a link reset, no completion
        for the read)
+     - fixed
    * - M5
      - A read cut while a write piece waits at the cutter for room in the command FIFO records a count without
        that write and returns old data.
@@ -168,26 +197,51 @@ Silchar-ATU specification. Bench runs are runs of the top-level bench, named by 
      - A read is cut only when no write piece waits at the cutter.
      - the ordering model, bench run test=ordering (``noc*_awready`` held low until the command FIFO is full,
        then a write and a read of one address)
+     - fixed
    * - X1
      - More than 127 short writes waiting for B. The fence's 8-bit signed distance wraps and a read leaves ahead
        of a write.
      - high
      - ``atu_axi`` keeps at most 16 write pieces not done, and counts them done in issue order.
      - bench run test=ordering, with B held back over more than 16 short writes before a read
+     - fixed
    * - X2
      - A fabric reset while reads wait in the read header queue. Clearing the front drops them. They never get a
        completion and the host times out.
      - high
-     - In a fabric-caused flush the cutter keeps cutting queued reads, and each request gets one CA completion.
-     - bench run test=fabric_reset, with ``tx_ready`` low so that reads queue
+     - Reads in the read header queue are kept through the flush and served normally after the handshake. A read
+       that the cutter has started ends with CA (X5).
+     - bench run test=fabric_reset, with ``tx_ready`` low so that reads queue, then successful completions with
+       data after the handshake
+     - fixed
    * - X3
      - A register access to a port whose link clock has never run. The lock and STATUS come from flops that were
        never reset. Field writes are taken or not at random.
      - medium
-     - ``atu_regs`` samples ``lrst_n`` in cclk, and the lock is open while it is low.
-     - bench run test=regs
+     - ``atu_regs`` synchronizes the raw ``lrst_n`` into cclk, and while it is seen low the link side counts as
+       reporting every entry disabled. ``lrst_n`` must be low while a link clock is stopped or starts.
+     - bench run test=regs (a port whose link clock is stopped and in reset)
+     - fixed
    * - X4
      - A register reset while reads are outstanding clears CPL_ID under completions still to be sent.
      - low
      - None, because the completer ID does not route a completion. Those completions may carry either ID.
      - bench run test=reg_reset, which does not check the completer ID across the reset
+     - allowed
+   * - X5
+     - A fabric reset while a read is being cut. Clearing the front drops the rest of the read, so no piece
+       carries the last-piece flag, and the discard state of ``atu_cpl`` can swallow the next request.
+     - high
+     - The read being cut is cut to its end and its remaining pieces end with CA. The piece marked last always
+       reaches ``atu_cpl``, so the discard ends at that request.
+     - bench run test=fabric_reset (reset while a 512-byte read is cut, then another read)
+     - fixed
+   * - X6
+     - Gen4, a fabric reset asserted while the link side is in RELEASE. A posted write accepted during the
+       handshake is dropped, while a later read of the same address is kept in the read header queue and
+       returns the data from before the write.
+     - low
+     - None. The write was exposed to the fabric reset, which may drop it (Silchar-ATU specification, section
+       Outcome of each reset), and the testbench accepts the old or the new data for that read.
+     - the ordering model, bench run test=fabric_reset
+     - allowed

@@ -588,9 +588,10 @@ Receive stream
   cycle before. Each of the up to three headers that can arrive after the queue is sampled still finds room. Posted
   writes never wait on ``rx_np_ready``.
 - ``rx_ready`` falls only while the write header queue or the posted write buffer is short of room, and during a
-  reset or a crossing handshake. When a fabric reset starts a handshake in the middle of a write TLP, ``rx_ready``
-  stays high until that TLP's ``rx_eop`` and its beats are dropped. It never falls because reads are waiting. With
-  ``tx_ready`` held low, posted writes keep flowing while ``rx_np_ready`` is low.
+  reset or a crossing handshake. When a fabric reset starts a handshake in the middle of a TLP, ``rx_ready`` stays
+  high until that TLP's ``rx_eop``, its beats are dropped, and ``rx_ready`` is low from the next cycle. It never
+  falls because reads are waiting. With ``tx_ready`` held low, posted writes keep flowing while ``rx_np_ready``
+  is low.
 
 Transmit stream
 ===============
@@ -606,9 +607,9 @@ Link rate
 =========
 
 ``rate_sel`` is asynchronous. The transaction layer changes it only as the Silchar-ATU specification, section
-Rate switch, describes, and the bench checks that it does. Both link clocks must run whenever ``rate_sel`` changes. ``rate_sel`` must not change again before
-``rate_ack`` has followed. ``rate_ack`` reads 0 during a link reset, so a rate switch is made only while
-``lrst_n`` is high.
+Rate switch, describes, and the bench checks that it does. Both link clocks must run whenever ``rate_sel``
+changes. ``rate_sel`` must not change again before ``rate_ack`` has followed. ``rate_ack`` reads 0 during a link
+reset, so a rate switch is made only while ``lrst_n`` is high.
 
 Partition AXI port
 ==================
@@ -636,10 +637,13 @@ Each NoC port is an AXI4 manager with 512-bit data and this subset:
 - AWSIZE and ARSIZE are 64 bytes and AWBURST is INCR. These, ARLEN (0) and the AxLOCK, AxCACHE, AxPROT, AxQOS
   and AxREGION fields are not ports, and the integrator ties them.
 - A write burst is 1 to 4 beats and never crosses 4 KB. All writes of a partition carry one ID, AWID {p, 0000}.
+- An AW is issued when its burst closes and can lead its W data by up to a buffer period. W bursts follow in AW
+  order.
 - Each read is a single 64-byte beat, without ARLEN or RLAST. ARID is {p, partition ARID}.
 - The NoC must keep the AXI ordering rules for one ID and answer each AR with exactly one R beat.
-- ``noc<K>_rready`` falls while a received R beat waits for a partition whose hold register is still busy, so
-  such a beat holds up its NoC port for up to three cycles.
+- ``noc<K>_rready`` is a register. It is low while the R input register holds a beat that cannot move on in the
+  next cycle, because its partition's hold register or the shared quarter-0 register is still busy. Such a beat
+  holds up its NoC port for up to four cycles while the partitions take a beat a cycle.
 
 Register port
 =============
@@ -751,8 +755,8 @@ when both hold:
 
 The EN bit is always writable. A write to BAR_CTRL or WIN_CTRL always sets EN, and sets its locked fields only
 while the lock is open, judged before the write. Once EN has been cleared, the lock opens within 8 cclk cycles
-of the acknowledge while the link clock runs. With ``lrst_n`` high and the link clock stopped, the lock keeps the
-state that the link side last reported.
+of the acknowledge while the link clock runs. ``lrst_n`` must be low while the link clocks are stopped and while
+they start (Silchar-ATU specification, section Resets).
 
 A register reset clears all EN bits at once. The locked fields and CPL_ID are cleared as soon as all locks are
 open, which is at once while ``lrst_n`` is low. Until then locked writes are ignored.
@@ -823,16 +827,18 @@ Requests that meet
        the same write for a window). Pieces matched while the entry is disabled miss or hit another window. A
        field write made while the lock is closed is ignored, which a read back shows.
    * - Register access to a port with its link clock stopped or in reset
-     - Acknowledged as usual. Locked writes to that port are taken while ``lrst_n`` is low, and with its clock
-       stopped and ``lrst_n`` high only if the lock was already open.
+     - Acknowledged as usual. ``lrst_n`` is low while the link clocks are stopped, so a locked write to an entry
+       whose EN bit is 0 is taken.
    * - Rate switch with requests in flight
      - Each request completes after the switch, none is lost, duplicated or reordered, and AXI traffic continues
        during it.
    * - Reset with requests in flight
      - As given for each reset in the Silchar-ATU specification, section Outcome of each reset. Each read that
-       was accepted gets its completions or one UR or CA completion, except after a link reset of its
-       port, which drops it. A read or write accepted while a fabric reset or its handshake is pending may get
-       CA or be dropped.
+       was accepted gets its completions, or one UR or CA completion after any successful ones, except after a
+       link reset of its port, which drops it. Reads still in the read header queue at a fabric reset are served
+       normally after it. A read accepted while a fabric reset or its handshake is pending may get CA, and a
+       write accepted then may be dropped while a later read of the same address is kept and returns the older
+       data.
    * - Read queues full
      - ``rx_np_ready`` falls and posted writes continue.
    * - ID reuse

@@ -133,8 +133,8 @@ Ordering
 - ``rx_ready`` never falls because of the read path. When reads back up, only ``rx_np_ready`` falls, and the
   transaction layer keeps sending posted writes.
 - The top gives all writes of a partition one NoC ID and returns a partition's B only once the NoC has
-  acknowledged all lines of the burst. A read that leaves the fence therefore reaches the NoC after the writes
-  it waited for are complete there.
+  acknowledged every NoC burst of that burst. A read that leaves the fence therefore reaches the NoC after the
+  writes it waited for are complete there.
 
 The signed comparison is exact only while fewer than 128 write pieces are issued and not done. B responses can
 lag far behind the AW when writes are short. ``atu_axi`` therefore keeps at most 16 write pieces taken from the
@@ -197,46 +197,68 @@ Write combining in the top
 ==========================
 
 The write-combining macros (``fakeram7_64x256``) are single-port and have no write mask. Each NoC port has a
-ping buffer and a pong buffer, each two macros side by side holding 64 lines of 512 bits (bits 255:0 in one
-macro, 511:256 in the other). Partition ``p`` of the NoC port (0 to 3) owns lines 16p to 16p + 15 of each
-buffer.
+ping buffer and a pong buffer, each two macros side by side holding 64 lines of 512 bits (bits 255:0 in the low
+macro column, 511:256 in the high one). Partition ``p`` of the NoC port (0 to 3) owns lines 16p to 16p + 15 of each
+buffer. One buffer fills while the other drains.
 
-- Assembly. Each partition's W beats are captured at the boundary in an assembly register of one line (four
-  beats). Each half line is written to its macro as one whole word once it is complete, or earlier when the
-  burst ends, with each macro column granting one word write a cycle. ``wready`` to the partition is low while
-  the register has no room for the next beat.
-- Lines. A burst starts in a fresh line and never shares a line with another burst. A line closes at its burst's
-  last beat and when it is full. A partition burst lies within one 256-byte block and fills at most four
-  lines.
-- Swap. One buffer fills while the other drains. They swap whenever the draining buffer is empty and the filling
-  buffer holds data. At a swap, all open lines of the filling buffer closes and drains with the bytes it holds,
-  and the rest of each interrupted burst continues in a fresh line of the other buffer.
-- Drain. The drain sends each closed burst, or the part of it in the draining buffer, as one NoC burst of one to
-  four 512-bit beats, serving the partitions round-robin one burst at a time. AWADDR is the 64-byte aligned
-  address of the first line and AWLEN the line count less one. A NoC burst also ends at every 4 KB boundary,
-  which no partition burst crosses.
-- Strobes. WSTRB is built from the burst's start and the strobes of its first and last beat. Bytes before the
-  first beat and after the last beat are off, the first and last beats use their strobes and all bytes in
-  between are on. No strobe is ever derived from a start and a length.
+- Intake. A partition AW always passes through a register before its burst takes W beats, so the first W beat
+  is taken two cycles after its AW at the earliest. A burst ends by its AWLEN. The top does not read WLAST, address
+  bits 3:0 or AxLEN bits 7:4.
+- Assembly. Each partition has a half-line assembly register of two 128-bit beats, which is one 256-bit macro
+  word. No strobes are stored. A half line is written to its macro column as one word when its second beat
+  arrives, at its burst's last beat or at a swap. Each column grants one word write a cycle, round-robin, and
+  writes into the draining buffer go first because they hold up its line reads. A beat waits (``wready`` low)
+  while the half line before it is still due at its macro column.
+- Lines and NoC bursts. A burst starts in a fresh line and never shares a line with another burst. A line closes
+  when it is full or at its burst's last beat. The part of a partition burst in one buffer is one NoC burst of one
+  to four lines. A partition burst lies inside one 256-byte block, so no NoC burst crosses 4 KB and the top has no
+  logic to split one there.
+- Burst queue. A NoC burst that closes waits in a staging register of its partition. The staging registers feed
+  one burst queue of 20 entries, bursts of the draining buffer first and the partitions round-robin, and the NoC
+  AW is issued as the burst enters the queue, with AWADDR the 64-byte aligned address of its first line and AWLEN
+  its line count less one. The AW can therefore lead its W data by up to a buffer period. A
+  burst's last beat waits while its partition's staging register is occupied, a new NoC burst waits while 16 are
+  started in the filling buffer, and a partition has at most 16 NoC bursts without B.
+- Swap. The buffers swap when the draining buffer has no closed burst left to read and the filling buffer holds a
+  closed line. The swap also waits until the draining buffer's last line read has left the macro outputs, and
+  until no partition that may still take beats holds a staged burst. At a swap every open line of the filling
+  buffer closes and drains with the bytes it holds, and the rest of each interrupted burst continues in a fresh
+  line of the other buffer as a new NoC burst.
+- Drain. W beats follow in AW order, which is the order in which the bursts closed, not round-robin. A line is
+  read only while no half line is due in the draining buffer. The line lands at the macro outputs, which drive
+  the NoC W channel through one AND-OR gate, and moves into a 512-bit skid register when ``wready`` is low. Line
+  reads are decided from flops, and ``wready`` reaches no macro pin.
+- Strobes. Each NoC burst records the WSTRB of its own first and last beat (all set when a swap closes it). Line
+  quarters before the first beat and after the last are off, the first and last beats use their strobes and all
+  quarters in between are on. No strobe is ever derived from a start and a length.
 - IDs and B. Each NoC write of partition ``p`` carries AWID {p, 0000}, and the NoC keeps a partition's writes in
   order. The partition's B is returned once all NoC bursts of its burst have been acknowledged, with the first
   non-OKAY response among them, else OKAY.
 
-At full rate each macro takes 0.91 word writes a cycle (see Budgets). It is free in about one cycle in eleven,
-and an assembly register seldom waits.
+At the link rate each macro column takes 0.91 word writes a cycle (see Budgets). A partition's half line must be
+written within about two cycles, before its next one is complete. A scratch unit bench of ``atu_noc`` alone, which
+is not part of the repository, gave 0.944 W beats and 1.000 R beats a fclk cycle per partition with all four
+partitions streaming, against 0.91 at the link rate. The figure that counts is that of run ``test=workload``.
 
 Read return in the top
 ======================
 
 Each partition read becomes one NoC read for every 64-byte line that its beats touch. A NoC read is a single
 512-bit beat, ARADDR is 64-byte aligned and ARID is {p, partition ARID}. ``atu_noc`` issues them round-robin over
-the four partitions, one line a turn, and in-order returns then interleave the partitions.
+the four partitions, one line a turn.
 
-Each partition has a hold register of three 128-bit quarters. When a NoC R beat arrives, the first quarter that
-the partition burst needs passes straight through to the partition's R channel, and the quarters after it follow
-from the hold register one a cycle. RID is the partition ARID, RRESP is that of the NoC beat, and RLAST is set on
-the burst's last beat. While a partition's hold register is busy, a NoC R beat for that partition waits with
-``rready`` low.
+- Every NoC R beat is taken into an R input register. ``rready`` must be a flop and cannot depend on RID, so it is
+  high only while that register will be empty or its beat is sure to move on in the next cycle.
+- Each partition has a hold register of three 128-bit quarters and a 128-bit R register that drives its R
+  channel. A line moves out of the input register once its partition's hold register is empty. The first quarter
+  that the partition burst needs goes straight to the R register if it is free, and the quarters after it follow
+  from the hold register one a cycle.
+- If the R register is still full as the line moves and the burst needs quarter 0, that quarter waits in a
+  128-bit quarter-0 register shared by the four partitions, and such a line moves only while that register is
+  free.
+- RID is the partition ARID, RRESP is that of the NoC beat, and RLAST is set on the burst's last beat. A table per
+  partition and ARID holds the first quarter of the next line and the beats left.
+- R beats of different ARIDs of one partition can interleave at 64-byte granularity, which the partition accepts.
 
 Registers
 =========
@@ -248,9 +270,12 @@ entry only while its synchronized enable is high. The link side reports its sync
 and the fields of an entry can be written only while its enable is low in cclk and reported low by the link side.
 Fields are therefore stable whenever the match can see them.
 
-``atu_regs`` also samples ``lrst_n`` through a two-flop synchronizer in cclk. While the link reset is seen
-asserted, the link side cannot be matching. The lock is then open and STATUS reports the link side not ready. A
-port whose link clock has never run then still has a defined lock and status.
+``atu_regs`` also samples the raw ``lrst_n`` pin through a two-flop synchronizer in cclk. While it is seen
+asserted, the link side cannot be matching and counts as reporting every BAR and window disabled. The fields of
+an entry whose enable is low in cclk can then be written, a register reset clears the fields at once, and STATUS
+reports the link side not ready. Fields of an entry enabled in cclk stay locked whatever the link does. Because
+``lrst_n`` is asserted while a link clock is stopped or starts (see Resets), a port whose link clock has never
+run is not locked.
 
 Resets
 ======
@@ -259,8 +284,9 @@ Each clock domain has a reset of its own. ``lrst_n`` resets the link side of its
 of all partitions and of the top, and ``crst_n`` the registers. Each reset is taken through a two-flop reset
 synchronizer of its domain. Its output asserts at the first clock edge after the input falls and releases at the
 second edge after it rises. A reset acts only while its clock runs, because all flops have synchronous resets. The
-integrator must hold each reset low for at least 8 cycles of its clock, and ``lrst_n`` must be low while a link
-clock starts. No port accepts a transfer while the logic behind it is in reset.
+integrator must hold each reset low for at least 8 cycles of its clock. ``lrst_n`` must be asserted while the
+port's link clocks (``lclk5``, ``lclk4``) are stopped and while they start, because the register lock reads it in
+place of the link side's reports. No port accepts a transfer while the logic behind it is in reset.
 
 ``frst_n`` resets the whole fabric clock domain, including the NoC's ports that face the design. The integrator
 resets them with it, and no AXI or NoC transaction survives a fabric reset. Inside the top the partitions' fabric
@@ -342,14 +368,22 @@ sent at least one source cycle before the hold, so its copy has landed by then.
 FLUSH on the link side follows a fabric reset only, since a link reset takes L straight to HOLD. In it L does
 this:
 
-- A write TLP in progress is taken to its ``rx_eop`` with ``rx_ready`` high and its beats are dropped, so the
-  transaction layer never has half a TLP left. ``rx_ready`` and ``rx_np_ready`` then stay low.
-- Write headers and their payload are dropped.
-- The cutter keeps cutting the queued read headers. Every read piece that reaches the back end during the flush,
-  every piece in the read queue and every allocated entry whose data has not landed ends as a CA completion
-  without AXI. A read whose landing L has already seen completes normally. Under the discard rule a request gets
-  one CA completion and nothing after it.
-- The flush ends once the front end holds no read header and no piece.
+- A TLP in progress is taken to its ``rx_eop`` with ``rx_ready`` high and its beats are dropped, so the
+  transaction layer never has half a TLP left. ``rx_ready`` is low from the next cycle, and ``rx_np_ready`` is low
+  outside RUN. Both are registers, so a header can still be taken in the first cycle of FLUSH. A read header
+  taken then is queued and kept, and a write is taken to its end and dropped.
+- Write headers, write pieces in flight and their payload are dropped.
+- Reads in the read header queue that the cutter has not started are kept, and are served normally after the
+  handshake.
+- A read that the cutter has started is cut to its end. Its remaining pieces go to the read queue and end with
+  CA, while its pieces already completed stay completed, so the host can see SC completions and then one CA. The
+  piece marked last always reaches ``atu_cpl``, so the discard rule ends at that request.
+- Every piece in the read queue and every allocated entry whose data has not landed ends as a CA completion
+  without AXI. An entry whose landing L has already seen completes normally with SC, because the reorder buffer
+  keeps its contents. Under the discard rule a request gets one CA completion and nothing after it.
+- The flush ends once no TLP is in progress at the pins, no read is being cut, the cutter, match and translation
+  stages hold no piece, the read queue and the tracker are empty and no completion is being sent. It therefore
+  waits for ``tx_ready``, since the CA completions must be sent.
 
 In FLUSH F stops issuing AW and AR, sends the remaining W beats of each AW already issued (each has its whole
 payload in the buffer), takes and discards all outstanding R and B, and then goes to HOLD. A B taken in FLUSH
@@ -376,11 +410,14 @@ Outcome of each reset
        ``lrst_n`` rises waits for it and is then served normally.
    * - ``frst_n``
      - The fabric side of all partitions, both NoC ports of the top and the NoC's ports. Each partition's
-       ``rx_ready`` and ``rx_np_ready`` go low while its handshake runs. Registers keep working.
-     - Each accepted read whose landing the link side has not seen ends with one CA completion for its
-       request, and a read accepted while the handshake is pending may also get CA. Writes not yet issued on AXI
-       are dropped, writes issued on the NoC may or may not have reached memory, and a write split by a swap may
-       be applied in part. The reorder buffer keeps its contents (the macros have no reset).
+       ``rx_ready`` stays high to the ``rx_eop`` of a TLP in progress, which is dropped, and ``rx_ready`` and
+       ``rx_np_ready`` are then low while its handshake runs. Registers keep working.
+     - Reads in the read header queue are kept and served after the handshake. A read being cut ends with CA,
+       after any SC completions of its first pieces. Each other accepted read whose landing the link side has not
+       seen ends with one CA completion for its request, and one whose data landed completes normally. A read
+       accepted while the handshake is pending may also get CA. Writes not yet issued on AXI are dropped, writes
+       issued on the NoC may or may not have reached memory, and a write split by a swap may be applied in part.
+       The reorder buffer keeps its contents (the macros have no reset).
      - The fabric side ports are idle until the synchronizer releases. ``rx_ready`` then rises as for a link
        reset, and traffic restarts with empty buffers.
    * - ``crst_n``
@@ -392,6 +429,17 @@ Outcome of each reset
        low.
      - All registers but STATUS read their reset values. A field write is taken when the reset lasted 8 cclk
        cycles or more and the link clock ran or ``lrst_n`` was low, because the lock is then open.
+
+A posted write accepted while a fabric reset or its handshake is pending may be dropped, while a later read of
+the same address is kept in the read header queue and served after the handshake. That read then returns the data
+from before the write. This can happen at Gen4 with the fabric reset asserted while L is in RELEASE. The write
+was exposed to the reset, which may drop it, so the outcome is allowed, and the testbench must accept the old or
+the new data for such a read.
+
+Link and fabric resets may overlap in any order. Reads accepted before the link reset then get no completion, as
+after a link reset alone, and writes see the fabric reset's effect. A fabric reset in the handshake of a link reset
+makes the handshake run again. A read accepted in the short time that L runs before F raises its hold again ends
+with CA.
 
 A completion sent while a register reset clears CPL_ID may carry the old or the cleared completer ID. No fix is
 made because the completer ID does not route a completion. The bench does not check it across a register reset.
@@ -618,10 +666,14 @@ Throughput
      - 128 bits at 1.1 GHz = 17.6 GB/s, 91% busy at the link rate
    * - NoC port, each way
      - 512 bits at 1.1 GHz = 70.4 GB/s, of which four ports use 64 GB/s (91%)
+   * - Half-line assembly, per partition
+     - one word write every two beats = 0.45 per fclk cycle at the link rate
    * - Write-combining macro
      - 64 GB/s in 32-byte words over two macros = 1.0 G words a second per macro = 0.91 per fclk cycle
    * - NoC reads
      - 64 GB/s in 64-byte reads = 0.91 AR and R beats a fclk cycle
+   * - Read return, per partition
+     - one line through the hold register every 4 fclk cycles = 1.0 R beat a cycle, against 0.91 at the link rate
    * - Completions
      - 17 beats for 256 bytes, 15.1 GB/s of read data at 100% of the beats
 
@@ -702,13 +754,44 @@ Power
 Sizing
 ======
 
-The requirements estimate 26,000 cells per partition and 15,000 of the top's own. The assembly registers (8 x 512
-bits) and hold registers (8 x 384 bits) alone are about 7,200 flops, and the top may come out nearer 25,000. The
-first synthesis measures both, and this document is corrected then.
+The requirements estimate 26,000 cells per partition and 15,000 of the top's own logic, about 223,000 in all, and
+the Silchar-ATU architecture plan, section Budgets, expects the top nearer 25,000. The first counts are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Netlist
+     - Cells
+     - Run
+   * - ``atu_port``, ``WINDOWS`` = 8
+     - about 34,900
+     - scratch synthesis of the front and back end, not in the repository
+   * - ``atu_port``, ``WINDOWS`` = 8
+     - 34,987
+     - the flow's first synthesis (``make port-synth``, build folder ``atu_port/synth``)
+   * - top's own logic, before the ``atu_noc`` rework
+     - 58,792
+     - scratch synthesis with the flow's mapping, not in the repository
+   * - top's own logic
+     - 34,513 (14,270 flops)
+     - the same, after the rework to half-line assembly and a closed-burst queue
+
+The partition comes out about 35% above its estimate, and eight partitions with the top come to about 314,000
+cells. The top is off both the requirements' 15,000 and the plan's 25,000. Its registers at the NoC boundary are
+about 11,500 flops: the half-line assembly registers (8 x 256 bits), the hold registers (8 x 384), the R
+registers (8 x 128), the R input and skid registers (2 x 512 each), the staging registers, the two 20-entry burst
+queues and the read tables. The multiplexers around them are wide, among them a four-way 256-bit select into each
+macro column, the 512-bit select of the W data, the head of each burst queue and the quarter and ARID selects of
+the read return. The top's count is above the specification's 30,000 cells for the top's own logic, and within
+the sign-off size check, which allows 1.5 times that. The partition's is within the specification's 52,000. Later
+runs of the flow are recorded in ``runs/`` with their counts.
 
 ``WINDOWS`` moves the size most. Each window adds about 130 flops of fields and enables, two 40-bit compares and a
-share of the offset select. The accepted range of 4 to 16 (planned 8) changes the partition by several thousand
-cells. Throughput does not change with ``WINDOWS``, because the match is one cycle for any count.
+share of the offset select. The accepted range of 4 to 16 changes the partition by several thousand cells.
+Throughput does not change with ``WINDOWS``, because the match is one cycle for any count. The sizing run sets
+``WINDOWS`` from the flow's cell count, and the design uses ``WINDOWS`` = 8 until the sizing run. The partition
+strip in section Floorplan was set from the estimate and is sized again then.
 
 Protocol models
 ===============
@@ -777,17 +860,19 @@ The models found these faults, now fixed in this document:
 The pipeline model found no fault once two decisions were taken: the read command FIFO and the ID FIFO have no
 full flag, and an entry freed in a cycle is allocated at the earliest in the next.
 
-The models leave out addresses, translation, windows, byte enables, strobes and lane realignment, merging and
-the 4 KB cut at the NoC, the read header queue and ``rx_np_ready``, the top's 64-byte read split and the NoC's
-interleaving, the register reset, the rate switch and the register port. A model holds one reset of each domain,
-one read in the message model and two tracker entries. The sixteen entries and the wrap of the 8-bit counts are
-argued in this document, not checked. Metastability is a delay of any length in the message model and a first
-stage that resolves one cycle late in the pipeline model, so the minimum hold and settling times are guards in
-the models and rest on the arithmetic above and on the crossing bound in the constraints.
+The models leave out addresses, translation, windows, byte enables, strobes and lane realignment, the top's
+half-line assembly, staging registers and burst queue, the read header queue and ``rx_np_ready``, the top's
+64-byte read split, its read return registers and the NoC's interleaving, the register reset, the rate switch and
+the register port. A model holds one reset of each domain, one read in the message model and two tracker entries.
+The sixteen entries and the wrap of the 8-bit counts are argued in this document, not checked. Metastability is
+a delay of any length in the message model and a first stage that resolves one cycle late in the pipeline model,
+so the minimum hold and settling times are guards in the models and rest on the arithmetic above and on the
+crossing bound in the constraints.
 
 Status of the figures
 =====================
 
-Apart from the model runs above, the figures in this document are derived from the requirements, the kit's LEF and
-the arithmetic shown. None is measured yet. Measured figures (cell counts, timing, utilization, IR drop, the two
-bench figures) are recorded in the run records with the run that made them.
+Apart from the model runs above, the first cell counts in Sizing and the unit-bench rates in Write combining in
+the top, the figures in this document are derived from the requirements, the kit's LEF and the arithmetic shown.
+Measured figures (cell counts of later runs, timing, utilization, IR drop, the two bench figures) are recorded in
+the run records with the run that made them.
