@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] atu_port.sdc]
+
+# MODE
+# Gen4 runs on lclk4. Only the idle lclk5 branch of the link clock mux is held
+# off, at its enable flop, so lclk4 keeps its clock-gating check in the mux.
+set_case_analysis 0 [get_pins u_lclk_mux.u_en5_q/QN]
+
+# Functional mode: the test muxes pass the functional clocks, and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+
+# LINK INTERFACE (lclk4)
+set link_inputs [get_ports {rx_valid rx_sop rx_eop rx_data* tx_ready}]
+set link_outputs [get_ports {rx_ready rx_np_ready tx_valid tx_sop tx_eop tx_data* rate_ack}]
+set link [at_mean_arrival lclk4]
+set_input_delay {*}$link -max 800 $link_inputs
+set_input_delay {*}$link -min 0 $link_inputs
+set_output_delay {*}$link -max 800 $link_outputs
+set_output_delay {*}$link -min 0 $link_outputs
+
+# AXI INTERFACE (fclk)
+set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
+set axi_outputs [get_ports {axi_awvalid axi_awaddr* axi_awlen* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_rready}]
+set fabric [at_mean_arrival fclk]
+set_input_delay {*}$fabric -max 590.85 $axi_inputs
+set_input_delay {*}$fabric -min 0 $axi_inputs
+set_output_delay {*}$fabric -max 590.85 $axi_outputs
+set_output_delay {*}$fabric -min 0 $axi_outputs
+
+# REGISTER INTERFACE (cclk)
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set register [at_mean_arrival cclk]
+set_input_delay {*}$register -max 5000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 5000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# TEST INTERFACE
+# The scan inputs are held low while the chains are idle.
+set_case_analysis 0 [get_ports scan_in*]
+
+# Once the chains are stitched, their last flops drive the scan outputs in this
+# mode too, where the outputs carry nothing. A bound without a clock keeps
+# those paths constrained. Before stitching the outputs are tied low.
+if {[llength [get_pins -quiet */SI]]} {
+  set_max_delay 5000 -to [get_ports scan_out*]
+}

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] atu_top.sdc]
+
+# MODE
+# One layout serves every mode. The flow leaves test_mode and scan_en free, so
+# that the shift paths through the scan muxes and the test clock muxes are
+# timed and get hold repair.
+
+# sclk and the functional clocks never run together, because every test mux
+# passes one or the other.
+set_clock_groups -physically_exclusive -group [get_clocks sclk] -group [get_clocks {p*_lclk5 p*_lclk4 fclk cclk}]
+
+source /opt/signoff/sdc.tcl
+
+# LINK INTERFACES (lclk5 of each port)
+for {set port 0} {$port < 8} {incr port} {
+  set link_inputs [get_ports "p${port}_rx_valid p${port}_rx_sop p${port}_rx_eop p${port}_rx_data* p${port}_tx_ready"]
+  set link_outputs [get_ports "p${port}_rx_ready p${port}_rx_np_ready p${port}_tx_valid p${port}_tx_sop p${port}_tx_eop p${port}_tx_data* p${port}_rate_ack"]
+  set link [at_mean_arrival p${port}_lclk5]
+  set_input_delay {*}$link -max 400 $link_inputs
+  set_input_delay {*}$link -min 0 $link_inputs
+  set_output_delay {*}$link -max 400 $link_outputs
+  set_output_delay {*}$link -min 0 $link_outputs
+}
+
+# NOC INTERFACES (fclk)
+set noc_inputs [get_ports {noc*_awready noc*_wready noc*_bvalid noc*_bid* noc*_bresp* noc*_arready noc*_rvalid noc*_rid* noc*_rdata* noc*_rresp*}]
+set noc_outputs [get_ports {noc*_awvalid noc*_awid* noc*_awaddr* noc*_awlen* noc*_wvalid noc*_wdata* noc*_wstrb* noc*_wlast noc*_bready noc*_arvalid noc*_arid* noc*_araddr* noc*_rready}]
+set fabric [at_mean_arrival fclk]
+set_input_delay {*}$fabric -max 454.5 $noc_inputs
+set_input_delay {*}$fabric -min 0 $noc_inputs
+set_output_delay {*}$fabric -max 454.5 $noc_outputs
+set_output_delay {*}$fabric -min 0 $noc_outputs
+
+# REGISTER INTERFACE (cclk)
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set register [at_mean_arrival cclk]
+set_input_delay {*}$register -max 5000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 5000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# TEST INTERFACE (sclk)
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_outputs [get_ports scan_out*]
+set test [at_mean_arrival sclk]
+set_input_delay {*}$test -max 5000 $test_inputs
+set_input_delay {*}$test -min 0 $test_inputs
+set_output_delay {*}$test -max 5000 $test_outputs
+set_output_delay {*}$test -min 0 $test_outputs

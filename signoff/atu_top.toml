@@ -1,0 +1,80 @@
+include = "signoff/atu_top.limits.toml"
+design = "designs/atu_top.json"
+
+[files]
+synth = "build/atu_top/synth/atu_top.v"
+odb = "build/atu_top/final/atu_top.odb"
+gds = "build/atu_top/final/atu_top.gds"
+
+# MODES
+[[mode]]
+name = "gen5"
+sdc = ["constraints/atu_top_gen5.sdc"]
+
+[[mode]]
+name = "gen4"
+sdc = ["constraints/atu_top_gen4.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_top_shift.sdc"]
+
+# PORT BUDGETS OF THE LINK PORTS
+# They pass straight to the partitions, whose pins have the same budget.
+[[timing.port]]
+name = ["p*_rx_*", "p*_tx_*", "p*_rate_ack"]
+modes = ["gen5", "gen4"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "atu_port"
+lef = "build/atu_port/views/atu_port.lef"
+gds = "build/atu_port/final/atu_port.gds"
+lib = { slow = "build/atu_port/views/atu_port_slow.lib", typical = "build/atu_port/views/atu_port_typical.lib", fast = "build/atu_port/views/atu_port_fast.lib" }
+
+# Inside the partition, which the top simulates as its RTL.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["frst_n", "crst_n"]
+modes = ["gen5", "gen4"]
+reason = "the top's fabric and register resets enter only their own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["frst_n", "crst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds the resets still"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["noc0_awaddr[0]", "noc0_awaddr[1]", "noc0_awaddr[2]", "noc0_awaddr[3]", "noc0_awaddr[4]", "noc0_awaddr[5]", "noc0_araddr[0]", "noc0_araddr[1]", "noc0_araddr[2]", "noc0_araddr[3]", "noc0_araddr[4]", "noc0_araddr[5]", "noc0_awid[0]", "noc0_awid[1]", "noc0_awid[2]", "noc0_awid[3]", "noc0_awlen[2]", "noc0_awlen[3]", "noc0_awlen[4]", "noc0_awlen[5]", "noc0_awlen[6]", "noc0_awlen[7]", "noc1_awaddr[0]", "noc1_awaddr[1]", "noc1_awaddr[2]", "noc1_awaddr[3]", "noc1_awaddr[4]", "noc1_awaddr[5]", "noc1_araddr[0]", "noc1_araddr[1]", "noc1_araddr[2]", "noc1_araddr[3]", "noc1_araddr[4]", "noc1_araddr[5]", "noc1_awid[0]", "noc1_awid[1]", "noc1_awid[2]", "noc1_awid[3]", "noc1_awlen[2]", "noc1_awlen[3]", "noc1_awlen[4]", "noc1_awlen[5]", "noc1_awlen[6]", "noc1_awlen[7]"]
+reason = "NoC addresses are aligned to 64-byte lines, every write of a partition carries ID {p, 4'b0000}, and a partition's burst never crosses a 256-byte boundary, so a NoC write burst holds at most four lines"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; scan outputs stay tied low in the RTL"
