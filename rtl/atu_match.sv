@@ -19,13 +19,12 @@ module atu_match
   input  logic [WINDOWS-1:0][47:8]        win_base,
   input  logic [WINDOWS-1:0][47:8]        win_limit,
 
-  output logic [WINDOWS-1:0]              hit   // lowest matching window, one-hot
+  output logic [WINDOWS-1:0]              hit   // every matching window
 );
 
   logic [BARS-1:0]    bar_hit;
   logic [7:0]         bar_number_hit;   // indexed by a window's 3-bit BAR number
   logic [WINDOWS-1:0] window_hit;
-  logic [WINDOWS-1:0] lower_hit;
 
   // BAR DECODE
   // Only address bits at or above the BAR's size are compared.
@@ -49,16 +48,10 @@ module atu_match
                            & (match_addr >= win_base[w]) & (match_addr <= win_limit[w]);
   end
 
-  // PRIORITY
-  // The lowest-numbered window wins an overlap.
-  assign lower_hit[0] = 1'b0;
-
-  for (genvar w = 1; w < WINDOWS; w++) begin : g_priority
-    assign lower_hit[w] = |window_hit[w-1:0];
-  end
-
+  // The lowest hit is chosen in the next stage, to keep the path from the
+  // register clock fields to this register short.
   always_ff @(posedge clk) begin
-    hit <= window_hit & ~lower_hit;
+    hit <= window_hit;
   end
 
 endmodule

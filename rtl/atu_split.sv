@@ -49,8 +49,8 @@ module atu_split
 );
 
   // Command FIFO depths in atu_xlate; pieces in flight are counted against them
-  localparam logic [1:0] WRITE_CREDITS = 2'd3;
-  localparam logic [1:0] READ_CREDITS = 2'd2;
+  localparam logic [2:0] WRITE_CREDITS = 3'd4;
+  localparam logic [2:0] READ_CREDITS = 3'd3;
 
   logic        write_first;
   logic [47:8] write_block;
@@ -58,8 +58,8 @@ module atu_split
   logic        read_first;
   logic [47:8] read_block;
   logic [4:0]  read_left;
-  logic [1:0]  write_outstanding;
-  logic [1:0]  read_outstanding;
+  logic [2:0]  write_outstanding;
+  logic [2:0]  read_outstanding;
 
   logic        write_room;
   logic        read_room;
@@ -130,7 +130,7 @@ module atu_split
     end else begin
       if (issue_write)
         write_first <= wh_pop;
-      write_outstanding <= write_outstanding + {1'b0, issue_write} - {1'b0, write_popped};
+      write_outstanding <= write_outstanding + {2'b00, issue_write} - {2'b00, write_popped};
     end
   end
 
@@ -141,7 +141,7 @@ module atu_split
     end else begin
       if (issue_read)
         read_first <= rh_pop;
-      read_outstanding <= read_outstanding + {1'b0, issue_read} - {1'b0, read_popped};
+      read_outstanding <= read_outstanding + {2'b00, issue_read} - {2'b00, read_popped};
     end
   end
 

@@ -10,7 +10,7 @@ module atu_xreset #(
   input  logic flush_done,
   input  logic ends_empty,              // every crossing FIFO reads empty and no write is counted done
   output logic hold,
-  output logic running,
+  output logic running,                 // registered, so it can be synchronized elsewhere
   output logic flushing,
   output logic clear_n                  // one-cycle clear of this side's crossing ends
 );
@@ -116,12 +116,14 @@ module atu_xreset #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= HOLD;
+      running <= 1'b0;
       hold <= 1'b0;
       seen <= 1'b0;
       cleared <= 1'b0;
       clear_n <= 1'b1;
     end else begin
       state <= state_next;
+      running <= state_next == RUN;
       hold <= hold_next;
       seen <= seen_next;
       cleared <= cleared_next;
@@ -140,7 +142,6 @@ module atu_xreset #(
     end
   end
 
-  assign running = state == RUN;
   assign flushing = state == FLUSH;
 
 endmodule
