@@ -8,7 +8,7 @@ behaviour behind the ports is in the Silchar-ATU specification.
 A stream or AXI transfer takes place at a rising edge of its clock where both valid and ready are high. Once
 valid is high it stays high, with the other signals of the transfer stable, until that transfer takes place.
 Ready may rise and fall at any time. The design's outputs come from registers in their clock
-domains. A control output (a valid, ready or acknowledge) is low from the second clock
+domains. A control output (a valid, ready or acknowledge) is low from the third clock
 edge after its domain's reset input falls until the logic behind it is out of reset and, on the link and fabric
 sides, the crossing handshake has ended. Data outputs are not reset and mean nothing while their valid is low.
 

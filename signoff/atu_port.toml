@@ -94,7 +94,7 @@ reason = "BAR and window enables cross into the link domain, and their link-side
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_xreset.state[1]_reg", "u_link_xreset.u_other_sync.q_reg", "u_fabric_xreset.state[1]_reg", "u_fabric_xreset.u_other_sync.q_reg"]
+from = ["u_link_xreset.running_reg", "u_fabric_xreset.running_reg"]
 reason = "link and fabric readiness reach the STATUS register through two-flop synchronizers"
 
 [[crossing]]
