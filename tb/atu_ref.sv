@@ -4,8 +4,7 @@ package atu_ref_pkg;
   // SIZES
   localparam int PORTS = 8;
   localparam int BARS = 6;
-  localparam int WINDOWS = 8;                   // as built, no override
-  localparam int WINDOW_SLOTS = 16;             // room in the register map
+  localparam int WINDOW_SLOTS = 16;             // most windows a partition may be built with
 
   // COMPLETION STATUS
   localparam bit [2:0] STATUS_SC = 3'b000;
@@ -36,7 +35,7 @@ package atu_ref_pkg;
   localparam bit [11:0] WIN_LIMIT_HI = 12'h10;
   localparam bit [11:0] WIN_OFFSET_LO = 12'h14;
   localparam bit [11:0] WIN_OFFSET_HI = 12'h18;
-  localparam bit [31:0] ID_VALUE = 32'h4154_5500 | WINDOWS;
+  localparam bit [31:0] ID_BASE = 32'h4154_5500;
   localparam bit [15:0] TOP_ID_ADDRESS = 16'h8000;
   localparam bit [31:0] TOP_ID_VALUE = 32'h4154_5508;
 
@@ -215,8 +214,10 @@ package atu_ref_pkg;
     bit [47:0] window_limit[WINDOW_SLOTS];
     bit [48:0] window_offset[WINDOW_SLOTS];
     bit [15:0] cpl_id;
+    int        windows;                         // as read from the ID register
 
-    function new();
+    function new(int count = WINDOW_SLOTS);
+      windows = count;
       clear_fields();
     endfunction
 
@@ -238,7 +239,7 @@ package atu_ref_pkg;
 
     function port_config copy();
       port_config other;
-      other = new();
+      other = new(windows);
       other.bar_enable = bar_enable;
       other.bar_size = bar_size;
       other.bar_base = bar_base;
@@ -271,7 +272,7 @@ package atu_ref_pkg;
     function bit translate(bit [63:0] address, output bit [47:0] axi);
       axi = 0;
       if (address[63:48] != 0) return 0;
-      for (int w = 0; w < WINDOWS; w++) begin
+      for (int w = 0; w < windows; w++) begin
         logic signed [50:0] sum;
         if (!window_enable[w]) continue;
         if (window_bar[w] >= BARS) continue;
@@ -289,7 +290,7 @@ package atu_ref_pkg;
     function bit [31:0] read(bit [11:0] offset);
       bit [11:0] o;
       o = {offset[11:2], 2'b00};
-      if (o == REG_ID) return ID_VALUE;
+      if (o == REG_ID) return ID_BASE | 32'(windows);
       if (o == REG_CPL_ID) return {16'h0, cpl_id};
       if (o >= REG_BAR && o < REG_BAR + 12'h10 * BARS) begin
         int b;
@@ -301,7 +302,7 @@ package atu_ref_pkg;
           default:     return 0;
         endcase
       end
-      if (o >= REG_WINDOW && o < REG_WINDOW + 12'h20 * WINDOWS) begin
+      if (o >= REG_WINDOW && o < REG_WINDOW + 12'(32 * windows)) begin
         int w;
         w = int'((o - REG_WINDOW) >> 5);
         case (o[4:0])
@@ -416,6 +417,7 @@ package atu_ref_pkg;
     int              completions_checked[PORTS];
     int              completions_by_status[3];
     int              writes_applied;
+    int              older_than_uncertain;     // successful completions with data from before an uncertain write
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -428,6 +430,7 @@ package atu_ref_pkg;
       seq = 0;
       usage_error = "";
       writes_applied = 0;
+      older_than_uncertain = 0;
     endfunction
 
     // REGISTER WRITES
@@ -493,7 +496,7 @@ package atu_ref_pkg;
           if (o[3:0] == BAR_BASE_LO) c.bar_base[b][31:12] = data[31:12];
           if (o[3:0] == BAR_BASE_HI) c.bar_base[b][47:32] = data[15:0];
         end else if (!lock_closed_bar(port, b) && o[3:0] != 4'hC) note_undecided(port, o);
-      end else if (o >= REG_WINDOW && o < REG_WINDOW + 12'h20 * WINDOWS) begin
+      end else if (o >= REG_WINDOW && o < REG_WINDOW + 12'(32 * c.windows)) begin
         int w;
         w = int'((o - REG_WINDOW) >> 5);
         if (o[4:0] == 5'(WIN_CTRL)) begin
@@ -524,6 +527,12 @@ package atu_ref_pkg;
         config_view[p].clear_fields();
         push_config(p, now);
       end
+    endfunction
+
+    // The window count comes from the partition's ID register and holds for every setting of the port.
+    function void set_windows(int port, int count);
+      config_view[port].windows = count;
+      foreach (live[port][i]) live[port][i].windows = count;
     endfunction
 
     // The bench calls this once the link side has certainly taken the registers over.
@@ -574,6 +583,27 @@ package atu_ref_pkg;
       end
       example = values[values.size() - 1];
       if (l.unknown[i]) return 1;
+      foreach (values[k]) if (values[k] == actual) return 1;
+      return 0;
+    endfunction
+
+    // Whether a byte is the newest value before the read, or one written after it, with every write counted as done.
+    function bit byte_newest(bit [47:0] address, longint unsigned read_seq, bit [7:0] actual);
+      memory_line l;
+      bit [7:0] values[$];
+      int i;
+      i = int'(address[5:0]);
+      if (!lines.exists(address[47:6])) return 1;
+      l = lines[address[47:6]];
+      if (l.unknown[i] || l.has_alternate[i]) return 1;
+      values.push_back(l.value[8*i +: 8]);
+      foreach (l.versions[k]) begin
+        memory_version v;
+        v = l.versions[k];
+        if (!v.mask[i]) continue;
+        if (v.seq < read_seq) values.delete();
+        values.push_back(v.data[8*i +: 8]);
+      end
       foreach (values[k]) if (values[k] == actual) return 1;
       return 0;
     endfunction
@@ -821,8 +851,13 @@ package atu_ref_pkg;
             if (!byte_allowed(target, r.seq, actual, example))
               mismatch = $sformatf("data byte %0d (AXI %h) is %h, expected %h", k, target, actual, example);
           end
-          if (mismatch == "") matched = 1;
-          else if (data_problem == "") data_problem = mismatch;
+          if (mismatch == "") begin
+            bit newest;
+            matched = 1;
+            newest = 1;
+            for (int k = 0; k < 4 * dws && newest; k++) newest = byte_newest(a + 48'(k), r.seq, beats[1 + k / 16][8 * (k % 16) +: 8]);
+            if (!newest) older_than_uncertain++;
+          end else if (data_problem == "") data_problem = mismatch;
         end
         if (problem == "" && !matched) problem = data_problem;
       end

@@ -2,6 +2,15 @@
 package atu_tb_pkg;
   import atu_ref_pkg::*;
 
+  // RESET TIMING
+  // Control outputs are low from the third edge of their clock after the domain's reset input falls. The link side
+  // learns of a fabric reset through a synchronizer, so the bench gives it 16 link cycles. After frst_n rises, the
+  // link side can run briefly before the fabric side raises its hold again, so only a low rx_ready seen 22 ns or
+  // more after the rise marks the handshake that ends the reset's effect.
+  localparam int RESET_EDGES = 3;
+  localparam int FABRIC_NOTICE_CYCLES = 17;
+  localparam real FABRIC_HANDSHAKE_NS = 22.0;
+
   // TRAFFIC KINDS
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_RANDOM = 1;
@@ -13,7 +22,8 @@ package atu_tb_pkg;
   localparam int LAYOUT_TWO = 1;                 // and a 4DW window on BAR 2
   localparam int LAYOUT_STROBES = 2;             // and a window whose offset is 256 bytes off 4 KB
   localparam int LAYOUT_ORDERING = 3;            // window 0 shortened, an error window after it
-  localparam int LAYOUT_EDGES = 4;               // window and BAR edges
+  localparam int LAYOUT_EDGES = 4;               // window limits and overlaps
+  localparam int LAYOUT_EDGES_48 = 5;            // 48-bit edges, a 4DW window, a window outside its BAR
 
   // ADDRESS PLAN
   // BAR 0 and window 0 start at 0 and need no base writes, which keeps set-up short. Every port has its own
@@ -51,6 +61,7 @@ package atu_tb_pkg;
   class link_pins;
     bit         lrst_n;
     bit         frst_n;
+    int         reset_edges;                     // link clock edges since lrst_n fell
     bit         rx_ready;
     bit         rx_np_ready;
     bit         tx_valid;
@@ -66,6 +77,7 @@ package atu_tb_pkg;
 
   class noc_pins;
     bit         frst_n;
+    int         reset_edges;                     // fclk edges since frst_n fell
     bit         awvalid;
     bit [5:0]   awid;
     bit [47:0]  awaddr;
@@ -93,6 +105,7 @@ package atu_tb_pkg;
 
   class register_pins;
     bit         crst_n;
+    int         reset_edges;                     // cclk edges since crst_n fell
     bit         ack;
     bit [31:0]  rdata;
     bit         req;
@@ -137,8 +150,10 @@ package atu_tb_pkg;
     bit [127:0] tx_data_seen;
     bit [127:0] assembly[$];
     bit         in_reset;
-    bit         started;                         // the first link reset has ended
     int         fabric_low_cycles;
+    bit         fabric_high;
+    real        fabric_rise_ns;
+    tlp         flush_tlp;                       // the TLP in progress as a fabric reset is noticed
     int         settle_state;
     bit [7:0]   next_tag;
 
@@ -152,6 +167,7 @@ package atu_tb_pkg;
     longint     tx_first_cycle;
     longint     tx_last_cycle;
     int         sent;
+    int         unsettled_accepts;
     int         aborted;
     int         completions;
     int         np_low_cycles;
@@ -191,8 +207,10 @@ package atu_tb_pkg;
       tx_eop_seen = 0;
       tx_data_seen = 0;
       in_reset = 0;
-      started = 0;
       fabric_low_cycles = 0;
+      fabric_high = 0;
+      fabric_rise_ns = 0.0;
+      flush_tlp = null;
       settle_state = 0;
       next_tag = 0;
       cycle = 0;
@@ -204,6 +222,7 @@ package atu_tb_pkg;
       tx_first_cycle = -1;
       tx_last_cycle = -1;
       sent = 0;
+      unsettled_accepts = 0;
       aborted = 0;
       completions = 0;
       np_low_cycles = 0;
@@ -249,6 +268,8 @@ package atu_tb_pkg;
     int         write_latency;
     int         write_jitter;
     bit         out_of_order;
+    bit         b_hold;                          // B responses held back
+    int         open_bursts[4];                  // per partition, NoC bursts without B
 
     noc_burst   addresses[$];
     bit [511:0] w_data[$];
@@ -267,7 +288,6 @@ package atu_tb_pkg;
     bit         r_valid_driven;
 
     bit         in_reset;
-    bit         started;                         // the first fabric reset has ended
     longint     cycle;
     int         bursts;
     int         write_beats;
@@ -283,8 +303,8 @@ package atu_tb_pkg;
       write_latency = 50;
       write_jitter = 8;
       out_of_order = 1;
+      b_hold = 0;
       in_reset = 0;
-      started = 0;
       cycle = 0;
       bursts = 0;
       write_beats = 0;
@@ -307,6 +327,7 @@ package atu_tb_pkg;
       ar_ready_driven = 0;
       b_valid_driven = 0;
       r_valid_driven = 0;
+      foreach (open_bursts[i]) open_bursts[i] = 0;
     endfunction
 
     function bit idle();
@@ -334,7 +355,6 @@ package atu_tb_pkg;
     bit           noc_written [bit [41:0]];
     register_item register_queue[$];
     register_item register_current;
-    bit           register_started;             // the first register reset has ended
     bit           register_ack_before;
     int           register_wait;
     int           register_accesses;
@@ -354,7 +374,6 @@ package atu_tb_pkg;
       end
       for (int k = 0; k < 2; k++) noc[k] = new(seed * 64'd7 + 64'(k) + 64'd11);
       register_current = null;
-      register_started = 0;
       register_ack_before = 0;
       register_wait = 0;
       register_accesses = 0;
@@ -362,6 +381,10 @@ package atu_tb_pkg;
       errors = 0;
       verbose = chatty;
       ports_ready = 0;
+    endfunction
+
+    function void note(string message);
+      if (verbose) $display("%0.3f %s", $realtime, message);
     endfunction
 
     function void fail(string message);
@@ -587,6 +610,7 @@ package atu_tb_pkg;
         if (model.unsettled[p]) t.uncertain = 1;
         if (t.beats_accepted == 0) begin
           t.accept_ns = now;
+          if (model.unsettled[p]) s.unsettled_accepts++;
           if (t.kind == TLP_READ) model.accept_read(t, now);
           if (!s.rx_np_ready_seen && t.kind == TLP_WRITE) s.writes_while_np_low++;
         end
@@ -635,6 +659,12 @@ package atu_tb_pkg;
         end
       end
 
+      // fabric reset as the link side sees it
+      if (!pins.frst_n) s.fabric_low_cycles++;
+      else s.fabric_low_cycles = 0;
+      if (pins.frst_n && !s.fabric_high) s.fabric_rise_ns = now;
+      s.fabric_high = pins.frst_n;
+
       // link reset
       if (!pins.lrst_n) begin
         if (!s.in_reset) begin
@@ -645,9 +675,9 @@ package atu_tb_pkg;
           s.assembly.delete();
           model.link_reset(p, now);
         end
-        if (s.started && (pins.rx_ready || pins.rx_np_ready || pins.tx_valid))
-          fail($sformatf("port %0d in link reset: rx_ready %b rx_np_ready %b tx_valid %b", p, pins.rx_ready, pins.rx_np_ready,
-                         pins.tx_valid));
+        if (pins.reset_edges >= RESET_EDGES && (pins.rx_ready || pins.rx_np_ready || pins.tx_valid))
+          fail($sformatf("port %0d in link reset, edge %0d: rx_ready %b rx_np_ready %b tx_valid %b", p, pins.reset_edges,
+                         pins.rx_ready, pins.rx_np_ready, pins.tx_valid));
         s.rx_valid_driven = 0;
         s.rx_sop_driven = 0;
         s.rx_eop_driven = 0;
@@ -662,7 +692,6 @@ package atu_tb_pkg;
         return;
       end
       s.in_reset = 0;
-      s.started = 1;
 
       // a completion beat stays until it is taken, and a started completion runs to its end
       if (s.assembly.size() > 0 && !pins.tx_valid) fail($sformatf("port %0d tx_valid fell inside a completion", p));
@@ -671,11 +700,15 @@ package atu_tb_pkg;
           fail($sformatf("port %0d transmit beat withdrawn or changed before tx_ready: was %h", p, s.tx_data_seen));
       end
 
-      // fabric reset seen from the link side
-      if (!pins.frst_n) s.fabric_low_cycles++;
-      else s.fabric_low_cycles = 0;
-      if (s.fabric_low_cycles > 16 && pins.rx_ready) fail($sformatf("port %0d rx_ready high during fabric reset", p));
-      if (s.settle_state == 1 && (s.fabric_low_cycles > 8 || pins.frst_n) && !pins.rx_ready) s.settle_state = 2;
+      // in a fabric reset only a TLP already in progress may go on, and rx_ready is low after its last beat
+      if (s.fabric_low_cycles == FABRIC_NOTICE_CYCLES)
+        s.flush_tlp = s.current != null && s.current.beats_accepted > 0 ? s.current : null;
+      if (s.fabric_low_cycles >= FABRIC_NOTICE_CYCLES) begin
+        if (pins.rx_np_ready) fail($sformatf("port %0d rx_np_ready high during fabric reset", p));
+        if (pins.rx_ready && (s.flush_tlp == null || s.current != s.flush_tlp))
+          fail($sformatf("port %0d rx_ready high during fabric reset with no TLP in progress", p));
+      end
+      if (s.settle_state == 1 && pins.frst_n && !pins.rx_ready && now - s.fabric_rise_ns >= FABRIC_HANDSHAKE_NS) s.settle_state = 2;
       if (s.settle_state == 2 && pins.frst_n && pins.rx_ready) begin
         s.settle_state = 0;
         model.unsettled[p] = 0;
@@ -779,6 +812,11 @@ package atu_tb_pkg;
       // transfers at the edge just passed
       if (seen.awvalid && n.aw_ready_driven) begin
         noc_burst b;
+        int owner;
+        owner = int'(seen.awid[5:4]);
+        n.open_bursts[owner]++;
+        if (n.open_bursts[owner] > 16)
+          fail($sformatf("noc%0d partition %0d has %0d NoC bursts without B", k, owner, n.open_bursts[owner]));
         b = new();
         b.id = seen.awid;
         b.address = seen.awaddr;
@@ -818,6 +856,7 @@ package atu_tb_pkg;
       end
       if (n.b_valid_driven && seen.bready) begin
         if (verbose) $display("%0.3f noc%0d B id %h", $realtime, k, n.b_current.id);
+        n.open_bursts[int'(n.b_current.id[5:4])]--;
         n.b_current = null;
       end
       if (n.r_valid_driven && seen.rready) begin
@@ -832,9 +871,9 @@ package atu_tb_pkg;
           n.in_reset = 1;
           n.clear();
         end
-        if (n.started && (pins.awvalid || pins.wvalid || pins.arvalid || pins.bready || pins.rready))
-          fail($sformatf("noc%0d control output high during fabric reset: awvalid %b wvalid %b arvalid %b bready %b rready %b", k,
-                         pins.awvalid, pins.wvalid, pins.arvalid, pins.bready, pins.rready));
+        if (pins.reset_edges >= RESET_EDGES && (pins.awvalid || pins.wvalid || pins.arvalid || pins.bready || pins.rready))
+          fail($sformatf("noc%0d control output high in fabric reset, edge %0d: awvalid %b wvalid %b arvalid %b bready %b rready %b",
+                         k, pins.reset_edges, pins.awvalid, pins.wvalid, pins.arvalid, pins.bready, pins.rready));
         pins.awready = 0;
         pins.wready = 0;
         pins.arready = 0;
@@ -848,7 +887,6 @@ package atu_tb_pkg;
         return;
       end
       n.in_reset = 0;
-      n.started = 1;
 
       // a manager holds every request until it is accepted
       if (seen.awvalid && !n.aw_ready_driven &&
@@ -893,7 +931,7 @@ package atu_tb_pkg;
       end
 
       // responses
-      if (n.b_current == null) begin
+      if (n.b_current == null && !n.b_hold) begin
         bit [5:0] ids[$];
         longint ready[$];
         int i;
@@ -943,14 +981,21 @@ package atu_tb_pkg;
 
     // REGISTER PORT STEP
     // The requester keeps reg_req high from one access to the next when another is queued.
+    // An acknowledge in the first two cycles of a register reset still ends the access in progress.
     function void register_step(register_pins pins);
       if (!pins.crst_n) begin
-        if (register_started && pins.ack) fail("reg_ack during register reset");
-        register_ack_before = 0;
+        if (pins.reset_edges >= RESET_EDGES && pins.ack) fail($sformatf("reg_ack in register reset, edge %0d", pins.reset_edges));
+        if (pins.ack && register_current != null && !register_ack_before) begin
+          register_current.rdata = pins.rdata;
+          register_current.done = 1;
+          register_current = null;
+          register_accesses++;
+        end
+        register_ack_before = pins.ack;
+        register_wait = 0;
         pins.req = 0;
         return;
       end
-      register_started = 1;
       if (pins.ack) begin
         if (register_current == null) fail($sformatf("reg_ack without a request (address %h)", pins.addr));
         else if (register_ack_before) fail($sformatf("reg_ack high for two cycles (address %h)", pins.addr));
@@ -1041,18 +1086,24 @@ package atu_tb_pkg;
       r = region_base(p);
       if (layout == LAYOUT_NONE) return last;
       last = queue_if_changed(p, REG_CPL_ID, {16'h0, completer_id(p)}, last);
-      if (layout == LAYOUT_EDGES) begin
+      // The edge layouts use windows 0 to 3, which every partition has.
+      if (layout == LAYOUT_EDGES || layout == LAYOUT_EDGES_48) begin
         b = 64'h4000_0000;
         last = queue_bar(p, 0, b, 30, last);
         last = queue_bar(p, 1, 64'h1_0000_0000, 24, last);
+      end
+      if (layout == LAYOUT_EDGES) begin
         last = queue_window(p, 0, 0, b, b + 64'h1000, offset_to(r + 48'h10_0000, b), last);
         last = queue_window(p, 1, 0, b + 64'h1100, b + 64'h2100, offset_to(r + 48'h20_0000, b + 64'h1100), last);
         last = queue_window(p, 2, 0, b + 64'h4000, b + 64'h5F00, offset_to(r + 48'h30_0000, b + 64'h4000), last);
         last = queue_window(p, 3, 0, b + 64'h5000, b + 64'h6F00, offset_to(r + 48'h40_0000, b + 64'h5000), last);
-        last = queue_window(p, 4, 0, b + 64'h8000, b + 64'h8F00, 49'h1_0000_0000_0000 - 49'h4000_8800, last);
-        last = queue_window(p, 5, 0, b + 64'h9000, b + 64'h9F00, 49'h0 - 49'h4000_9800 + 49'(p) * 49'h1000, last);
-        last = queue_window(p, 6, 1, b + 64'hA000, b + 64'hAF00, offset_to(r + 48'h60_0000, b + 64'hA000), last);
-        last = queue_window(p, 7, 1, 64'h1_0000_0000, 64'h1_0000_FF00, offset_to(r + 48'h50_0000, 64'h1_0000_0000), last);
+        return last;
+      end
+      if (layout == LAYOUT_EDGES_48) begin
+        last = queue_window(p, 0, 0, b + 64'h8000, b + 64'h8F00, 49'h1_0000_0000_0000 - 49'h4000_8800, last);
+        last = queue_window(p, 1, 0, b + 64'h9000, b + 64'h9F00, 49'h0 - 49'h4000_9800 + 49'(p) * 49'h1000, last);
+        last = queue_window(p, 2, 1, b + 64'hA000, b + 64'hAF00, offset_to(r + 48'h60_0000, b + 64'hA000), last);
+        last = queue_window(p, 3, 1, 64'h1_0000_0000, 64'h1_0000_FF00, offset_to(r + 48'h50_0000, 64'h1_0000_0000), last);
         return last;
       end
       last = queue_bar(p, 0, bar0_base(p), 28, last);
@@ -1142,10 +1193,13 @@ package atu_tb_pkg;
       end
       if (model.usage_error != "") fail(model.usage_error);
       for (int p = 0; p < PORTS; p++)
-        $display("port %0d: %0d TLPs sent, %0d completions checked", p, link[p].sent, model.completions_checked[p]);
+        $display("port %0d: %0d TLPs sent, %0d completions checked, %0d TLPs taken in a fabric reset or its handshake", p,
+                 link[p].sent, model.completions_checked[p], link[p].unsettled_accepts);
       $display("completions: %0d successful, %0d unsupported request, %0d completer abort; %0d writes; %0d register accesses",
                model.completions_by_status[0], model.completions_by_status[1], model.completions_by_status[2],
                model.writes_applied, register_accesses);
+      $display("uncertain writes: %0d completions returned data from before a write that a reset or a register change may have lost",
+               model.older_than_uncertain);
       for (int k = 0; k < 2; k++)
         $display("noc%0d: %0d write bursts, %0d write beats, %0d reads", k, noc[k].bursts, noc[k].write_beats, noc[k].read_beats);
     endfunction
@@ -1311,6 +1365,27 @@ module atu_tb;
     forever #5 sclk = ~sclk;
   end
 
+  // RESET EDGE COUNTS
+  // Rising edges of each domain's clock since its reset input fell. The bench moves a reset input only between
+  // edges of its clock.
+  int           link_reset_edges [PORTS];
+  int           fabric_reset_edges = 0;
+  int           register_reset_edges = 0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link_edges
+    initial begin
+      link_reset_edges[p] = 0;
+      forever begin
+        if (link_gen5[p] !== 1'b0) @(posedge lclk5[p]);
+        else @(posedge lclk4[p]);
+        link_reset_edges[p] = lrst_n[p] ? 0 : link_reset_edges[p] + 1;
+      end
+    end
+  end
+
+  always @(posedge fclk) fabric_reset_edges <= frst_n ? 0 : fabric_reset_edges + 1;
+  always @(posedge cclk) register_reset_edges <= crst_n ? 0 : register_reset_edges + 1;
+
   // TRANSACTION LAYERS
   for (genvar p = 0; p < PORTS; p++) begin : g_link
     initial begin
@@ -1325,6 +1400,7 @@ module atu_tb;
         if (link_gen5[p]) @(negedge lclk5[p]);
         else @(negedge lclk4[p]);
         pins.lrst_n = lrst_n[p];
+        pins.reset_edges = link_reset_edges[p];
         pins.frst_n = frst_n;
         pins.rx_ready = rx_ready[p];
         pins.rx_np_ready = rx_np_ready[p];
@@ -1360,6 +1436,7 @@ module atu_tb;
       forever begin
         @(negedge fclk);
         pins.frst_n = frst_n;
+        pins.reset_edges = fabric_reset_edges;
         pins.awvalid = noc_awvalid[k];
         pins.awid = noc_awid[k];
         pins.awaddr = noc_awaddr[k];
@@ -1399,6 +1476,7 @@ module atu_tb;
     forever begin
       @(negedge cclk);
       pins.crst_n = crst_n;
+      pins.reset_edges = register_reset_edges;
       pins.ack = reg_ack;
       pins.rdata = reg_rdata;
       env.register_step(pins);
@@ -1441,12 +1519,32 @@ module atu_tb;
     end
   endtask
 
+  // The partition's parameter sets the window count, which the ID register gives.
+  task automatic read_window_counts();
+    register_item reads [PORTS];
+    for (int p = 0; p < PORTS; p++) reads[p] = env.queue_access(0, port_address(p, REG_ID), 0);
+    wait_access(reads[PORTS - 1]);
+    for (int p = 0; p < PORTS; p++) begin
+      int count;
+      count = int'(reads[p].rdata[7:0]);
+      if (reads[p].rdata[31:8] != ID_BASE[31:8] || count < 4 || count > WINDOW_SLOTS) begin
+        env.fail($sformatf("port %0d ID reads %h, expected %h with 4 to %0d windows", p, reads[p].rdata, ID_BASE[31:8],
+                           WINDOW_SLOTS));
+        count = count < 4 ? 4 : count > WINDOW_SLOTS ? WINDOW_SLOTS : count;
+      end
+      env.model.set_windows(p, count);
+    end
+  endtask
+
   // Every port is held until its own set-up has settled and then starts, while later ports are still being set up.
+  // The first access after the resets is a write, and the window counts are read before any window is set.
   task automatic start_ports();
     register_item last [PORTS];
     env.ports_ready = 0;
+    for (int p = 0; p < PORTS; p++) env.link[p].hold = 1;
+    if (env.port_layout[0] != LAYOUT_NONE) void'(env.queue_port_write(0, REG_CPL_ID, {16'h0, completer_id(0)}));
+    read_window_counts();
     for (int p = 0; p < PORTS; p++) begin
-      env.link[p].hold = 1;
       last[p] = env.queue_layout(p, env.port_layout[p]);
       if (env.port_layout[p] == LAYOUT_TWO) env.link[p].windows_used = 2;
     end
@@ -1483,12 +1581,12 @@ module atu_tb;
   endtask
 
   // RESETS
+  // A port whose link_gen5 a test has cleared starts at Gen4.
   task automatic reset_all();
     for (int p = 0; p < PORTS; p++) begin
       lrst_n[p] = 0;
-      rate_sel[p] = 1;
+      rate_sel[p] = link_gen5[p];
       link_run[p] = 1;
-      link_gen5[p] = 1;
     end
     frst_n = 0;
     crst_n = 0;
@@ -1536,8 +1634,8 @@ module atu_tb;
   endtask
 
   task automatic at_link_edge(int p);
-    while (lclk5[p] !== 1'b0) #0.5;
-    while (lclk5[p] !== 1'b1) #0.5;
+    if (link_gen5[p]) @(posedge lclk5[p]);
+    else @(posedge lclk4[p]);
     #0.2;
   endtask
 
@@ -1587,23 +1685,24 @@ module atu_tb;
     #2000;
   endtask
 
-  // Aligned 512-byte writes and reads in turn on all eight ports; the lowest of the sixteen beat rates. The
-  // NoC answers in order here, at a fixed latency, as the throughput budget assumes.
+  // Aligned 512-byte writes and reads in turn on all eight ports; the lowest of the sixteen beat rates over 2,000 ns
+  // from 1,000 ns after every port is ready. The NoC answers in order after 50 ns (55 fclk cycles) with up to 4 ns
+  // (4 cycles) of jitter.
   task automatic test_workload();
     real lowest;
     for (int p = 0; p < PORTS; p++) env.pace(p, 0, 100);
     for (int k = 0; k < 2; k++) begin
-      env.noc[k].read_latency = 50;
-      env.noc[k].read_jitter = 0;
-      env.noc[k].write_latency = 50;
-      env.noc[k].write_jitter = 0;
+      env.noc[k].read_latency = 55;
+      env.noc[k].read_jitter = 4;
+      env.noc[k].write_latency = 55;
+      env.noc[k].write_jitter = 4;
       env.noc[k].out_of_order = 0;
     end
     start_up(LAYOUT_BASIC, TRAFFIC_WORKLOAD);
     wait_ports_ready();
-    #800;
+    #1000;
     for (int p = 0; p < PORTS; p++) env.link[p].measuring = 1;
-    #1500;
+    #2000;
     for (int p = 0; p < PORTS; p++) env.link[p].measuring = 0;
     lowest = 1000.0;
     for (int p = 0; p < PORTS; p++) begin
@@ -1649,7 +1748,21 @@ module atu_tb;
     $display("FIGURE read512_cycles %0d", worst);
   endtask
 
-  // Edges of windows and BARs on port 1, with ordinary traffic on the other ports.
+  // Every enabled window of a port is disabled and the lock left to open before another layout is written.
+  task automatic relayout(int p, int layout);
+    register_item last;
+    last = null;
+    for (int w = 0; w < env.model.config_view[p].windows; w++)
+      if (env.model.config_view[p].window_enable[w])
+        last = env.queue_port_write(p, REG_WINDOW + 12'(32 * w) + WIN_CTRL, {21'h0, env.model.config_view[p].window_bar[w], 8'h00});
+    if (last != null) wait_access(last);
+    settle_port(p);
+    last = env.queue_layout(p, layout);
+    if (last != null) wait_access(last);
+    settle_port(p);
+  endtask
+
+  // Edges of windows and BARs on port 1 in windows 0 to 3, with ordinary traffic on the other ports.
   task automatic test_windows();
     bit [63:0] b;
     reset_all();
@@ -1661,18 +1774,14 @@ module atu_tb;
     end
     start_ports();
     b = 64'h4000_0000;
+
+    // limits and overlaps
     void'(env.read_at(1, b + 64'h1000, 256));                    // window 0 into window 1
     void'(env.read_at(1, b + 64'h2000, 256));                    // window 1 into no window, rest discarded
     void'(env.read_at(1, b + 64'h2200, 64));                     // no window
     void'(env.read_at(1, b + 64'h5000, 64));                     // overlap, window 2 wins
     void'(env.read_at(1, b + 64'h6000, 64));                     // window 3 alone
     void'(env.read_at(1, b + 64'h5F00, 128));                    // window 2 into window 3
-    void'(env.read_at(1, b + 64'h8700, 128));                    // top of 48 bits, then overflow
-    void'(env.read_at(1, b + 64'h9700, 128));                    // below zero first, rest discarded
-    void'(env.read_at(1, b + 64'h9800, 16, 4'hE, 4'h7));         // offset down to zero
-    void'(env.read_at(1, 64'h1_0000_0100, 32));                  // 4DW into window 7
-    void'(env.read_at(1, 64'h0001_0001_0000_0100, 32));          // address bits 63:48 set
-    void'(env.read_at(1, b + 64'hA000, 8));                      // window 6 outside its BAR
     void'(env.read_at(1, 64'h2000_0000, 8));                     // outside every BAR
     void'(env.read_at(1, b, 1024));                              // 4 KB, sixteen pieces
     void'(env.read_at(1, b + 64'h0F80, 64));                     // crosses 4 KB, cut anyway
@@ -1680,29 +1789,48 @@ module atu_tb;
     void'(env.write_at(1, b + 64'h1080, 128));                   // window 0 into window 1
     void'(env.write_at(1, b + 64'h2180, 64, 4'hC, 4'h3));        // window 1 into no window
     void'(env.write_at(1, b + 64'h5F80, 64));                    // window 2 into window 3
+    void'(env.read_at(1, b + 64'h1000, 256));
+    void'(env.read_at(1, b + 64'h2100, 64));
+    void'(env.read_at(1, b + 64'h5F00, 128));
+    env.random_mix(1, b, 28 * 1024, 30, 50, 256);
+    void'(env.read_at(1, b + 64'h6F00, 64));
+    wait_ports_ready();
+    wait_answers(1, 10000.0);
+
+    // 48-bit edges, a 4DW window and a window outside its BAR
+    relayout(1, LAYOUT_EDGES_48);
+    void'(env.read_at(1, b + 64'h8700, 128));                    // top of 48 bits, then overflow
+    void'(env.read_at(1, b + 64'h9700, 128));                    // below zero first, rest discarded
+    void'(env.read_at(1, b + 64'h9800, 16, 4'hE, 4'h7));         // offset down to zero
+    void'(env.read_at(1, 64'h1_0000_0100, 32));                  // 4DW into window 3
+    void'(env.read_at(1, 64'h0001_0001_0000_0100, 32));          // address bits 63:48 set
+    void'(env.read_at(1, b + 64'hA000, 8));                      // window 2 outside its BAR
     void'(env.write_at(1, b + 64'h87C0, 32));                    // top of 48 bits, then overflow
     void'(env.write_at(1, b + 64'h97C0, 32));                    // below zero, then offset down to zero
     void'(env.write_at(1, 64'h1_0000_0040, 20, 4'h8, 4'h1));
     void'(env.write_at(1, 64'h0001_0001_0000_0200, 4));
-    void'(env.read_at(1, b + 64'h1000, 256));
-    void'(env.read_at(1, b + 64'h2100, 64));
-    void'(env.read_at(1, b + 64'h5F00, 128));
     void'(env.read_at(1, b + 64'h8700, 64));
     void'(env.read_at(1, b + 64'h9800, 32));
     void'(env.read_at(1, 64'h1_0000_0000, 64));
-    env.random_mix(1, b, 48 * 1024, 60, 50, 256);
-    wait_ports_ready();
+    env.random_mix(1, b + 64'h8000, 12 * 1024, 20, 50, 256);
+    env.random_mix(1, 64'h1_0000_0000, 8 * 1024, 10, 50, 256);
+    void'(env.read_at(1, b + 64'h8000, 64));
     wait_answers(1, 10000.0);
 
-    // a disabled window, then a disabled BAR, take effect once settled
+    // a disabled window, a disabled BAR and a BAR number above 5 take effect once settled
     port_write(1, REG_WINDOW + 12'h20 + WIN_CTRL, 32'h0000_0000);
+    port_write(1, REG_WINDOW + 12'h40 + WIN_CTRL, 32'h0000_0100);
     port_write(1, REG_BAR + 12'h10 + BAR_CTRL, {18'h0, 6'd24, 8'h00});
     settle_port(1);
-    void'(env.read_at(1, b + 64'h1100, 64));
-    void'(env.read_at(1, b + 64'h1000, 128));
+    port_write(1, REG_WINDOW + 12'h40 + WIN_CTRL, 32'h0000_0601);   // inside BAR 0, but names BAR 6
+    settle_port(1);
+    void'(env.read_at(1, b + 64'h9800, 64));
+    void'(env.read_at(1, b + 64'hA000, 64));
     void'(env.read_at(1, 64'h1_0000_0000, 16));
     void'(env.write_at(1, 64'h1_0000_0400, 16));
-    void'(env.read_at(1, b + 64'h1100, 16));
+    void'(env.write_at(1, b + 64'hA100, 16));
+    void'(env.read_at(1, b + 64'h8800, 16));
+    void'(env.read_at(1, b + 64'hA100, 16));
     wait_answers(1, 5000.0);
   endtask
 
@@ -1751,7 +1879,8 @@ module atu_tb;
   endtask
 
   // Posted writes ahead of reads to the same bytes over a slow B path, rx_np_ready with the transmit side
-  // stopped, and AXI error responses.
+  // stopped, AXI error responses, full write paths behind a NoC that holds awready low, and more than 16 short
+  // writes waiting for their B.
   task automatic test_ordering();
     reset_all();
     for (int p = 0; p < PORTS; p++) begin
@@ -1823,11 +1952,89 @@ module atu_tb;
       void'(env.read_at(p, base + 64'h7_F700, 64));
     end
     wait_all_answers(5000.0);
+
+    // awready held low until the write paths fill, then a write and a read of one address; each port sends a
+    // different number of short writes first, so some read header arrives while a write waits at the cutter
+    for (int k = 0; k < 2; k++) env.noc[k].aw_ready_pct = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      bit [63:0] base;
+      base = window_base(p, 0) + 64'h4_0000;
+      for (int i = 0; i < 10 + 2 * p; i++) void'(env.write_at(p, base + 64'(64 * i), 1 + env.link[p].random.below(4)));
+      void'(env.write_at(p, base + 64'h8000, 8));
+      void'(env.read_at(p, base + 64'h8000, 8));
+    end
+    #1500;
+    for (int p = 0; p < PORTS; p++) $display("port %0d: %0d TLPs still to send with awready low", p, env.link[p].pending.size());
+    for (int k = 0; k < 2; k++) env.noc[k].aw_ready_pct = 100;
+    wait_all_answers(5000.0);
+
+    // B held back over more than 16 short writes, then a read of one of them
+    for (int k = 0; k < 2; k++) env.noc[k].b_hold = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      bit [63:0] base;
+      base = window_base(p, 0) + 64'h5_0000;
+      for (int i = 0; i < 24; i++) void'(env.write_at(p, base + 64'(64 * i), 1, 4'(1 + env.link[p].random.below(15))));
+      void'(env.read_at(p, base + 64'(64 * 19), 1));
+    end
+    #800;
+    for (int k = 0; k < 2; k++) begin
+      if (env.noc[k].responses.size() < 16) env.fail($sformatf("noc%0d holds only %0d B responses back", k, env.noc[k].responses.size()));
+      env.noc[k].b_hold = 0;
+    end
+    wait_all_answers(5000.0);
   endtask
 
-  // Link reset of port 2 in a write payload and of port 5 with reads outstanding, each followed by a request
-  // in the first cycle after the reset.
+  // RESET STEPS
+  // One read on each port whose data lands while the transmit side is stopped, so that its completion waits.
+  task automatic stall_with_reads(int ports[$]);
+    foreach (ports[i]) env.link[ports[i]].traffic = TRAFFIC_NONE;
+    foreach (ports[i]) wait_answers(ports[i], 3000.0);
+    foreach (ports[i]) begin
+      env.link[ports[i]].tx_stall = 1;
+      void'(env.read_at(ports[i], window_base(ports[i], 0) + 64'h6_0000 + 64'(ports[i] * 256), 64));
+    end
+    #300;
+    foreach (ports[i]) if (env.model.outstanding(ports[i]) == 0) env.fail($sformatf("port %0d has no read outstanding", ports[i]));
+  endtask
+
+  // The write and the read of one address queued in the reset are offered from the first cycle after it.
+  task automatic link_reset_pulse(int p, int cycles);
+    bit [63:0] address;
+    at_link_edge(p);
+    lrst_n[p] = 0;
+    env.note($sformatf("port %0d lrst_n low", p));
+    env.link[p].tx_stall = 0;
+    address = window_base(p, 0) + 64'h7_0000 + 64'(64 * env.link[p].random.below(64));
+    void'(env.write_at(p, address, 4));
+    void'(env.read_at(p, address, 4));
+    repeat (cycles) at_link_edge(p);
+    lrst_n[p] = 1;
+    env.note($sformatf("port %0d lrst_n high", p));
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles);
+    @(posedge fclk);
+    #0.2;
+    frst_n = 0;
+    env.note("frst_n low");
+    env.model.fabric_reset($realtime);
+    for (int p = 0; p < PORTS; p++) env.link[p].settle_state = 1;
+    repeat (cycles) @(posedge fclk);
+    #0.2;
+    frst_n = 1;
+    env.note("frst_n high");
+  endtask
+
+  task automatic check_fabric_recovery();
+    for (int p = 0; p < PORTS; p++)
+      if (env.link[p].settle_state != 0) env.fail($sformatf("port %0d: rx_ready did not return after the fabric reset's handshake", p));
+  endtask
+
+  // Link reset of port 2 in a write payload and of port 5 with reads outstanding, then link resets overlapping a
+  // fabric reset, each followed by a request in the first cycle after the reset.
   task automatic test_link_reset();
+    int overlapped [$];
+    overlapped = '{1, 3, 6};
     for (int p = 0; p < PORTS; p++) env.pace(p, 10, 90);
     start_up(LAYOUT_BASIC, TRAFFIC_RANDOM);
     wait_ports_ready();
@@ -1861,14 +2068,44 @@ module atu_tb;
     repeat (12) at_link_edge(5);
     lrst_n[5] = 1;
     env.link[5].traffic = TRAFFIC_RANDOM;
-    #1000;
+    #600;
+
+    // link resets overlapping a fabric reset: port 1 released inside it, port 6 asserted inside it, port 3 around it
+    stall_with_reads(overlapped);
+    fork
+      begin
+        link_reset_pulse(3, 70);
+      end
+      begin
+        #8;
+        link_reset_pulse(1, 12);
+      end
+      begin
+        #15;
+        fabric_reset_pulse(30);
+      end
+      begin
+        #35;
+        link_reset_pulse(6, 30);
+      end
+    join
+    for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_RANDOM;
+    #1200;
+    check_fabric_recovery();
   endtask
 
-  // Fabric reset under traffic: outstanding reads end with CA and every port takes requests again.
+  // Fabric resets under traffic, with ports 4 to 7 at Gen4. The first finds reads queued behind a stopped
+  // transmit side on ports 0 and 4 and a slow 512-byte write on port 2. The second comes while every port is in the
+  // handshake of a link reset of its own, released at a different time before it.
   task automatic test_fabric_reset();
+    int queued [2];
+    real lead_ns [2][PORTS];                      // link reset release ahead of the fabric reset
+    queued = '{0, 4};
+    lead_ns = '{'{4.0, 10.0, 16.0, 22.0, 10.0, 20.0, 30.0, 40.0}, '{7.0, 13.0, 19.0, 28.0, 15.0, 25.0, 35.0, 48.0}};
     for (int p = 0; p < PORTS; p++) begin
       env.pace(p, 5, 100);
       env.link[p].read_pct = 60;
+      if (p >= 4) link_gen5[p] = 0;
     end
     for (int k = 0; k < 2; k++) begin
       env.noc[k].read_latency = 60;
@@ -1876,19 +2113,85 @@ module atu_tb;
     end
     start_up(LAYOUT_BASIC, TRAFFIC_RANDOM);
     wait_ports_ready();
-    #800;
+    for (int p = 0; p < PORTS; p++)
+      if (rate_ack[p] !== link_gen5[p]) env.fail($sformatf("port %0d rate_ack %b, started at Gen%0d", p, rate_ack[p], link_gen5[p] ? 5 : 4));
+    #300;
+
+    // read header queues filled behind a stopped transmit side; the request sizes differ so that one read is being
+    // cut on at least one of the two ports whatever the depth of the queues behind the cutter
+    foreach (queued[i]) begin
+      int q;
+      bit [63:0] base;
+      q = queued[i];
+      base = window_base(q, 0) + 64'h2_0000;
+      env.link[q].traffic = TRAFFIC_NONE;
+      wait_answers(q, 3000.0);
+      env.link[q].tx_stall = 1;
+      void'(env.read_at(q, base, i == 0 ? 768 : 896));
+      for (int r = 1; r <= 3; r++) void'(env.read_at(q, base + 64'(4096 * r), 1024));
+      for (int r = 0; r < 10; r++) void'(env.read_at(q, base + 64'h4000 + 64'(256 * r), 64));
+    end
+    #600;
+
+    // a 512-byte write whose payload is still arriving when the fabric side comes back
+    env.link[2].traffic = TRAFFIC_NONE;
+    wait_link_idle(2, 3000.0);
+    env.pace(2, 75, 100);
+    void'(env.write_at(2, window_base(2, 0) + 64'h400, 128));
+    while (env.link[2].current == null || env.link[2].current.beats_accepted < 8) #1;
+
+    // reads still in the read header queue are kept; with rx_np_ready low at least five headers wait there and only
+    // the oldest can have been started, so the four newest must complete normally
     @(posedge fclk);
     #0.2;
     frst_n = 0;
+    env.note("frst_n low");
     env.model.fabric_reset($realtime);
     for (int p = 0; p < PORTS; p++) env.link[p].settle_state = 1;
-    repeat (30) @(posedge fclk);
+    foreach (queued[i]) begin
+      int q;
+      int n;
+      q = queued[i];
+      n = env.model.outstanding(q);
+      if (env.link[q].rx_np_ready_seen || n < 4) env.fail($sformatf("port %0d: read header queue not full at the fabric reset", q));
+      else for (int r = n - 4; r < n; r++) env.model.expected[q][r].abort_allowed = 0;
+    end
+    repeat (40) @(posedge fclk);
     #0.2;
     frst_n = 1;
-    #1500;
-    for (int p = 0; p < PORTS; p++)
-      if (env.link[p].settle_state != 0) env.fail($sformatf("port %0d took no request again after the fabric reset", p));
+    env.note("frst_n high");
+    void'(env.write_at(2, window_base(2, 0) + 64'h400, 16));
+    void'(env.read_at(2, window_base(2, 0) + 64'h400, 16));
+    #100;
+    env.pace(2, 5, 100);
+    foreach (queued[i]) env.link[queued[i]].tx_stall = 0;
+    foreach (queued[i]) wait_answers(queued[i], 5000.0);
+    wait_answers(2, 3000.0);
+    check_fabric_recovery();
     if (env.model.completions_by_status[2] == 0) env.fail("no completer abort after a fabric reset with reads outstanding");
+    for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_RANDOM;
+    #300;
+
+    // link resets released at staggered times, so that the fabric reset meets each port in another step of its
+    // handshake; no completion may come for the read each port had outstanding before its link reset
+    for (int round = 0; round < 2; round++) begin
+      stall_with_reads('{0, 1, 2, 3, 4, 5, 6, 7});
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int q = p;
+          automatic real lead = lead_ns[round][p];
+          begin
+            #(150.0 - lead - (link_gen5[q] ? 12.0 : 24.0) - 3.0);
+            link_reset_pulse(q, 12);
+          end
+        join_none
+      end
+      #150;
+      fabric_reset_pulse(30);
+      for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_RANDOM;
+      #800;
+      check_fabric_recovery();
+    end
   endtask
 
   // Register reset alone under traffic: requests miss until the ports are set up again, then window 0 of
@@ -1904,13 +2207,16 @@ module atu_tb;
     #0.2;
     crst_n = 0;
     env.model.register_reset($realtime);
-    first = env.queue_access(0, port_address(3, REG_ID), 0);
     repeat (10) @(posedge cclk);
     #0.2;
     crst_n = 1;
     for (int p = 0; p < PORTS; p++) env.model.settle(p);
+
+    // a field write in the first cycle after the reset is taken
+    first = env.queue_port_write(3, REG_CPL_ID, {16'h0, completer_id(3)});
     wait_access(first);
-    if (first.rdata != ID_VALUE) env.fail($sformatf("first access after register reset reads %h, expected %h", first.rdata, ID_VALUE));
+    port_expect(3, REG_CPL_ID, {16'h0, completer_id(3)}, "completer ID written first after reset");
+    port_expect(3, REG_ID, ID_BASE | 32'(env.model.config_view[3].windows), "ID after reset");
     port_expect(3, REG_WINDOW + WIN_CTRL, 32'h0, "window enable after reset");
     port_expect(5, REG_WINDOW + WIN_LIMIT_LO, 32'h0, "window limit after reset");
     #200;
@@ -1944,7 +2250,10 @@ module atu_tb;
     bit [31:0] values[$];
     bit [31:0] zeros[$];
     register_item last;
-    unmapped = fewer ? '{12'h200, 12'hFFC} : '{12'h00C, 12'h03C, 12'h04C, 12'h0A0, 12'h11C, 12'h200, 12'h3FC, 12'hFFC};
+    bit [11:0] absent;
+    absent = REG_WINDOW + 12'(32 * env.model.config_view[p].windows);
+    if (env.model.config_view[p].windows >= WINDOW_SLOTS) absent = 12'h3F0;
+    unmapped = fewer ? '{absent, 12'hFFC} : '{12'h00C, 12'h03C, 12'h04C, 12'h0A0, 12'h11C, absent, absent + 12'h18, 12'h3FC, 12'hFFC};
     last = env.queue_map_writes(p, b, w, offsets);
     foreach (unmapped[i]) last = env.queue_access(1, port_address(p, unmapped[i]), 32'hFFFF_FFFF);
     wait_access(last);
@@ -1957,7 +2266,7 @@ module atu_tb;
 
   task automatic check_locks(int p);
     bit [11:0] window;
-    window = REG_WINDOW + 12'h20 * 3;
+    window = REG_WINDOW + 12'(32 * (env.model.config_view[p].windows - 1));
     port_write(p, REG_CPL_ID, 32'h0000_1234);
     port_write(p, REG_BAR + 12'h20 + BAR_BASE_LO, 32'h0070_0000);
     port_write(p, REG_BAR + 12'h20 + BAR_CTRL, 32'h0000_1401);
@@ -1981,6 +2290,35 @@ module atu_tb;
     port_expect(p, window + WIN_BASE_LO, 32'h0072_0000, "window base once disabled");
     port_expect(p, window + WIN_CTRL, 32'h0000_0400, "window BAR number once disabled");
     port_expect(p, REG_CPL_ID, 32'h0000_9ABC, "completer ID once disabled");
+  endtask
+
+  // Registers of windows the partition was not built with read 0 and ignore writes, so traffic through the windows
+  // that exist is unchanged.
+  task automatic check_absent_windows(int p);
+    bit [11:0] offsets[$];
+    bit [31:0] zeros[$];
+    bit [11:0] present[$];
+    bit [31:0] values[$];
+    bit [31:0] data[7];
+    register_item last;
+    int count;
+    count = env.model.config_view[p].windows;
+    data = '{32'h0000_0001, 32'h0000_0000, 32'h0000_0000, 32'hFFFF_FF00, 32'h0000_FFFF, 32'h0200_0000, 32'h0001_FFFF};
+    for (int w = count; w < WINDOW_SLOTS; w++) begin
+      for (int r = 6; r >= 0; r--) begin
+        if (w > count && r != 0 && !(w == WINDOW_SLOTS - 1 && r == 6)) continue;
+        offsets.push_back(REG_WINDOW + 12'(32 * w) + 12'(4 * r));
+        last = env.queue_port_write(p, offsets[offsets.size() - 1], data[r]);
+      end
+    end
+    if (offsets.size() == 0) return;
+    wait_access(last);
+    foreach (offsets[i]) zeros.push_back(0);
+    expect_registers(p, offsets, zeros, "window beyond the partition's count");
+    for (int w = 0; w < count; w++) present.push_back(REG_WINDOW + 12'(32 * w) + WIN_CTRL);
+    for (int r = 1; r <= 6; r++) present.push_back(REG_WINDOW + 12'(4 * r));
+    foreach (present[i]) values.push_back(env.model.config_view[p].read(present[i]));
+    expect_registers(p, present, values, "window after writes beyond the count");
   endtask
 
   task automatic restore_port(int p);
@@ -2024,12 +2362,13 @@ module atu_tb;
     wait_ports_ready();
 
     // port 0 with its link running, port 3 stopped in reset
-    check_register_map(0, BARS - 1, WINDOWS - 1, 0);
+    check_register_map(0, BARS - 1, env.model.config_view[0].windows - 1, 0);
     port_expect(0, REG_STATUS, 32'h0000_0007, "status");
     top_read(port_address(3, REG_STATUS), data);
     if (data[0] != 0 || data[31:3] != 0) env.fail($sformatf("port 3 status %h with its link in reset", data));
     check_register_map(3, 0, 0, 1);
     check_locks(0);
+    check_absent_windows(2);
 
     // with the link in reset the lock opens as soon as EN clears
     port_write(3, REG_WINDOW + 12'h20 * 3 + WIN_CTRL, 32'h0000_0201);
