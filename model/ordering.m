@@ -7,6 +7,8 @@ const
   COMMANDS: 1;                -- write command FIFO
   ENTRIES: 2;                 -- posted write buffer, one piece
   SLOTS: 2;                   -- combining lines per port in each buffer
+  FILLING: 0;                 -- buffers by role, see "swap buffers"
+  DRAINING: 1;
   LINK_RESETS: 1;
   FABRIC_RESETS: 1;
 
@@ -23,7 +25,7 @@ type
   slot_t: 0..SLOTS-1;
   side_t: enum {RUN, FLUSH, HOLD, RELEASE};
   read_t: enum {RD_NONE, RD_QUEUED, RD_FENCE, RD_ISSUED};
-  host_read_t: enum {H_IDLE, H_OPEN, H_DONE, H_ABORTED, H_LOST};
+  host_read_t: enum {H_IDLE, H_OPEN, H_DONE};
   noc_read_t: enum {N_IDLE, N_ANSWERED};
 
   line_t: record
@@ -54,6 +56,7 @@ var
   l_state: side_t;
   l_hold: boolean;
   l_sees_fhold: boolean;
+  l_sees_freset: boolean;     -- fabric side seen in its own reset
   l_seen: boolean;
   l_cleared: boolean;
   l_go: boolean;              -- other hold seen low, waiting for the clears to land
@@ -83,6 +86,7 @@ var
   f_state: side_t;
   f_hold: boolean;
   f_sees_lhold: boolean;
+  f_sees_lreset: boolean;
   f_seen: boolean;
   f_cleared: boolean;
   f_go: boolean;
@@ -108,7 +112,6 @@ var
   other_b_pending: 0..1;
 
   -- TOP AND NOC
-  filling: buffer_t;
   lines: array[buffer_t] of array[port_t] of array[slot_t] of line_t;
   b_return: array[port_t] of 0..WRITES;
   noc_read: noc_read_t;
@@ -151,8 +154,8 @@ end;
 
 function top_has_room(p: port_t): boolean;
 begin
-  return (exists s: slot_t do lines[filling][p][s].used & !lines[filling][p][s].closed end)
-         | !lines[filling][p][SLOTS-1].used;
+  return (exists s: slot_t do lines[FILLING][p][s].used & !lines[FILLING][p][s].closed end)
+         | !lines[FILLING][p][SLOTS-1].used;
 end;
 
 -- A burst continues in a fresh line after a swap
@@ -161,30 +164,30 @@ var s: slot_t; found: boolean;
 begin
   found := false;
   for t: slot_t do
-    if !found & lines[filling][p][t].used & !lines[filling][p][t].closed then
+    if !found & lines[FILLING][p][t].used & !lines[FILLING][p][t].closed then
       s := t;
       found := true;
     end;
   end;
   if !found then
-    if !lines[filling][p][0].used then
+    if !lines[FILLING][p][0].used then
       s := 0;
     else
       s := 1;
     end;
-    lines[filling][p][s].used := true;
-    lines[filling][p][s].closed := false;
-    lines[filling][p][s].last := false;
+    lines[FILLING][p][s].used := true;
+    lines[FILLING][p][s].closed := false;
+    lines[FILLING][p][s].last := false;
     for i: beat_t do
-      lines[filling][p][s].has[i] := false;
-      lines[filling][p][s].data[i] := 0;
+      lines[FILLING][p][s].has[i] := false;
+      lines[FILLING][p][s].data[i] := 0;
     end;
   end;
-  lines[filling][p][s].has[position] := true;
-  lines[filling][p][s].data[position] := value;
+  lines[FILLING][p][s].has[position] := true;
+  lines[FILLING][p][s].data[position] := value;
   if last then
-    lines[filling][p][s].closed := true;
-    lines[filling][p][s].last := true;
+    lines[FILLING][p][s].closed := true;
+    lines[FILLING][p][s].last := true;
   end;
 end;
 
@@ -222,15 +225,16 @@ end;
 function fabric_sees_link(): boolean;
 begin
   return fabric_reset
-       | (f_sees_lhold = l_hold & wcmd_wptr_seen = wcmd_wptr & buf_wptr_seen = buf_wptr
-          & rcmd_wptr_seen = rcmd_wptr & id_rptr_seen = id_rptr);
+       | (f_sees_lhold = l_hold & f_sees_lreset = link_reset & wcmd_wptr_seen = wcmd_wptr
+          & buf_wptr_seen = buf_wptr & rcmd_wptr_seen = rcmd_wptr & id_rptr_seen = id_rptr);
 end;
 
 function link_sees_fabric(): boolean;
 begin
   return link_reset
-       | (l_sees_fhold = f_hold & wcmd_rptr_seen = wcmd_rptr & buf_rptr_seen = buf_rptr
-          & rcmd_rptr_seen = rcmd_rptr & id_wptr_seen = id_wptr & wr_done_seen = wr_done);
+       | (l_sees_fhold = f_hold & l_sees_freset = fabric_reset & wcmd_rptr_seen = wcmd_rptr
+          & buf_rptr_seen = buf_rptr & rcmd_rptr_seen = rcmd_rptr & id_wptr_seen = id_wptr
+          & wr_done_seen = wr_done);
 end;
 
 function quiet(): boolean;
@@ -243,6 +247,14 @@ begin
        & (forall b: buffer_t do forall p: port_t do forall s: slot_t do !lines[b][p][s].used end end end)
        & cmd_count(wcmd_wptr, wcmd_rptr) = 0 & buf_count(buf_wptr, buf_rptr) = 0
        & host_read != H_OPEN;
+end;
+
+-- Each outcome is checked where the read ends, so an ended read keeps nothing
+procedure end_read();
+begin
+  host_read := H_DONE;
+  undefine must_see;
+  undefine read_fabric_exposed;
 end;
 
 procedure drop_link_control();
@@ -317,10 +329,15 @@ end;
 procedure link_react();
 begin
   if !link_reset then
-    if l_state = RUN & l_sees_fhold then
+    if l_state = RUN & (l_sees_fhold | l_sees_freset) then
       l_state := FLUSH;
     elsif l_state = HOLD & l_hold & l_sees_fhold then
       l_seen := true;
+    elsif l_state = RELEASE & l_sees_freset then
+      l_state := HOLD;
+      l_seen := false;
+      l_cleared := false;
+      l_go := false;
     elsif l_state = RELEASE & !l_sees_fhold then
       l_go := true;
     end;
@@ -330,7 +347,7 @@ end;
 procedure fabric_react();
 begin
   if !fabric_reset then
-    if f_state = RUN & f_sees_lhold then
+    if f_state = RUN & (f_sees_lhold | f_sees_lreset) then
       f_state := FLUSH;
     elsif f_state = HOLD & f_hold & f_sees_lhold then
       f_seen := true;
@@ -355,7 +372,7 @@ begin
   end;
   host_read := H_IDLE;
   undefine must_see;
-  read_fabric_exposed := false;
+  undefine read_fabric_exposed;
   for i: beat_t do memory[i] := 0; end;
 
   link_reset := false;
@@ -363,6 +380,7 @@ begin
   l_state := RUN;
   l_hold := false;
   l_sees_fhold := false;
+  l_sees_freset := false;
   l_seen := false;
   l_cleared := false;
   l_go := false;
@@ -385,6 +403,7 @@ begin
   f_state := RUN;
   f_hold := false;
   f_sees_lhold := false;
+  f_sees_lreset := false;
   f_seen := false;
   f_cleared := false;
   f_go := false;
@@ -405,7 +424,6 @@ begin
   other_beats := 0;
   other_b_pending := 0;
 
-  filling := 0;
   for b: buffer_t do for p: port_t do for s: slot_t do clear_line(b, p, s); end; end; end;
   b_return[0] := 0;
   b_return[1] := 0;
@@ -420,11 +438,14 @@ rule "host write header"
 ==>
 begin
   assert !rx_inside "header while a TLP is being received";
+  assert !(fabric_reset & l_sees_freset) "transfer accepted while the fabric side is in reset";
   host_writes := host_writes + 1;
   host_beats := BEATS;
   accepted[host_writes] := true;
   exposed[host_writes] := fabric_round();
-  last_accepted := host_writes;
+  if host_reads < READS then
+    last_accepted := host_writes;
+  end;
   rx_inside := true;
   rx_seq := host_writes;
   rx_beats := 0;
@@ -441,6 +462,7 @@ rule "host payload beat"
 begin
   assert rx_inside "payload beat without a header";
   if l_state = RUN then
+    assert !(fabric_reset & l_sees_freset) "transfer accepted while the fabric side is in reset";
     wbuf[buf_wptr % ENTRIES] := rx_seq;
     buf_wptr := (buf_wptr + 1) % (2*ENTRIES);
   end;
@@ -458,10 +480,14 @@ rule "host read header"
 ==>
 begin
   assert !rx_inside "header while a TLP is being received";
+  assert !(fabric_reset & l_sees_freset) "transfer accepted while the fabric side is in reset";
   host_reads := host_reads + 1;
   host_read := H_OPEN;
   must_see := last_accepted;
   read_fabric_exposed := fabric_round();
+  if host_reads = READS then
+    undefine last_accepted;
+  end;
   rd_state := RD_QUEUED;
 end;
 
@@ -506,9 +532,10 @@ begin
   for i: beat_t do
     assert rob[i] >= host_floor() "read returned data older than an earlier posted write";
   end;
-  host_read := H_DONE;
+  end_read();
   id_rptr := (id_rptr + 1) % (2*READS);
   rd_state := RD_NONE;
+  undefine rob;
 end;
 
 -- FABRIC SIDE, WRITES
@@ -519,6 +546,7 @@ rule "issue AW"
 ==>
 begin
   assert !isundefined(wcmd[wcmd_rptr % COMMANDS]) "AW for an empty command entry";
+  assert !(link_reset & f_sees_lreset) "fabric side issues while the link side is in reset";
   undefine wcmd[wcmd_rptr % COMMANDS];
   wcmd_rptr := (wcmd_rptr + 1) % (2*COMMANDS);
   w_active := true;
@@ -557,6 +585,7 @@ rule "issue AR"
   !fabric_reset & f_state = RUN & !ar_pending & rcmd_wptr_seen != rcmd_rptr
 ==>
 begin
+  assert !(link_reset & f_sees_lreset) "fabric side issues while the link side is in reset";
   rcmd_rptr := (rcmd_rptr + 1) % (2*READS);
   ar_pending := true;
   read_data := memory;
@@ -613,29 +642,34 @@ end;
 
 -- WRITE-COMBINING BUFFERS
 
+-- The two buffers are kept by role. A swap moves the filling buffer's lines into the
+-- empty draining one, which is the same as exchanging the buffers and gives each
+-- state one form.
+
 rule "swap buffers"
   !fabric_reset
-  & (forall p: port_t do forall s: slot_t do !lines[1-filling][p][s].used end end)
-  & (exists p: port_t do exists s: slot_t do lines[filling][p][s].used end end)
+  & (forall p: port_t do forall s: slot_t do !lines[DRAINING][p][s].used end end)
+  & (exists p: port_t do exists s: slot_t do lines[FILLING][p][s].used end end)
 ==>
 begin
   for p: port_t do
     for s: slot_t do
-      if lines[filling][p][s].used then
-        lines[filling][p][s].closed := true;
+      if lines[FILLING][p][s].used then
+        lines[FILLING][p][s].closed := true;
       end;
+      lines[DRAINING][p][s] := lines[FILLING][p][s];
+      clear_line(FILLING, p, s);
     end;
   end;
-  filling := 1 - filling;
 end;
 
 ruleset p: port_t do
   rule "drain line"
-    !fabric_reset & lines[1-filling][p][0].used
+    !fabric_reset & lines[DRAINING][p][0].used
   ==>
   var d: buffer_t;
   begin
-    d := 1 - filling;
+    d := DRAINING;
     assert lines[d][p][0].closed "open line in the draining buffer";
     if p = 0 then
       for i: beat_t do
@@ -670,6 +704,24 @@ rule "sync l_hold into fclk"
 ==>
 begin
   f_sees_lhold := l_hold;
+  fabric_react();
+end;
+
+-- Each side's reset state crosses as a level of its own, because its hold is low in reset
+
+rule "sync fabric reset into lclk"
+  !link_reset & l_sees_freset != fabric_reset
+==>
+begin
+  l_sees_freset := fabric_reset;
+  link_react();
+end;
+
+rule "sync link reset into fclk"
+  !fabric_reset & f_sees_lreset != link_reset
+==>
+begin
+  f_sees_lreset := link_reset;
   fabric_react();
 end;
 
@@ -709,7 +761,7 @@ begin
   link_reset := true;
   expose_pending();
   if host_read = H_OPEN then
-    host_read := H_LOST;
+    end_read();
   end;
   host_beats := 0;
   drop_link_control();
@@ -720,6 +772,7 @@ begin
   l_cleared := false;
   l_go := false;
   l_sees_fhold := false;
+  l_sees_freset := false;
   wcmd_rptr_seen := 0;
   buf_rptr_seen := 0;
   rcmd_rptr_seen := 0;
@@ -727,8 +780,10 @@ begin
   wr_done_seen := 0;
 end;
 
+-- A reset lasts long enough for the other side to see it, unless that side is in
+-- reset itself
 rule "link reset release"
-  link_reset
+  link_reset & (f_sees_lreset | fabric_reset)
 ==>
 begin
   link_reset := false;
@@ -750,6 +805,7 @@ begin
   f_cleared := false;
   f_go := false;
   f_sees_lhold := false;
+  f_sees_lreset := false;
   wcmd_wptr_seen := 0;
   buf_wptr_seen := 0;
   rcmd_wptr_seen := 0;
@@ -758,7 +814,6 @@ begin
   other_active := false;
   other_beats := 0;
   other_b_pending := 0;
-  filling := 0;
   for b: buffer_t do for p: port_t do for s: slot_t do clear_line(b, p, s); end; end; end;
   b_return[0] := 0;
   b_return[1] := 0;
@@ -767,7 +822,7 @@ begin
 end;
 
 rule "fabric reset release"
-  fabric_reset
+  fabric_reset & (l_sees_freset | link_reset)
 ==>
 begin
   fabric_reset := false;
@@ -783,11 +838,12 @@ begin
     for i: beat_t do
       assert rob[i] >= host_floor() "read returned data older than an earlier posted write";
     end;
-    host_read := H_DONE;
+    end_read();
     id_rptr := (id_rptr + 1) % (2*READS);
+    undefine rob;
   else
     assert read_fabric_exposed "completer abort without a fabric reset";
-    host_read := H_ABORTED;
+    end_read();
   end;
   rd_state := RD_NONE;
   undefine rd_recorded;
@@ -837,6 +893,8 @@ begin
   l_go := false;
   if link_sees_clear() then
     l_state := RUN;
+    l_seen := false;
+    l_cleared := false;
     assert link_ends_clear() "link ends not clear after the handshake";
     assert fabric_ends_clear() | f_state != RUN "fabric ends not clear after the handshake";
   else
@@ -881,9 +939,11 @@ rule "fabric runs"
 ==>
 begin
   f_go := false;
-  if fabric_sees_clear() then
+  if fabric_sees_clear() & !f_sees_lreset then
     f_state := RUN;
     f_hold := false;
+    f_seen := false;
+    f_cleared := false;
     assert fabric_ends_clear() "fabric ends not clear after the handshake";
   else
     f_seen := false;

@@ -33,6 +33,9 @@ module atu_order
   logic [QUEUE_LOG2:0]  read_slot;
   logic                 queue_full;
   logic                 push;
+  logic                 in_request;     // the last piece taken was not the last of its request
+  logic [ORDER_W-1:0]   request_mark;
+  logic [ORDER_W-1:0]   push_mark;
   logic [ORDER_W-1:0]   issued;
   logic [ORDER_W-1:0]   issued_next;
   logic [ORDER_W-1:0]   done_gray_sync;
@@ -91,18 +94,23 @@ module atu_order
   assign none_done = done_seen == '0;
 
   // READ QUEUE
-  // Each read keeps the count of writes issued up to and including its own
-  // cycle, and may leave once that many writes are done.
+  // A read keeps the count of writes issued up to and including the cycle of
+  // its first piece, and every piece may leave once that many writes are done.
+  // Later pieces reuse the count, because writes cut between them arrived
+  // after the read and must not hold it.
   assign queue_full = (write_slot[QUEUE_LOG2] != read_slot[QUEUE_LOG2])
                     & (write_slot[QUEUE_LOG2-1:0] == read_slot[QUEUE_LOG2-1:0]);
   assign queue_empty = write_slot == read_slot;
   assign read_ready = ~queue_full;
   assign push = read_valid & ~queue_full;
 
+  assign push_mark = in_request ? request_mark : issued_next;
+
   always_ff @(posedge lclk) begin
     if (push) begin
       store[write_slot[QUEUE_LOG2-1:0]] <= read_cmd;
-      mark[write_slot[QUEUE_LOG2-1:0]] <= issued_next;
+      mark[write_slot[QUEUE_LOG2-1:0]] <= push_mark;
+      request_mark <= push_mark;
     end
   end
 
@@ -110,9 +118,11 @@ module atu_order
     if (!lrst_n) begin
       write_slot <= '0;
       read_slot <= '0;
+      in_request <= 1'b0;
     end else begin
       if (push) begin
         write_slot <= write_slot + 1'b1;
+        in_request <= ~read_cmd.last;
       end
       if (head_take) begin
         read_slot <= read_slot + 1'b1;

@@ -2,7 +2,7 @@
 module atu_port
   import atu_pkg::*;
 #(
-  parameter int WINDOWS = 8
+  parameter int WINDOWS = 4
 ) (
   // LINK CLOCKS AND RATE
   input  logic         lclk5,
@@ -89,12 +89,14 @@ module atu_port
   logic fabric_rst_n;
   logic register_rst_n;
   logic link_hold;
+  logic link_in_reset;
   logic link_running;
   logic link_flushing;
   logic link_clear_n;
   logic link_flush_done;
   logic link_ends_empty;
   logic fabric_hold;
+  logic fabric_in_reset;
   logic fabric_running;
   logic fabric_clear_n;
   logic fabric_flush_done;
@@ -295,15 +297,17 @@ module atu_port
     .SETTLE   (4),
     .LEADER   (1'b1)
   ) u_link_xreset (
-    .clk        (link_clk),
-    .rst_n      (link_rst_n),
-    .other_hold (fabric_hold),
-    .flush_done (link_flush_done),
-    .ends_empty (link_ends_empty),
-    .hold       (link_hold),
-    .running    (link_running),
-    .flushing   (link_flushing),
-    .clear_n    (link_clear_n)
+    .clk         (link_clk),
+    .rst_n       (link_rst_n),
+    .other_hold  (fabric_hold),
+    .other_reset (fabric_in_reset),
+    .flush_done  (link_flush_done),
+    .ends_empty  (link_ends_empty),
+    .hold        (link_hold),
+    .in_reset    (link_in_reset),
+    .running     (link_running),
+    .flushing    (link_flushing),
+    .clear_n     (link_clear_n)
   );
 
   atu_xreset #(
@@ -311,17 +315,19 @@ module atu_port
     .SETTLE   (4),
     .LEADER   (1'b0)
   ) u_fabric_xreset (
-    .clk        (fabric_clk),
-    .rst_n      (fabric_rst_n),
-    .other_hold (link_hold),
-    .flush_done (fabric_flush_done),
-    .ends_empty (fabric_ends_empty),
-    .hold       (fabric_hold),
-    .running    (fabric_running),
+    .clk         (fabric_clk),
+    .rst_n       (fabric_rst_n),
+    .other_hold  (link_hold),
+    .other_reset (link_in_reset),
+    .flush_done  (fabric_flush_done),
+    .ends_empty  (fabric_ends_empty),
+    .hold        (fabric_hold),
+    .in_reset    (fabric_in_reset),
+    .running     (fabric_running),
     /* verilator lint_off PINCONNECTEMPTY */
-    .flushing   (),
+    .flushing    (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .clear_n    (fabric_clear_n)
+    .clear_n     (fabric_clear_n)
   );
 
   // REGISTERS

@@ -66,6 +66,8 @@ module atu_regs
   logic [2:0]               status;
   logic                     clearing;
   logic                     clear_now;
+  logic [3:0]               reset_cycles;   // register reset seen at the last four edges
+  logic                     reset_settled;
   logic [31:0]              field_data;
   logic                     cpl_open;
   logic [BARS-1:0]          bar_open;
@@ -76,7 +78,7 @@ module atu_regs
   logic [31:0]              read_data;
 
   // ADDRESS DECODE
-  assign access = reg_req & ~reg_ack;
+  assign access = reg_req & ~reg_ack & crst_n;
   assign write = access & reg_we;
   assign word = reg_addr[11:2];
 
@@ -135,14 +137,14 @@ module atu_regs
     .q     ({bar_enable, win_enable})
   );
 
-  // The returned copies reset to enabled. Fields are then never cleared on
-  // a value sampled before the link side has answered.
+  // The returned copies and the link reset copy have no reset. They keep
+  // sampling through a register reset, so the clear can finish before the
+  // reset ends.
   atu_sync #(
-    .WIDTH       (BARS + WINDOWS),
-    .RESET_VALUE (1'b1)
+    .WIDTH (BARS + WINDOWS)
   ) u_report_sync (
     .clk   (cclk),
-    .rst_n (crst_n),
+    .rst_n (1'b1),
     .d     ({bar_enable, win_enable}),
     .q     ({bar_returned, win_returned})
   );
@@ -151,11 +153,10 @@ module atu_regs
   // entry disabled, because its copies are stale or its clock may not run at
   // all. A port whose link clock never started is then not locked.
   atu_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .WIDTH (1)
   ) u_link_reset_sync (
     .clk   (cclk),
-    .rst_n (crst_n),
+    .rst_n (1'b1),
     .d     (link_reset_in_n),
     .q     (link_out_of_reset)
   );
@@ -173,16 +174,23 @@ module atu_regs
   );
 
   // FIELD LOCK AND CLEAR AFTER RESET
-  // Fields are cleared once the link side reports every entry disabled, and
-  // stay locked until then.
+  // A report is trusted in reset only after four reset cycles, the round trip
+  // of the cleared enables through the link clock. An earlier one may predate
+  // an enable written just before the reset.
   always_ff @(posedge cclk) begin
-    if (!crst_n)
+    reset_cycles <= {reset_cycles[2:0], ~crst_n};
+  end
+
+  assign reset_settled = &reset_cycles;
+
+  always_ff @(posedge cclk) begin
+    if (!crst_n && !reset_settled)
       clearing <= 1'b1;
     else if (clear_now)
       clearing <= 1'b0;
   end
 
-  assign clear_now = clearing & ~|bar_reported & ~|win_reported;
+  assign clear_now = clearing & (crst_n | reset_settled) & ~|bar_reported & ~|win_reported;
   assign field_data = clear_now ? 32'd0 : reg_wdata;
   assign cpl_open = ~clearing & ~|bar_en & ~|bar_reported;
   assign bar_open = ~({BARS{clearing}} | bar_en | bar_reported);

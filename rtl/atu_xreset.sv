@@ -7,9 +7,11 @@ module atu_xreset #(
   input  logic clk,
   input  logic rst_n,                   // own domain reset, synchronized
   input  logic other_hold,              // hold of the other side, asynchronous
+  input  logic other_reset,             // the other side is in its own reset, asynchronous
   input  logic flush_done,
   input  logic ends_empty,              // every crossing FIFO reads empty and no write is counted done
   output logic hold,
+  output logic in_reset,                // registered copy of the own reset, for the other side
   output logic running,                 // registered, so it can be synchronized elsewhere
   output logic flushing,
   output logic clear_n                  // one-cycle clear of this side's crossing ends
@@ -34,6 +36,8 @@ module atu_xreset #(
   logic               seen_next;
   logic               cleared_next;
   logic               other_hold_sync;
+  logic               other_reset_sync;
+  logic               other_stop;       // other hold seen high or other side seen in reset
   logic               seen;
   logic               cleared;
   logic [TIMER_W-1:0] timer;
@@ -49,6 +53,16 @@ module atu_xreset #(
     .q     (other_hold_sync)
   );
 
+  // The other side's reset state is sent as a level of its own, because its
+  // hold stays low in reset and cannot tell this side to stop.
+  atu_sync #(.WIDTH(1)) u_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (other_reset),
+    .q     (other_reset_sync)
+  );
+
+  assign other_stop = other_hold_sync | other_reset_sync;
   assign held = timer >= HOLD_LAST;
   assign settled = ~other_hold_sync & (timer >= SETTLE_LAST);
   assign clear_start = (state == HOLD) & hold & seen & ~cleared & clear_n;
@@ -69,7 +83,7 @@ module atu_xreset #(
     cleared_next = cleared;
     case (state)
       RUN: begin
-        if (other_hold_sync) begin
+        if (other_stop) begin
           state_next = FLUSH;
         end
       end
@@ -90,7 +104,7 @@ module atu_xreset #(
             state_next = RELEASE;
             hold_next = 1'b0;
           end else if (!LEADER && seen && cleared && settled) begin
-            if (ends_empty) begin
+            if (ends_empty && !other_reset_sync) begin
               state_next = RUN;
               hold_next = 1'b0;
             end else begin
@@ -100,7 +114,11 @@ module atu_xreset #(
         end
       end
       default: begin
-        if (settled) begin
+        if (other_reset_sync) begin
+          state_next = HOLD;
+          seen_next = 1'b0;
+          cleared_next = 1'b0;
+        end else if (settled) begin
           if (ends_empty) begin
             state_next = RUN;
           end else begin
@@ -140,6 +158,11 @@ module atu_xreset #(
     end else if (timer != TIMER_LAST) begin
       timer <= timer + 1'b1;
     end
+  end
+
+  // OWN RESET STATE
+  always_ff @(posedge clk) begin
+    in_reset <= ~rst_n;
   end
 
   assign flushing = state == FLUSH;
