@@ -84,8 +84,8 @@ reason = "rate_ack is the lclk5 branch enable, taken into the mux output's domai
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_xreset.hold_reg", "u_fabric_xreset.hold_reg"]
-reason = "the hold signals of the crossing reset handshake each pass a two-flop synchronizer"
+from = ["u_link_xreset.hold_reg", "u_fabric_xreset.hold_reg", "u_link_xreset.in_reset_reg", "u_fabric_xreset.in_reset_reg"]
+reason = "the hold and in-reset signals of the crossing reset handshake each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,7 +100,7 @@ reason = "link and fabric readiness reach the STATUS register through two-flop s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_wbuf.write_gray[*]_reg", "u_wbuf.read_gray[*]_reg", "u_rob.u_landed_fifo.write_gray[*]_reg", "u_rob.u_landed_fifo.read_gray[*]_reg", "u_cmd_cdc.u_write_fifo.write_gray[*]_reg", "u_cmd_cdc.u_write_fifo.read_gray[*]_reg", "u_cmd_cdc.u_read_fifo.write_gray[*]_reg", "u_cmd_cdc.u_read_fifo.read_gray[*]_reg", "u_order.done_gray[*]_reg"]
-gated_by = ["u_link_xreset.active_reg", "u_fabric_xreset.active_reg"]
+gated_by = ["u_link_xreset.clear_n_reg", "u_fabric_xreset.clear_n_reg"]
 reason = "Gray-coded FIFO pointers and the write-done count pass two-flop synchronizers, which the crossing handshake clears together with both ends"
 
 [[crossing]]
