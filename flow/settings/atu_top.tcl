@@ -1,0 +1,66 @@
+# SYNTHESIS
+set top atu_top
+set black_boxes {atu_port}
+set black_box_parameters {WINDOWS}
+set synth_vts {L R SL}
+set synth_period_ps 700                 ;# fclk less the flop overhead, OCV and uncertainty
+
+# FLOORPLAN
+# Eight port strips stacked north to south on the west (PHY) edge, port 0 at
+# the north, the logic column east of them and the write-combining macros on
+# the east edge. Strip and macro origins are kept on the 48 nm M4 grid, so the
+# partitions' and macros' pins fall on the top's tracks.
+set strip_count 8
+set strip_west 5.4
+set strip_channel 5.4                   ;# between strips, at most 12
+set spine_gap 5.4                       ;# fclk spine between strips and logic column
+set logic_width 40.0
+set margin_y 2.7
+set margin_east 5.4
+set core_margin 1.08
+set track_grid 0.048
+set target_utilization 53
+
+# Write-combining macros, north to south: u_noc0 beside ports 0 to 3, u_noc1 beside 4 to 7
+set macro_order {fakeram7_64x256}
+set pin_channel 10.8                    ;# placement-blocked, west of each macro, at most 12
+set macro_halo_north 1.08
+set max_channel 12.0
+
+# Pins. Each port's link pins sit level with the same pin of its strip; the rest
+# are on the east edge, north to south.
+set pin_layer M4
+set link_ports {lclk5 lclk4 lrst_n rate_sel rate_ack rx_* tx_*}
+set east_north_groups {{noc0_aw*} {noc0_w*} {noc0_b*} {noc0_ar*} {noc0_r*}}
+set east_middle_groups {{fclk frst_n} {cclk crst_n reg_*} {sclk test_mode scan_en scan_in* scan_out*}}
+set east_south_groups {{noc1_aw*} {noc1_w*} {noc1_b*} {noc1_ar*} {noc1_r*}}
+set west_pin_groups {{p*}}
+set east_pin_groups [concat $east_north_groups $east_middle_groups $east_south_groups]
+
+# Routing layers; only M7 crosses a partition
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# POWER GRID
+# M7 straps over the strips join their M5 and M6 supply pins. V6 cuts are set
+# 78 nm apart, since the generator's default spacing breaks the V6 rule.
+set grid_pins {M7}
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7}
+set m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.7}
+set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0}
+set v6_cut_pitch 0.078
+
+# SCAN
+set scan_exclude {}
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 25
+
+# CLOCK TREES
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
