@@ -187,18 +187,24 @@ module atu_noc (
   logic [1:0][5:0]       jobs;          // closed and not yet read, per buffer
   logic [1:0][5:0]       jobs_d;
 
-  // NoC write address
+  // NoC write address and its skid register
   logic                  noc_awvalid_q;
   logic [47:6]           noc_awaddr_n;
   logic [1:0]            noc_awlen_q;
   logic [1:0]            noc_awpart_q;
+  logic                  aw_free;       // the AW output register is empty or taken
+  logic                  aw_skid_valid;
+  logic [47:6]           aw_skid_addr;
+  logic [1:0]            aw_skid_len;
+  logic [1:0]            aw_skid_part;
 
-  // Drain: line reads, the macro output and a skid register
+  // Drain: line reads, the macro outputs and the W output register
   logic [1:0]            head_part;
   burst_t                head;
   logic [3:0][3:0]       drain_line;    // next line to read, per partition
   logic [3:0]            head_line;
-  logic                  read_issue;
+  logic                  read_issue;    // next line read, decided from registers
+  logic                  read_fire;     // a line read reaches the macros
   logic                  read_last;
   logic [1:0]            read_line;
   logic [5:0]            read_addr;
@@ -207,10 +213,18 @@ module atu_noc (
   logic                  line_valid;    // a line read waits at the macro outputs
   logic [63:0]           line_strb;
   logic                  line_final;
-  logic                  skid_valid;
-  logic [511:0]          skid_data;
-  logic [63:0]           skid_strb_n;
-  logic                  skid_final;
+  logic                  line_in_ping;  // the line at the macro outputs is from ping
+  logic                  line_in_pong;  // or from pong
+  logic                  retry_valid;   // a line read held back, issued again first
+  logic [5:0]            retry_addr;
+  logic [63:0]           retry_strb;
+  logic                  retry_final;
+  logic                  w_free;        // the W output register is empty or taken
+  logic [511:0]          w_next_data;
+  logic                  wvalid_q;
+  logic [511:0]          wdata_n;
+  logic [63:0]           wstrb_n;
+  logic                  wlast_n;
 
   // Macro ports: [buffer][column]
   logic [1:0][1:0]       ram_ce;
@@ -225,7 +239,14 @@ module atu_noc (
   logic [3:0][3:0]       flag_write;
   logic [3:0][3:0]       flag_read;
   logic [3:0][4:0]       flag_count;
-  logic                  b_take;
+  logic                  b_in;          // NoC B taken into the input buffer
+  logic [1:0]            bin_valid;     // input buffer, entry 0 is the head
+  logic [1:0][1:0]       bin_part;
+  logic [1:0][1:0]       bin_resp;
+  logic                  bin_head_load;
+  logic                  bin_tail_load;
+  logic                  bin_full_next; // entry 1 may be full in the next cycle
+  logic                  b_take;        // head entry handled
   logic [1:0]            b_part;
   logic                  b_flag;
   logic [1:0]            b_merged;
@@ -255,6 +276,11 @@ module atu_noc (
   logic                  noc_arvalid_q;
   logic [47:6]           noc_araddr_n;
   logic [5:0]            noc_arid_q;
+  logic                  ar_skid_valid;
+  logic [47:6]           ar_skid_addr;
+  logic [5:0]            ar_skid_id;
+  logic [47:6]           ar_next_addr;
+  logic [5:0]            ar_next_id;
 
   // Per partition and ARID: first quarter of the next line and beats left, less one
   logic [3:0][15:0][1:0] read_low;
@@ -264,12 +290,13 @@ module atu_noc (
   logic                  r_take;
   logic                  rin_valid;
   logic                  rin_valid_d;
-  logic [1:0]            rin_part;
-  logic [1:0]            rin_part_d;
+  logic [3:0]            rin_part;      // one-hot
   logic [3:0]            rin_id;
   logic [1:0]            rin_resp;
   logic [511:0]          rin_data;
   logic                  rready_q;
+  logic [3:0]            rready_for;    // rready if a new beat goes to that partition
+  logic                  rready_keep;   // rready if no beat is taken
 
   // Move into a hold register
   logic                  transfer;
@@ -281,6 +308,8 @@ module atu_noc (
   logic                  xfer_last;
   logic [3:0]            xfer_select;   // quarter of the input register, one-hot
   logic [15:0]           read_entry;    // read table entry of the input register, one-hot
+  logic [3:0][1:0]       part_low;
+  logic [3:0][3:0]       part_left;
   logic [127:0]          first_quarter; // shared source of the R registers
 
   // Hold registers, the shared quarter-0 register and the partition R registers
@@ -295,6 +324,7 @@ module atu_noc (
   logic                  zero_read;
   logic [127:0]          zero_data_n;
   logic [3:0]            r_free;
+  logic [3:0]            hold_busy;
   logic [3:0]            r_load;
   logic [3:0]            r_from_rin;
   logic [3:0]            r_first;       // the R register loads from the shared source
@@ -403,7 +433,7 @@ module atu_noc (
   // while a partition that may still take beats has one staged.
   always_comb begin
     swap_blocked = |(stage_valid & (job_open | cur_valid));
-    swap = jobs[drain] == 6'd0 && !(line_valid && skid_valid) && has_closed && !swap_blocked;
+    swap = jobs[drain] == 6'd0 && !retry_valid && has_closed && !swap_blocked;
     fill_d = swap ? drain : fill;
   end
 
@@ -466,13 +496,15 @@ module atu_noc (
   end
 
   // Word write grants for the next cycle. Writes into the draining buffer go
-  // first, because they hold up its line reads.
+  // first, because they hold up its line reads. A write would also change the
+  // macro outputs, so none goes to the buffer of a line that still waits there
+  // after a swap.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       logic [3:0] request;
       logic [3:0] urgent;
       for (int p = 0; p < 4; p++) begin
-        request[p] = pend_valid_d[p] & (pend_column_d[p] == s[0]);
+        request[p] = pend_valid_d[p] & (pend_column_d[p] == s[0]) & ~(line_valid & (pend_buffer_d[p] == line_in_pong));
         urgent[p] = request[p] & (pend_buffer_d[p] != fill_d);
       end
       grant_valid_d[s] = |request;
@@ -597,7 +629,8 @@ module atu_noc (
   // BURST QUEUE AND NOC WRITE ADDRESS
   // A burst is queued and its AW issued in one step, so the drain sends W beats
   // in AW order. Bursts of the draining buffer are queued before any of the
-  // filling buffer.
+  // filling buffer. A push waits only for the AW skid register, so awready
+  // reaches no more than the AW registers.
   always_comb begin
     logic [3:0] older;
     for (int p = 0; p < 4; p++)
@@ -605,7 +638,7 @@ module atu_noc (
     for (int p = 0; p < 4; p++)
       push_request[p] = (|older ? older[p] : stage_valid[p]) & ~flag_count[p][4];
     push_part = next_in_turn(push_request, push_turn);
-    push = |push_request && (!noc_awvalid_q || noc_awready) && queue_count != (QUEUE_BITS+1)'(QUEUE);
+    push = |push_request && !aw_skid_valid && queue_count != (QUEUE_BITS+1)'(QUEUE);
     push_burst = '0;
     push_addr = '0;
     for (int p = 0; p < 4; p++) begin
@@ -621,7 +654,6 @@ module atu_noc (
       queue_tail <= QUEUE'(1);
       queue_head <= QUEUE'(1);
       queue_count <= '0;
-      noc_awvalid_q <= 1'b0;
     end else begin
       if (pop)
         queue_head <= {queue_head[QUEUE-2:0], queue_head[QUEUE-1]};
@@ -629,9 +661,6 @@ module atu_noc (
       if (push) begin
         push_turn <= push_part;
         queue_tail <= {queue_tail[QUEUE-2:0], queue_tail[QUEUE-1]};
-        noc_awvalid_q <= 1'b1;
-      end else if (noc_awready) begin
-        noc_awvalid_q <= 1'b0;
       end
     end
   end
@@ -657,20 +686,53 @@ module atu_noc (
     assign queue_burst[i] = burst;
   end
 
-  begin : g_aw
-    logic gated_clk;
+  // AW output register and skid register
+  assign aw_free = ~noc_awvalid_q | noc_awready;
 
-    atu_clock_gate u_gate (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noc_awvalid_q <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      noc_awvalid_q <= ~aw_free | aw_skid_valid | push;
+      aw_skid_valid <= ~aw_free & (aw_skid_valid | push);
+    end
+  end
+
+  begin : g_aw
+    logic out_clk;
+    logic skid_clk;
+
+    atu_clock_gate u_out_gate (
       .clk     (clk),
-      .enable  (push),
+      .enable  (aw_free & (aw_skid_valid | push)),
       .scan_en (scan_en),
-      .gclk    (gated_clk)
+      .gclk    (out_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      noc_awaddr_n <= ~push_addr;
-      noc_awlen_q <= push_burst.lines_m1;
-      noc_awpart_q <= push_part;
+    always_ff @(posedge out_clk) begin
+      if (aw_skid_valid) begin
+        noc_awaddr_n <= ~aw_skid_addr;
+        noc_awlen_q <= aw_skid_len;
+        noc_awpart_q <= aw_skid_part;
+      end else begin
+        noc_awaddr_n <= ~push_addr;
+        noc_awlen_q <= push_burst.lines_m1;
+        noc_awpart_q <= push_part;
+      end
+    end
+
+    atu_clock_gate u_skid_gate (
+      .clk     (clk),
+      .enable  (push & ~aw_free),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      aw_skid_addr <= push_addr;
+      aw_skid_len <= push_burst.lines_m1;
+      aw_skid_part <= push_part;
     end
   end
 
@@ -680,9 +742,10 @@ module atu_noc (
   assign noc_awid = {noc_awpart_q, 4'd0};
 
   // DRAIN
-  // A line read lands at the macro outputs, which drive the NoC W channel. If
-  // the NoC does not take it, it moves into the skid register, so a read is
-  // issued on registered state alone.
+  // A line read lands at the macro outputs and moves on into the W output
+  // register. The next read is decided from registers. If the line before it
+  // still waits at the macro outputs and wready is low, the read is held back
+  // and issued again from the retry register before any other.
   always_comb begin
     head_part = '0;
     head = '0;
@@ -691,10 +754,12 @@ module atu_noc (
       head = head | ({$bits(burst_t){queue_head[i]}} & queue_burst[i]);
     end
     head_line = drain_line[head_part];
-    read_issue = queue_count != '0 && head.buffer == drain && !pend_to_drain && !(line_valid && skid_valid);
+    read_issue = queue_count != '0 && head.buffer == drain && !pend_to_drain && !retry_valid;
     read_last = read_line == head.lines_m1;
     read_addr = {head_part, head_line + 4'(read_line)};
     pop = read_issue & read_last;
+    w_free = ~wvalid_q | noc_wready;
+    read_fire = (read_issue | retry_valid) & (~line_valid | w_free);
 
     // Quarters outside the burst are empty, and its first and last beats
     // bring their own strobes.
@@ -729,16 +794,18 @@ module atu_noc (
     if (!rst_n) begin
       read_line <= '0;
       line_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      retry_valid <= 1'b0;
+      wvalid_q <= 1'b0;
     end else begin
       if (read_issue)
         read_line <= read_last ? 2'd0 : read_line + 2'd1;
-      line_valid <= read_issue | (line_valid & skid_valid);
-      skid_valid <= skid_valid ? ~noc_wready : line_valid & ~noc_wready;
+      line_valid <= read_fire | (line_valid & ~w_free);
+      retry_valid <= (read_issue | retry_valid) & ~read_fire;
+      wvalid_q <= ~w_free | line_valid;
     end
   end
 
-  begin : g_line_strb
+  begin : g_retry
     logic gated_clk;
 
     atu_clock_gate u_gate (
@@ -749,45 +816,67 @@ module atu_noc (
     );
 
     always_ff @(posedge gated_clk) begin
-      line_strb <= read_strb;
-      line_final <= read_last;
+      retry_addr <= read_addr;
+      retry_strb <= read_strb;
+      retry_final <= read_last;
     end
   end
 
-  // The skid register loads from the W outputs, which carry the macro outputs
-  // whenever it is empty.
-  begin : g_skid
+  // Strobes of the line at the macro outputs
+  begin : g_line_strb
     logic gated_clk;
 
     atu_clock_gate u_gate (
       .clk     (clk),
-      .enable  (line_valid & ~skid_valid & ~noc_wready),
+      .enable  (read_fire),
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      skid_data <= noc_wdata;
-      skid_strb_n <= ~line_strb;
-      skid_final <= line_final;
+      line_strb <= retry_valid ? retry_strb : read_strb;
+      line_final <= retry_valid ? retry_final : read_last;
+      line_in_ping <= fill;
+      line_in_pong <= drain;
     end
   end
 
+  // W output register
   always_comb begin
     for (int i = 0; i < 512; i++)
-      noc_wdata[i] = (skid_valid & skid_data[i]) | (~skid_valid & fill & ram_rdata[0][i / 256][i % 256]) | (~skid_valid & drain & ram_rdata[1][i / 256][i % 256]);
+      w_next_data[i] = (line_in_ping & ram_rdata[0][i / 256][i % 256]) | (line_in_pong & ram_rdata[1][i / 256][i % 256]);
   end
 
-  assign noc_wvalid = line_valid | skid_valid;
-  assign noc_wstrb = skid_valid ? ~skid_strb_n : line_strb;
-  assign noc_wlast = skid_valid ? skid_final : line_final;
+  begin : g_wout
+    logic gated_clk;
+
+    atu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (line_valid & w_free),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      wdata_n <= ~w_next_data;
+      wstrb_n <= ~line_strb;
+      wlast_n <= ~line_final;
+    end
+  end
+
+  assign noc_wvalid = wvalid_q;
+  assign noc_wdata = ~wdata_n;
+  assign noc_wstrb = ~wstrb_n;
+  assign noc_wlast = ~wlast_n;
 
   // WRITE COMBINING BUFFERS
 
   // Macro reads and word writes never meet: the filling buffer is only
   // written, and a half line due in the draining buffer after a swap is written
   // before its first line read. A write also changes the macro outputs, which
-  // is why no line read may run ahead of it.
+  // is why no line read may run ahead of it. A line read reaches the macro
+  // enables only once the line before it is sure to move, which is the one
+  // path from wready to a macro pin.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       ram_wdata[s] = '0;
@@ -802,8 +891,13 @@ module atu_noc (
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < 2; s++) begin
         ram_we[b][s] = grant_valid[s] && write_buffer[s] == b[0];
-        ram_ce[b][s] = ram_we[b][s] || (read_issue && drain == b[0]);
-        ram_addr[b][s] = ram_we[b][s] ? {grant_part[s], write_line[s]} : read_addr;
+        ram_ce[b][s] = ram_we[b][s] || (read_fire && drain == b[0]);
+        if (ram_we[b][s])
+          ram_addr[b][s] = {grant_part[s], write_line[s]};
+        else if (retry_valid)
+          ram_addr[b][s] = retry_addr;
+        else
+          ram_addr[b][s] = read_addr;
       end
     end
   end
@@ -846,13 +940,49 @@ module atu_noc (
 
   // WRITE RESPONSES
 
+  // NoC B input buffer of two entries. bready assumes a response arrives in
+  // every cycle that it is high, so it is decided from registers alone.
+  always_comb begin
+    b_in = noc_bvalid & bready_q;
+    b_take = bin_valid[0] & ~b_count[bin_part[0]][1];
+    bin_head_load = (b_take | ~bin_valid[0]) & (bin_valid[1] | b_in);
+    bin_tail_load = b_in & ~((b_take | ~bin_valid[0]) & ~bin_valid[1]);
+    if (bin_valid[1])
+      bin_full_next = ~b_take | bready_q;
+    else
+      bin_full_next = bin_valid[0] & ~b_take & bready_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bin_valid <= '0;
+      bready_q <= 1'b0;
+    end else begin
+      bin_valid[0] <= (bin_valid[0] & ~b_take) | bin_valid[1] | b_in;
+      bin_valid[1] <= bin_valid[1] ? ~b_take | b_in : bin_valid[0] & ~b_take & b_in;
+      bready_q <= ~bin_full_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bin_head_load) begin
+      bin_part[0] <= bin_valid[1] ? bin_part[1] : noc_bid[5:4];
+      bin_resp[0] <= bin_valid[1] ? bin_resp[1] : noc_bresp;
+    end
+    if (bin_tail_load) begin
+      bin_part[1] <= noc_bid[5:4];
+      bin_resp[1] <= noc_bresp;
+    end
+  end
+
   // Every write of a partition carries one NoC ID, so its responses return in
   // AW order and one flag per NoC burst says where a partition burst ends.
+  // A partition holds at most two responses, and the head entry waits while
+  // its partition has two.
   always_comb begin
-    b_take = noc_bvalid & bready_q;
-    b_part = noc_bid[5:4];
+    b_part = bin_part[0];
     b_flag = flag[b_part][flag_read[b_part]];
-    b_merged = b_error[b_part] != 2'b00 ? b_error[b_part] : noc_bresp;
+    b_merged = b_error[b_part] != 2'b00 ? b_error[b_part] : bin_resp[0];
     for (int p = 0; p < 4; p++) begin
       b_push[p] = b_take && b_part == 2'(p) && b_flag;
       b_pop[p] = b_count[p] != 2'd0 && part_bready[p];
@@ -867,7 +997,6 @@ module atu_noc (
       flag_count <= '0;
       b_error <= '0;
       b_count <= '0;
-      bready_q <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (pushed[p])
@@ -879,11 +1008,6 @@ module atu_noc (
         flag_count[p] <= flag_count[p] + {4'd0, pushed[p]} - {4'd0, b_take && b_part == 2'(p)};
       end
       b_count <= b_count_d;
-      bready_q <= 1'b1;
-      for (int p = 0; p < 4; p++) begin
-        if (b_count_d[p][1])
-          bready_q <= 1'b0;
-      end
     end
   end
 
@@ -910,10 +1034,11 @@ module atu_noc (
   end
 
   // READ REQUESTS
-
+  // A read issues while the AR skid register is empty, so arready reaches no
+  // more than the AR registers.
   always_comb begin
     ar_free = ~noc_arvalid_q | noc_arready;
-    ar_issue = |ar_valid && ar_free;
+    ar_issue = |ar_valid && !ar_skid_valid;
     ar_part = next_in_turn(ar_valid, ar_turn);
     for (int p = 0; p < 4; p++) begin
       ar_pick[p] = ar_issue && ar_part == 2'(p);
@@ -932,15 +1057,14 @@ module atu_noc (
       arready_q <= '0;
       ar_turn <= '0;
       noc_arvalid_q <= 1'b0;
+      ar_skid_valid <= 1'b0;
     end else begin
       ar_valid <= ar_valid_d;
       arready_q <= ~ar_valid_d;
-      if (ar_issue) begin
+      if (ar_issue)
         ar_turn <= ar_part;
-        noc_arvalid_q <= 1'b1;
-      end else if (noc_arready) begin
-        noc_arvalid_q <= 1'b0;
-      end
+      noc_arvalid_q <= ~ar_free | ar_skid_valid | ar_issue;
+      ar_skid_valid <= ~ar_free & (ar_skid_valid | ar_issue);
     end
   end
 
@@ -978,30 +1102,47 @@ module atu_noc (
     assign ar_id[p] = id;
   end
 
-  begin : g_ar
-    logic        gated_clk;
-    logic [47:6] addr;
-    logic [3:0]  id;
+  // AR output register and skid register
+  always_comb begin
+    ar_next_addr = '0;
+    ar_next_id = {ar_part, 4'd0};
+    for (int p = 0; p < 4; p++) begin
+      ar_next_addr = ar_next_addr | ({42{ar_pick[p]}} & {ar_block[p], ar_line[p]});
+      ar_next_id[3:0] = ar_next_id[3:0] | ({4{ar_pick[p]}} & ar_id[p]);
+    end
+  end
 
-    always_comb begin
-      addr = '0;
-      id = '0;
-      for (int p = 0; p < 4; p++) begin
-        addr = addr | ({42{ar_pick[p]}} & {ar_block[p], ar_line[p]});
-        id = id | ({4{ar_pick[p]}} & ar_id[p]);
+  begin : g_ar
+    logic out_clk;
+    logic skid_clk;
+
+    atu_clock_gate u_out_gate (
+      .clk     (clk),
+      .enable  (ar_free & (ar_skid_valid | ar_issue)),
+      .scan_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      if (ar_skid_valid) begin
+        noc_araddr_n <= ~ar_skid_addr;
+        noc_arid_q <= ar_skid_id;
+      end else begin
+        noc_araddr_n <= ~ar_next_addr;
+        noc_arid_q <= ar_next_id;
       end
     end
 
-    atu_clock_gate u_gate (
+    atu_clock_gate u_skid_gate (
       .clk     (clk),
-      .enable  (ar_issue),
+      .enable  (ar_issue & ~ar_free),
       .scan_en (scan_en),
-      .gclk    (gated_clk)
+      .gclk    (skid_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      noc_araddr_n <= ~addr;
-      noc_arid_q <= {ar_part, id};
+    always_ff @(posedge skid_clk) begin
+      ar_skid_addr <= ar_next_addr;
+      ar_skid_id <= ar_next_id;
     end
   end
 
@@ -1020,7 +1161,7 @@ module atu_noc (
       logic [3:0] left;
 
       assign start = ar_take[p] && part_arid[p] == 4'(i);
-      assign step = transfer && rin_part == 2'(p) && rin_id == 4'(i);
+      assign step = transfer && rin_part[p] && read_entry[i];
 
       atu_clock_gate u_gate (
         .clk     (clk),
@@ -1048,32 +1189,35 @@ module atu_noc (
   always_comb begin
     r_take = noc_rvalid & rready_q;
 
-    for (int i = 0; i < 16; i++)
-      read_entry[i] = rin_id == 4'(i);
     xfer_low = '0;
     xfer_left = '0;
     for (int p = 0; p < 4; p++) begin
+      part_low[p] = '0;
+      part_left[p] = '0;
       for (int i = 0; i < 16; i++) begin
-        xfer_low = xfer_low | ({2{rin_part == 2'(p) && read_entry[i]}} & read_low[p][i]);
-        xfer_left = xfer_left | ({4{rin_part == 2'(p) && read_entry[i]}} & read_left[p][i]);
+        part_low[p] = part_low[p] | ({2{read_entry[i]}} & read_low[p][i]);
+        part_left[p] = part_left[p] | ({4{read_entry[i]}} & read_left[p][i]);
       end
+      xfer_low = xfer_low | ({2{rin_part[p]}} & part_low[p]);
+      xfer_left = xfer_left | ({4{rin_part[p]}} & part_left[p]);
     end
     xfer_room = 2'd3 - xfer_low;
     xfer_last = xfer_left <= {2'd0, xfer_room};
     xfer_count_m1 = xfer_last ? xfer_left[1:0] : xfer_room;
 
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       r_free[p] = ~rvalid_q[p] | part_rready[p];
+      hold_busy[p] = hold_count[p] != 3'd0;
+    end
     zero_read = 1'b0;
     for (int p = 0; p < 4; p++)
       zero_read = zero_read | (hold_count[p] != 3'd0 && r_free[p] && hold_select[p][0]);
 
     // The shared quarter-0 register and a direct move use the same source,
     // so no line moves in the cycle that empties the register.
-    xfer_direct = r_free[rin_part];
-    transfer = rin_valid && hold_count[rin_part] == 3'd0 && !zero_read && (xfer_direct || xfer_low != 2'd0 || !zero_valid);
+    xfer_direct = |(r_free & rin_part);
+    transfer = rin_valid && !(|(hold_busy & rin_part)) && !zero_read && (xfer_direct || xfer_low != 2'd0 || !zero_valid);
     rin_valid_d = r_take | (rin_valid & ~transfer);
-    rin_part_d = r_take ? noc_rid[5:4] : rin_part;
 
     for (int k = 0; k < 4; k++)
       xfer_select[k] = !zero_read && xfer_low == 2'(k);
@@ -1082,16 +1226,23 @@ module atu_noc (
       first_quarter = first_quarter | ({128{xfer_select[k]}} & rin_data[128*k +: 128]);
 
     zero_valid_d = (zero_valid & ~zero_read) | (transfer && !xfer_direct && xfer_low == 2'd0);
+
     for (int p = 0; p < 4; p++) begin
-      r_from_rin[p] = transfer && rin_part == 2'(p) && xfer_direct;
+      r_from_rin[p] = transfer && rin_part[p] && xfer_direct;
       r_load[p] = r_from_rin[p] || (hold_count[p] != 3'd0 && r_free[p]);
-      r_first[p] = r_from_rin[p] || hold_select[p][0];
+      r_first[p] = !hold_busy[p] || hold_select[p][0];
       hold_count_d[p] = hold_count[p];
-      if (transfer && rin_part == 2'(p))
+      if (transfer && rin_part[p])
         hold_count_d[p] = {1'b0, xfer_count_m1} + {2'd0, ~xfer_direct};
       else if (r_load[p])
         hold_count_d[p] = hold_count[p] - 3'd1;
     end
+
+    // rready for either case comes from registers, and the pins make only the
+    // final choice.
+    for (int p = 0; p < 4; p++)
+      rready_for[p] = hold_count_d[p] == 3'd0 && !zero_valid_d;
+    rready_keep = ~(rin_valid & ~transfer) | |(rready_for & rin_part);
   end
 
   always_ff @(posedge clk) begin
@@ -1103,7 +1254,7 @@ module atu_noc (
       rvalid_q <= '0;
     end else begin
       rin_valid <= rin_valid_d;
-      rready_q <= ~rin_valid_d | (hold_count_d[rin_part_d] == 3'd0 && !zero_valid_d);
+      rready_q <= r_take ? rready_for[noc_rid[5:4]] : rready_keep;
       hold_count <= hold_count_d;
       zero_valid <= zero_valid_d;
       rvalid_q <= r_load | (rvalid_q & ~part_rready);
@@ -1122,7 +1273,10 @@ module atu_noc (
     );
 
     always_ff @(posedge gated_clk) begin
-      rin_part <= noc_rid[5:4];
+      for (int p = 0; p < 4; p++)
+        rin_part[p] <= noc_rid[5:4] == 2'(p);
+      for (int i = 0; i < 16; i++)
+        read_entry[i] <= noc_rid[3:0] == 4'(i);
       rin_id <= noc_rid[3:0];
       rin_resp <= noc_rresp;
       rin_data <= noc_rdata;
@@ -1147,7 +1301,7 @@ module atu_noc (
   // The quarter after the one sent is the next, and a direct move has sent the first.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (transfer && rin_part == 2'(p)) begin
+      if (transfer && rin_part[p]) begin
         for (int k = 0; k < 4; k++)
           hold_select[p][k] <= xfer_low == 2'(xfer_direct ? k - 1 : k);
         hold_last[p] <= xfer_last;
@@ -1170,7 +1324,7 @@ module atu_noc (
 
     atu_clock_gate u_hold_gate (
       .clk     (clk),
-      .enable  (transfer && rin_part == 2'(p)),
+      .enable  (transfer && rin_part[p]),
       .scan_en (scan_en),
       .gclk    (hold_clk)
     );
@@ -1187,12 +1341,14 @@ module atu_noc (
     );
 
     // The first quarter a read needs goes straight from the input register.
+    // An R register loads from the input register exactly when its hold
+    // register is empty, so the selects wait for no transfer decision.
     always_ff @(posedge out_clk) begin
       data_n <= ~(({128{r_first[p]}} & first_quarter)
                 | ({128{~r_first[p] & hold_select[p][1]}} & ~line_n[1])
                 | ({128{~r_first[p] & hold_select[p][2]}} & ~line_n[2])
                 | ({128{~r_first[p] & hold_select[p][3]}} & ~line_n[3]));
-      if (r_from_rin[p]) begin
+      if (!hold_busy[p]) begin
         last_n <= !(xfer_last && xfer_count_m1 == 2'd0);
         id_n <= ~rin_id;
         resp_n <= ~rin_resp;
