@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed twice. The first review gave R1 to R11 and the second gave S1 to S6. M1 to M5 are faults
-that the ordering model found in the settled design, and X1 to X6 are cases found while the specification and the
+that the ordering model found in the settled design, and X1 to X9 are cases found while the specification and the
 RTL were written and simulated. Each fix is in the Silchar-ATU specification. Bench runs are runs of the top-level
 bench, named by their plusargs. The status is fixed when the RTL or the constraints as built contain the fix,
 allowed when the case is accepted behaviour, and open while the case still stands.
@@ -41,7 +41,8 @@ allowed when the case is accepted behaviour, and open while the case still stand
      - high
      - A half-line assembly register per partition at the boundary, written into its macro column as one word,
        0.91 word writes a cycle per column at the link rate.
-     - bench run test=workload (FIGURE link_beats_pct)
+     - scratch unit bench of ``atu_noc``, not in the repository (0.944 W beats a fclk cycle per partition),
+       bench run test=workload (FIGURE link_beats_pct, limited elsewhere, X9)
      - fixed
    * - R4
      - A link reset with a 512-byte write half received and 16 reads outstanding. An issued AW never gets its
@@ -96,8 +97,9 @@ allowed when the case is accepted behaviour, and open while the case still stand
        any logic.
      - medium
      - No change of function. The assembly register holds half a line and the first quarter of an R beat
-       bypasses the hold register. The top's own logic still comes to 34,513 cells (58,792 before the
-       ``atu_noc`` rework), off the estimate (Silchar-ATU specification, section Sizing).
+       bypasses the hold register. The top's own logic still comes to 35,399 cells and 14,666 flops with the NoC
+       pin registers (58,792 cells before the ``atu_noc`` rework). That is off the estimate and above the
+       specification's 30,000, within the size check's 1.5 times (Silchar-ATU specification, section Sizing).
      - cell count of the flow's top synthesis (``make top-synth``) and the sign-off size check, run record to be
        written in runs/
      - open
@@ -142,7 +144,8 @@ allowed when the case is accepted behaviour, and open while the case still stand
      - A register reset clears window fields at once while the link side still sees the old enables. A piece
        is then translated with half-cleared fields.
      - high
-     - ``crst_n`` clears the enables first and the fields once the link side reports all entries disabled.
+     - ``crst_n`` clears the enables first and the fields once the link side reports all entries disabled,
+       during the reset when it lasts 8 cclk cycles (X7).
      - bench run test=reg_reset
      - fixed
    * - S6
@@ -186,7 +189,8 @@ allowed when the case is accepted behaviour, and open while the case still stand
      - A fabric reset during the handshake of a link reset, with a read outstanding. Its hold falls in reset,
        which the link side takes for a release, and a stale landing then completes the read.
      - high
-     - RUN only when every crossing FIFO reads empty and the done count reads 0, else back to HOLD.
+     - RUN only when every crossing FIFO reads empty and the done count reads 0, else back to HOLD. L also
+       sees F's reset state and does not enter RUN while F is in reset (X8).
      - the ordering model, bench run test=fabric_reset (reset in the handshake of a link reset, no completion
        for the read)
      - fixed
@@ -241,7 +245,38 @@ allowed when the case is accepted behaviour, and open while the case still stand
        handshake is dropped, while a later read of the same address is kept in the read header queue and
        returns the data from before the write.
      - low
-     - None. The write was exposed to the fabric reset, which may drop it (Silchar-ATU specification, section
-       Outcome of each reset), and the testbench accepts the old or the new data for that read.
+     - None. Since X8 the link side goes back to HOLD when it sees the fabric reset, but a write accepted in the
+       few cycles before it sees the reset can be dropped the same way. The write was exposed to the fabric
+       reset, which may drop it (Silchar-ATU specification, section Outcome of each reset), and the testbench
+       accepts the old or the new data for that read.
      - the ordering model, bench run test=fabric_reset
      - allowed
+   * - X7
+     - A register reset with the link clock running. The cclk copies of the link-side enables reset to enabled,
+       so the field clear waited until two cclk cycles after the release and wiped the first field write after
+       the reset.
+     - high
+     - The enable report and ``lrst_n`` synchronizers have no reset and keep sampling. The fields clear during
+       the reset once every entry is reported disabled, a report being trusted after four reset cycles, and no
+       access is taken in reset.
+     - bench run test=reg_reset (a field write in the first cycle after the reset, kept)
+     - fixed
+   * - X8
+     - A fabric reset alone. The link side learned of it only when the fabric side raised its hold after the
+       reset, since a hold is low during its own side's reset, and kept accepting requests while ``frst_n`` was
+       low.
+     - high
+     - Each controller sends its reset state through a two-flop synchronizer. A side in RUN that sees the other
+       in reset goes to FLUSH, and neither enters RUN while it sees the other in reset.
+     - the ordering model (no beat accepted in RUN once L sees F in reset), bench run test=fabric_reset
+       (``rx_ready`` low within 16 lclk cycles of ``frst_n`` falling)
+     - fixed
+   * - X9
+     - Sustained 512-byte writes and reads on all eight ports. Reads wait at the fence for the round trip of the
+       earlier writes through the top's write combining, and run test=workload at commit a86a887 gives FIGURE
+       link_beats_pct 37 against 100.
+     - high
+     - A read records its fence count once for its request, so writes cut between its pieces no longer hold it
+       (36 before). The rest of the shortfall is not yet fixed.
+     - bench run test=workload (FIGURE link_beats_pct)
+     - open

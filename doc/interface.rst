@@ -638,9 +638,10 @@ Each NoC port is an AXI4 manager with 512-bit data and this subset:
   and AxREGION fields are not ports, and the integrator ties them.
 - A write burst is 1 to 4 beats and never crosses 4 KB. All writes of a partition carry one ID, AWID {p, 0000}.
 - An AW is issued when its burst closes and can lead its W data by up to a buffer period. W bursts follow in AW
-  order.
+  order, and while ``noc<K>_awready`` is low the W data of a burst can also precede its AW, as AXI allows.
 - Each read is a single 64-byte beat, without ARLEN or RLAST. ARID is {p, partition ARID}.
 - The NoC must keep the AXI ordering rules for one ID and answer each AR with exactly one R beat.
+- ``noc<K>_bready`` is a register. It is low while the two-entry B input buffer may be full in the next cycle.
 - ``noc<K>_rready`` is a register. It is low while the R input register holds a beat that cannot move on in the
   next cycle, because its partition's hold register or the shared quarter-0 register is still busy. Such a beat
   holds up its NoC port for up to four cycles while the partitions take a beat a cycle.
@@ -676,8 +677,8 @@ Each register is 32 bits in cclk and is reset by ``crst_n``. Bits not listed rea
    * - 0x000
      - ID
      - RO
-     - 0x415455, ``WINDOWS``
-     - [31:8] 0x415455, [7:0] ``WINDOWS``
+     - 0x41545504
+     - [31:8] 0x415455, [7:0] ``WINDOWS`` (4)
    * - 0x004
      - CPL_ID
      - RW, locked
@@ -758,8 +759,11 @@ while the lock is open, judged before the write. Once EN has been cleared, the l
 of the acknowledge while the link clock runs. ``lrst_n`` must be low while the link clocks are stopped and while
 they start (Silchar-ATU specification, section Resets).
 
-A register reset clears all EN bits at once. The locked fields and CPL_ID are cleared as soon as all locks are
-open, which is at once while ``lrst_n`` is low. Until then locked writes are ignored.
+A register reset clears all EN bits at once. During the reset the locked fields and CPL_ID are cleared once the
+link side reports every entry disabled, a report being trusted after four reset cycles. After a register reset of
+at least 8 cclk cycles, with the link clock running or ``lrst_n`` low, every field reads 0 and every lock is open
+from the first cycle after it. After a shorter reset, or with an entry still reported enabled, the clear waits
+until every entry is reported disabled, and locked writes are ignored until then.
 
 Top registers
 =============

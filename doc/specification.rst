@@ -6,9 +6,9 @@ Silchar-ATU takes inbound PCIe memory requests from eight x4 endpoints, translat
 them as AXI4 transactions to the SoC's NoC. Each endpoint has a port partition, ``atu_port``, which is
 hardened once and placed eight times (``u_port0`` to ``u_port7``) under the top, ``atu_top``. A partition takes
 its transaction layer's 128-bit receive TLP stream, matches each request against six BARs and ``WINDOWS``
-translation windows, issues the translated request on a 128-bit AXI4 manager port and returns read data as
-completions on the 128-bit transmit stream. The top merges partitions 0 to 3 onto NoC port 0 (``u_noc0``) and
-partitions 4 to 7 onto NoC port 1 (``u_noc1``), both 512 bits wide, and serves the register port.
+translation windows (4 in this design), issues the translated request on a 128-bit AXI4 manager port and returns
+read data as completions on the 128-bit transmit stream. The top merges partitions 0 to 3 onto NoC port 0
+(``u_noc0``) and partitions 4 to 7 onto NoC port 1 (``u_noc1``), both 512 bits wide, and serves the register port.
 
 The design runs in three modes on one layout. In ``gen5`` the link side runs on lclk5 (1,000 MHz), in ``gen4`` on
 lclk4 (500 MHz), and in ``shift`` every flop is clocked by sclk for scan. The AXI and NoC side runs on fclk
@@ -23,8 +23,10 @@ A request passes these units of the partition, in this order from the west edge 
 - ``atu_rx`` registers the stream at the west pins, decodes each header and queues write headers and read
   headers apart. Write payload is realigned to the AXI byte lanes and written into the posted write buffer.
 - ``atu_split`` cuts each request into 256-byte pieces, one piece a cycle, with write headers served first.
-- ``atu_match`` compares the piece's block address with all BARs and windows in one cycle.
-- ``atu_xlate`` picks the hit window, adds its offset and checks the result against 48 bits.
+- ``atu_match`` compares the piece's block address with all BARs and windows in one cycle and registers a hit
+  flag per window.
+- ``atu_xlate`` registers the offset of the lowest hit window, then adds it in the next cycle and checks the
+  result against 48 bits.
 - A write piece enters the write command FIFO of ``atu_cmd_cdc``, which crosses to fclk. Its payload waits in
   ``atu_wbuf`` (64 entries of 128 bits, written in lclk and read in fclk).
 - A read piece waits in the read queue of ``atu_order`` until all posted writes received before it are done. It
@@ -124,9 +126,12 @@ Ordering
   arrives, and a dropped piece once its payload has been consumed and every earlier piece is done, because a
   dropped piece counted early would release a read ahead of an earlier write. ``wr_done`` moves at most one step
   a fclk cycle and crosses to lclk as a Gray count.
-- A read piece records ``wr_issued`` when it enters the read queue. It leaves the head of the queue once the
-  synchronized ``wr_done`` minus the recorded count, taken as an 8-bit signed value, is zero or more. No read
-  therefore passes a posted write received before it.
+- A read records ``wr_issued``, with any write piece issued in the same cycle, when its first piece enters the
+  read queue, and every piece of the read keeps that count. A piece leaves the head of the queue once the
+  synchronized ``wr_done`` minus the recorded count, taken as an 8-bit signed value, is zero or more. Writes cut
+  between the pieces of a read were received after it and do not hold its later pieces. Every write received
+  before the read is counted, because write priority at the cutter cuts it ahead of the read's first piece. No
+  read therefore passes a posted write received before it.
 - Posted writes may pass waiting reads. Read headers queue aside in the read header queue (8 headers), and write
   pieces have strict priority at the cutter. A read is cut only when no write piece waits there, whether or not
   that write can move, because a read cut past a waiting write would record a count without it.
@@ -213,42 +218,51 @@ buffer. One buffer fills while the other drains.
   when it is full or at its burst's last beat. The part of a partition burst in one buffer is one NoC burst of one
   to four lines. A partition burst lies inside one 256-byte block, so no NoC burst crosses 4 KB and the top has no
   logic to split one there.
-- Burst queue. A NoC burst that closes waits in a staging register of its partition. The staging registers feed
-  one burst queue of 20 entries, bursts of the draining buffer first and the partitions round-robin, and the NoC
-  AW is issued as the burst enters the queue, with AWADDR the 64-byte aligned address of its first line and AWLEN
-  its line count less one. The AW can therefore lead its W data by up to a buffer period. A
+- Burst queue. A NoC burst that closes waits in a staging register of its partition. The staging registers feed one
+  burst queue of 20 entries, bursts of the draining buffer first and the partitions round-robin. The NoC AW is
+  loaded into the AW output register as the burst enters the queue, with AWADDR the 64-byte aligned address of its
+  first line and AWLEN its line count less one. A one-entry skid register takes the next AW while the output
+  register waits for ``awready``, and a burst is queued only while the skid register is empty. The AW can therefore
+  lead its W data by up to a buffer period, and while ``awready`` is low the W data can also go out first. A
   burst's last beat waits while its partition's staging register is occupied, a new NoC burst waits while 16 are
   started in the filling buffer, and a partition has at most 16 NoC bursts without B.
 - Swap. The buffers swap when the draining buffer has no closed burst left to read and the filling buffer holds a
-  closed line. The swap also waits until the draining buffer's last line read has left the macro outputs, and
-  until no partition that may still take beats holds a staged burst. At a swap every open line of the filling
+  closed line. The swap also waits while a line read is held back (see Drain) and while a partition that may
+  still take beats holds a staged burst. A word write into a buffer waits while a line of that buffer is still
+  at the macro outputs, because the write would change them. At a swap every open line of the filling
   buffer closes and drains with the bytes it holds, and the rest of each interrupted burst continues in a fresh
   line of the other buffer as a new NoC burst.
 - Drain. W beats follow in AW order, which is the order in which the bursts closed, not round-robin. A line is
-  read only while no half line is due in the draining buffer. The line lands at the macro outputs, which drive
-  the NoC W channel through one AND-OR gate, and moves into a 512-bit skid register when ``wready`` is low. Line
-  reads are decided from flops, and ``wready`` reaches no macro pin.
+  read only while no half line is due in the draining buffer. The line lands at the macro outputs and moves on
+  into a 512-bit W output register, which drives the NoC W channel. The next line read is decided from flops. If
+  the line before it still waits at the macro outputs and ``wready`` is low, the read is held back in a retry
+  register and issued again before any other. This makes ``wready`` the one NoC pin with a path to the macros
+  (the enable and address pins, through 4 to 6 gates).
 - Strobes. Each NoC burst records the WSTRB of its own first and last beat (all set when a swap closes it). Line
   quarters before the first beat and after the last are off, the first and last beats use their strobes and all
   quarters in between are on. No strobe is ever derived from a start and a length.
 - IDs and B. Each NoC write of partition ``p`` carries AWID {p, 0000}, and the NoC keeps a partition's writes in
-  order. The partition's B is returned once all NoC bursts of its burst have been acknowledged, with the first
-  non-OKAY response among them, else OKAY.
+  order. NoC B responses enter a two-entry input buffer, so ``bready`` is a register. The partition's B is
+  returned once all NoC bursts of its burst have been acknowledged, with the first non-OKAY response among them,
+  else OKAY.
 
 At the link rate each macro column takes 0.91 word writes a cycle (see Budgets). A partition's half line must be
 written within about two cycles, before its next one is complete. A scratch unit bench of ``atu_noc`` alone, which
 is not part of the repository, gave 0.944 W beats and 1.000 R beats a fclk cycle per partition with all four
-partitions streaming, against 0.91 at the link rate. The figure that counts is that of run ``test=workload``.
+partitions streaming, against 0.91 at the link rate, before and after the NoC pin registers. The figure that
+counts is that of run ``test=workload`` (section Throughput measurement).
 
 Read return in the top
 ======================
 
 Each partition read becomes one NoC read for every 64-byte line that its beats touch. A NoC read is a single
 512-bit beat, ARADDR is 64-byte aligned and ARID is {p, partition ARID}. ``atu_noc`` issues them round-robin over
-the four partitions, one line a turn.
+the four partitions, one line a turn, through an AR output register with a one-entry skid register. A read
+issues only while the skid register is empty.
 
-- Every NoC R beat is taken into an R input register. ``rready`` must be a flop and cannot depend on RID, so it is
-  high only while that register will be empty or its beat is sure to move on in the next cycle.
+- Every NoC R beat is taken into an R input register. ``rready`` is a flop, high only while that register will
+  be empty or its beat is sure to move on in the next cycle. Its next value is worked out from registers for each
+  partition, and ``rvalid`` and RID make only the final choice.
 - Each partition has a hold register of three 128-bit quarters and a 128-bit R register that drives its R
   channel. A line moves out of the input register once its partition's hold register is empty. The first quarter
   that the partition burst needs goes straight to the R register if it is free, and the quarters after it follow
@@ -271,11 +285,19 @@ and the fields of an entry can be written only while its enable is low in cclk a
 Fields are therefore stable whenever the match can see them.
 
 ``atu_regs`` also samples the raw ``lrst_n`` pin through a two-flop synchronizer in cclk. While it is seen
-asserted, the link side cannot be matching and counts as reporting every BAR and window disabled. The fields of
-an entry whose enable is low in cclk can then be written, a register reset clears the fields at once, and STATUS
-reports the link side not ready. Fields of an entry enabled in cclk stay locked whatever the link does. Because
-``lrst_n`` is asserted while a link clock is stopped or starts (see Resets), a port whose link clock has never
-run is not locked.
+asserted, the link side cannot be matching and counts as reporting every BAR and window disabled. The fields of an
+entry whose enable is low in cclk can then be written, and STATUS reports the link side not ready. Fields of an
+entry enabled in cclk stay locked whatever the link does. Because ``lrst_n`` is asserted while a link clock is
+stopped or starts (see Resets), a port whose link clock has never run is not locked.
+
+A register reset clears every EN bit at once and takes no access while it is asserted. The fields and CPL_ID are
+cleared during the reset as soon as the link side reports every entry disabled (its enables low, or ``lrst_n``
+seen low). A report is trusted only after four consecutive reset cycles, the round trip of the cleared enables
+through the link clock, because an earlier one may predate an enable written just before the reset. The
+synchronizers of the reported enables and of ``lrst_n`` have no reset, so they keep sampling during a register
+reset. A register reset of at least 8 cclk cycles, with the link clock running or ``lrst_n`` low, therefore
+finishes the clear before it ends. If an entry is still reported enabled when the reset ends, the clear waits
+until every entry is reported disabled, and every locked write is ignored until then.
 
 Resets
 ======
@@ -283,10 +305,11 @@ Resets
 Each clock domain has a reset of its own. ``lrst_n`` resets the link side of its port, ``frst_n`` the fabric side
 of all partitions and of the top, and ``crst_n`` the registers. Each reset is taken through a two-flop reset
 synchronizer of its domain. Its output asserts at the second clock edge after the input falls and releases at the
-second edge after it rises, and the registers it resets take their reset values at the third edge. A reset acts only while its clock runs, because all flops have synchronous resets. The
-integrator must hold each reset low for at least 8 cycles of its clock. ``lrst_n`` must be asserted while the
-port's link clocks (``lclk5``, ``lclk4``) are stopped and while they start, because the register lock reads it in
-place of the link side's reports. No port accepts a transfer while the logic behind it is in reset.
+second edge after it rises, and the registers it resets take their reset values at the third edge. A reset acts
+only while its clock runs, because all flops have synchronous resets. The integrator must hold each reset low for
+at least 8 cycles of its clock. ``lrst_n`` must be asserted while the port's link clocks (``lclk5``, ``lclk4``) are
+stopped and while they start, because the register lock reads it in place of the link side's reports. No port
+accepts a transfer while the logic behind it is in reset.
 
 ``frst_n`` resets the whole fabric clock domain, including the NoC's ports that face the design. The integrator
 resets them with it, and no AXI or NoC transaction survives a fabric reset. Inside the top the partitions' fabric
@@ -298,7 +321,9 @@ Crossing reset handshake
 All crossings of a partition between lclk and fclk (the write buffer, both command FIFOs, the ID FIFO, the
 reorder buffer and the order counters) share one reset handshake. The link controller L in lclk drives
 ``l_hold`` and the fabric controller F in fclk drives ``f_hold``, and each crosses through a two-flop
-synchronizer.
+synchronizer. Each controller also sends its own reset state, ``in_reset``, a flop loaded with its synchronized
+reset. It crosses through a two-flop synchronizer that the receiving side's reset clears
+(``u_link_xreset/u_reset_sync`` and ``u_fabric_xreset/u_reset_sync``).
 
 A domain reset clears its controller and its traffic state but keeps its crossing ends (the Gray pointers of
 the FIFOs, the write buffer and ID FIFO pointers, ``wr_done``) as they are, because the other side may still be
@@ -314,7 +339,7 @@ only in HOLD, once it has seen the other hold high, since the other side then no
      - Behaviour
    * - RUN
      - low
-     - Traffic flows. On seeing the other hold high, the side goes to FLUSH.
+     - Traffic flows. On seeing the other hold high or the other side in reset, the side goes to FLUSH.
    * - FLUSH
      - low
      - The side ends what it holds (listed below), then goes to HOLD.
@@ -329,18 +354,18 @@ only in HOLD, once it has seen the other hold high, since the other side then no
      - low
      - L lowers ``l_hold`` once its ends are clear and the high level has lasted the minimum hold time. On seeing
        ``f_hold`` fall, L waits the settling time and enters RUN if every crossing FIFO reads empty and
-       ``wr_done`` reads 0. Otherwise it goes back to HOLD.
+       ``wr_done`` reads 0. Otherwise, and whenever it sees F in reset, it goes back to HOLD.
    * - HOLD to RUN (F only)
      - high, then low
      - F, with its ends clear and having seen ``l_hold`` high and then low, waits the settling time and enters
-       RUN, lowering ``f_hold``, if every crossing FIFO reads empty. Otherwise it forgets that it saw ``l_hold``
-       high and waits for it again.
+       RUN, lowering ``f_hold``, if every crossing FIFO reads empty and it does not see L in reset. Otherwise it
+       forgets that it saw ``l_hold`` high and waits for it again.
 
-L always lowers its hold first, and F lowers its hold as it enters RUN. A side that sees the other hold fall
-cannot tell a release from a reset of the other side, whose ends may not be clear yet. The empty check tells
-them apart. A side that sees anything but empty FIFOs returns to HOLD, and the handshake runs again once the
-other side leaves its reset. ``rx_ready`` and ``rx_np_ready`` are high only in RUN, apart from the end of a TLP
-in progress described below.
+L always lowers its hold first, and F lowers its hold as it enters RUN. A side that sees the other hold fall cannot
+tell a release from a reset of the other side, whose ends may not be clear yet. The reset state and the empty check
+tell them apart, so neither side enters RUN while it sees the other in reset. A side that sees anything but empty
+FIFOs returns to HOLD, and the handshake runs again once the other side leaves its reset. ``rx_ready`` and
+``rx_np_ready`` are high only in RUN, apart from the end of a TLP in progress described below.
 
 The minimum hold time lets the other side's synchronizer catch every level of a hold. A two-flop synchronizer
 takes up to three destination cycles, and the crossing bound adds 0.9 ns:
@@ -363,7 +388,9 @@ takes up to three destination cycles, and the crossing bound adds 0.9 ns:
      - 4 lclk cycles (4.0 ns at Gen5)
 
 The settling time is 4 cycles of the receiving side's own clock after it sees the hold change. Every count was
-sent at least one source cycle before the hold, so its copy has landed by then.
+sent at least one source cycle before the hold, so its copy has landed by then. ``in_reset`` changes at the same
+clock edge as the hold, so the settling time covers it too. The 8-cycle minimum reset lets the other side see a
+reset in the same way, 8 fclk cycles (7.27 ns) against the 6.9 ns that lclk4 needs.
 
 FLUSH on the link side follows a fabric reset only, since a link reset takes L straight to HOLD. In it L does
 this:
@@ -385,9 +412,10 @@ this:
   stages hold no piece, the read queue and the tracker are empty and no completion is being sent. It therefore
   waits for ``tx_ready``, since the CA completions must be sent.
 
-In FLUSH F stops issuing AW and AR, sends the remaining W beats of each AW already issued (each has its whole
-payload in the buffer), takes and discards all outstanding R and B, and then goes to HOLD. A B taken in FLUSH
-still counts in ``wr_done``, which is cleared afterwards.
+F enters FLUSH a few fclk cycles after ``lrst_n`` falls, once it sees L in reset. In FLUSH F stops issuing AW and
+AR, sends the remaining W beats of each AW already issued (each has its whole payload in the buffer), takes and
+discards all outstanding R and B, and then goes to HOLD. Write pieces still in the write command FIFO are dropped
+when the ends are cleared. A B taken in FLUSH still counts in ``wr_done``, which is cleared afterwards.
 
 Outcome of each reset
 ---------------------
@@ -403,21 +431,23 @@ Outcome of each reset
    * - ``lrst_n`` of port N
      - Port N's link side. ``rx_ready``, ``rx_np_ready`` and ``tx_valid`` are low, and a completion being sent
        stops where it is. Registers, the fabric side and other ports keep working.
-     - All requests of port N held in the link side are dropped, with their pending completions. F runs on until
-       it sees ``l_hold`` high, so a write piece already in the write command FIFO with its whole payload may
-       still be issued. Writes issued on AXI complete in memory, and reads issued are taken and discarded.
+     - All requests of port N held in the link side are dropped, with their pending completions. A write piece
+       already in the write command FIFO with its whole payload may be issued only in the few fclk cycles before
+       F sees L in reset. Writes issued on AXI complete in memory, and reads issued are taken and discarded.
      - ``rx_ready`` rises once both controllers are in RUN. A beat offered in the first cycle after
        ``lrst_n`` rises waits for it and is then served normally.
    * - ``frst_n``
-     - The fabric side of all partitions, both NoC ports of the top and the NoC's ports. Each partition's
-       ``rx_ready`` stays high to the ``rx_eop`` of a TLP in progress, which is dropped, and ``rx_ready`` and
-       ``rx_np_ready`` are then low while its handshake runs. Registers keep working.
-     - Reads in the read header queue are kept and served after the handshake. A read being cut ends with CA,
-       after any SC completions of its first pieces. Each other accepted read whose landing the link side has not
-       seen ends with one CA completion for its request, and one whose data landed completes normally. A read
-       accepted while the handshake is pending may also get CA. Writes not yet issued on AXI are dropped, writes
-       issued on the NoC may or may not have reached memory, and a write split by a swap may be applied in part.
-       The reorder buffer keeps its contents (the macros have no reset).
+     - The fabric side of all partitions, both NoC ports of the top and the NoC's ports. L sees F in reset and
+       enters FLUSH while ``frst_n`` is still low. Without a TLP in progress ``rx_ready`` falls within 10 lclk
+       edges after ``frst_n`` falls at Gen5 and 8 at Gen4. A TLP in progress is taken to its ``rx_eop`` and
+       dropped. ``rx_ready`` and ``rx_np_ready`` then stay low until both controllers are in RUN after
+       ``frst_n`` rises. Registers keep working.
+     - Reads in the read header queue are kept and served after the handshake. A read being cut ends with CA, after
+       any SC completions of its first pieces. Each other accepted read whose landing the link side has not seen
+       ends with one CA completion for its request, and one whose data landed completes normally. A read accepted
+       after ``frst_n`` falls and before L sees the reset may also get CA. Writes not yet issued on AXI are
+       dropped, writes issued on the NoC may or may not have reached memory, and a write split by a swap may be
+       applied in part. The reorder buffer keeps its contents (the macros have no reset).
      - The fabric side ports are idle until the synchronizer releases. ``rx_ready`` then rises as for a link
        reset, and traffic restarts with empty buffers.
    * - ``crst_n``
@@ -425,21 +455,20 @@ Outcome of each reset
        traffic keep flowing.
      - All EN bits clear at once. Pieces matched after the link side sees the enables fall miss (writes
        dropped, reads UR, the rest of a read request discarded). Pieces matched earlier complete as matched.
-       Fields and CPL_ID clear once the link side reports every entry disabled, or at once while ``lrst_n`` is
-       low.
-     - All registers but STATUS read their reset values. A field write is taken when the reset lasted 8 cclk
-       cycles or more and the link clock ran or ``lrst_n`` was low, because the lock is then open.
+       Fields and CPL_ID clear during the reset once the link side reports every entry disabled, a report being
+       trusted after four reset cycles.
+     - All registers but STATUS read their reset values. A field write in the first cycle after the reset is
+       taken when the reset lasted 8 cclk cycles or more and the link clock ran or ``lrst_n`` was low, because
+       the clear is then done and the lock open.
 
-A posted write accepted while a fabric reset or its handshake is pending may be dropped, while a later read of
-the same address is kept in the read header queue and served after the handshake. That read then returns the data
-from before the write. This can happen at Gen4 with the fabric reset asserted while L is in RELEASE. The write
-was exposed to the reset, which may drop it, so the outcome is allowed, and the testbench must accept the old or
-the new data for such a read.
+A posted write accepted after ``frst_n`` falls and before L sees the reset may be dropped, while a later read of
+the same address accepted in the same cycles is kept in the read header queue and served after the handshake.
+That read then returns the data from before the write. The write was exposed to the reset, which may drop it, so
+the outcome is allowed, and the testbench must accept the old or the new data for such a read.
 
 Link and fabric resets may overlap in any order. Reads accepted before the link reset then get no completion, as
 after a link reset alone, and writes see the fabric reset's effect. A fabric reset in the handshake of a link reset
-makes the handshake run again. A read accepted in the short time that L runs before F raises its hold again ends
-with CA.
+makes the handshake run again, and L does not enter RUN while it sees F in reset.
 
 A completion sent while a register reset clears CPL_ID may carry the old or the cleared completer ID. No fix is
 made because the completer ID does not route a completion. The bench does not check it across a register reset.
@@ -601,7 +630,10 @@ Timing
    * - Partition register and scan pins
      - 50% of the cclk or sclk period outside, far from binding
    * - NoC ports
-     - 50% of the fclk period (455 ps) outside
+     - 50% of the fclk period (455 ps) outside. Every NoC output leaves a register through at most one
+       inverter. Every input reaches a register through a few gates (``awready`` and ``arready`` 1 to 2,
+       ``bvalid``, ``bid`` and ``bresp`` 3 to 4, ``rvalid`` and ``rid`` 3 to 5), except ``wready``, which reaches
+       the write-combining macros' enable and address pins through 4 to 6 gates
    * - Register port of the top
      - 5 ns outside, against cclk
    * - Crossings
@@ -640,15 +672,20 @@ Header path
      - cut, one piece a cycle
    * - 3
      - ``atu_match``
-     - block address against 6 BARs and ``WINDOWS`` windows, one cycle, fixed
+     - block address against 6 BARs and ``WINDOWS`` windows, one cycle, fixed, hit per window registered
    * - 4
      - ``atu_xlate``
-     - lowest hit, offset add, 48-bit check
+     - lowest hit, its offset selected and registered
    * - 5
+     - ``atu_xlate``
+     - offset add, 48-bit check, command FIFO
+   * - 6
      - ``atu_cmd_cdc``, ``atu_order``
      - write command FIFO, or read queue
 
-A header that finds the cutter free reaches the crossing in 6 link cycles, against the specification's 8.
+A header that finds the cutter free reaches the crossing in 7 link cycles, against the specification's 8. The
+offset select is registered before the add because the offset fields are cclk flops. Their path to the first
+lclk register is then one AND-OR select, within the 0.9 ns crossing bound.
 Later pieces of the same request follow one a cycle, and a read header waits while write headers are cut.
 
 Throughput
@@ -701,6 +738,10 @@ Both figures come from the top-level bench, which drives all eight ports and bot
   ``tx_ready`` high, on ports 0, 3, 4, 7 and 0 again. For each read the bench counts link cycles from the first
   beat of the first completion to the last beat of the second, both included, and the figure is the largest
   count. The specification requires at most 34.
+
+Run ``test=workload`` at commit a86a887 gives ``FIGURE link_beats_pct 37`` against the required 100, and the
+shortfall is open. Reads wait at the fence for the round trip of the earlier writes through the top's write
+combining.
 
 Floorplan
 =========
@@ -755,7 +796,7 @@ Sizing
 ======
 
 The requirements estimate 26,000 cells per partition and 15,000 of the top's own logic, about 223,000 in all, and
-the Silchar-ATU architecture plan, section Budgets, expects the top nearer 25,000. The first counts are these:
+the Silchar-ATU architecture plan, section Budgets, expects the top nearer 25,000. The counts are these:
 
 .. list-table::
    :header-rows: 1
@@ -765,33 +806,39 @@ the Silchar-ATU architecture plan, section Budgets, expects the top nearer 25,00
      - Cells
      - Run
    * - ``atu_port``, ``WINDOWS`` = 8
-     - about 34,900
-     - scratch synthesis of the front and back end, not in the repository
-   * - ``atu_port``, ``WINDOWS`` = 8
      - 34,987
      - the flow's first synthesis (``make port-synth``, build folder ``atu_port/synth``)
+   * - ``atu_port``, ``WINDOWS`` = 8
+     - 36,906
+     - the flow's synthesis of the RTL with the registered offset select (around commit 69e2e2b)
+   * - ``atu_port``, ``WINDOWS`` = 4
+     - 34,204
+     - the same, with ``WINDOWS`` = 4
    * - top's own logic, before the ``atu_noc`` rework
      - 58,792
      - scratch synthesis with the flow's mapping, not in the repository
    * - top's own logic
-     - 34,513 (14,270 flops)
-     - the same, after the rework to half-line assembly and a closed-burst queue
+     - 35,399 (14,666 flops)
+     - the flow's synthesis (``make top-synth``) at commit a86a887, with the NoC pin registers
 
-The partition comes out about 35% above its estimate, and eight partitions with the top come to about 314,000
-cells. The top is off both the requirements' 15,000 and the plan's 25,000. Its registers at the NoC boundary are
-about 11,500 flops: the half-line assembly registers (8 x 256 bits), the hold registers (8 x 384), the R
-registers (8 x 128), the R input and skid registers (2 x 512 each), the staging registers, the two 20-entry burst
-queues and the read tables. The multiplexers around them are wide, among them a four-way 256-bit select into each
-macro column, the 512-bit select of the W data, the head of each burst queue and the quarter and ARID selects of
-the read return. The top's count is above the specification's 30,000 cells for the top's own logic, and within
-the sign-off size check, which allows 1.5 times that. The partition's is within the specification's 52,000. Later
+Both levels are off their estimates. The partition is about 32% above the requirements' 26,000, mostly in the
+crossing back end, the read header queue and the register fields. It is within the specification's 52,000. The
+top's own logic is more than twice the requirements' 15,000 and above the plan's 25,000. It is also above the
+specification's 30,000 cells for the top's own logic, and within the sign-off size check, which allows 1.5 times
+that. Eight partitions with the top come to about 309,000 cells.
+
+Most of the top's flops sit at the NoC boundary: the half-line assembly registers (8 x 256 bits), the hold
+registers (8 x 384), the R registers (8 x 128), the R input and W output registers (2 x 512 each), the staging
+registers, the two 20-entry burst queues, the AW and AR output and skid registers and the read tables. The
+multiplexers around them are wide, among them a four-way 256-bit select into each macro column, the 512-bit
+select of the W data, the head of each burst queue and the quarter and ARID selects of the read return. Later
 runs of the flow are recorded in ``runs/`` with their counts.
 
 ``WINDOWS`` moves the size most. Each window adds about 130 flops of fields and enables, two 40-bit compares and a
-share of the offset select. The accepted range of 4 to 16 changes the partition by several thousand cells.
-Throughput does not change with ``WINDOWS``, because the match is one cycle for any count. The sizing run sets
-``WINDOWS`` from the flow's cell count, and the design uses ``WINDOWS`` = 8 until the sizing run. The partition
-strip in section Floorplan was set from the estimate and is sized again then.
+share of the offset select, about 680 cells a window between 4 and 8 in the flow's synthesis. The requirements
+plan 8 windows and accept 4 to 16. The design uses ``WINDOWS`` = 4, the count that comes nearest the planned
+26,000 cells. Throughput does not change with ``WINDOWS``, because the match is one cycle for any count. The
+partition strip in section Floorplan was set from the estimate and is sized again at RTL freeze.
 
 Protocol models
 ===============
@@ -803,11 +850,14 @@ and fails on any error, on a verifier that cannot be built and on a run longer t
 - The ordering model is the message model. It holds port 0 completely, the fabric side of port 1 as a single
   writer, the ping and pong buffers of one NoC port, the NoC and the memory. Port 0 receives two posted writes to
   one address and one read of it, in any order, and one link reset and one fabric reset can be asserted and
-  released at any point, overlapping too. Every hold and every group of pointers crosses with a delay of its
-  own. It checks that no read returns data older than the newest earlier write that no reset touched, that
+  released at any point, overlapping too. Every hold, each side's reset state and every group of pointers
+  crosses with a delay of its own. A read records its count when it is cut, as the RTL does for a read's first
+  piece. It checks that no read returns data older than the newest earlier write that no reset touched, that
   writes are applied in order and never twice, that a CA goes only to a read that a fabric reset overlapped,
   that no message arrives in a state that does not expect it, that both sides' ends are clear when a handshake
-  ends, and that every state can reach idle with no request open.
+  ends, that no beat is accepted in RUN once L sees F in reset and no AW or AR is issued once F sees L in reset,
+  and that every state can reach idle with no request open. To keep the run time, an ended read keeps no
+  outcome, fields that no rule reads are undefined and the two combining buffers are kept by role.
 - The pipeline model is clocked, one rule per lclk edge and one per fclk edge, with every input chosen freely at
   every edge, a synchronizer's late resolution included. It holds two tracker entries, two requests of two
   pieces each with two R beats per hit piece, a read queue of two, the read command FIFO, the reorder lines,
@@ -826,8 +876,8 @@ and fails on any error, on a verifier that cannot be built and on a run longer t
      - Result
    * - ordering
      - 2 writes, 1 read, 2 ports, 1 link and 1 fabric reset
-     - 9,128,255
-     - 180 to 200 s
+     - 6,960,394
+     - 178 s, 218 s alongside a Verilator build
      - no error
    * - pipeline
      - 2 entries, 4 pieces in 2 requests, 2 beats
@@ -838,13 +888,13 @@ and fails on any error, on a verifier that cannot be built and on a run longer t
 The ordering model is near the five-minute limit, so any growth of it needs a cut elsewhere. Each check was
 shown able to fail by a one- or two-line change of a scratch copy (a read cut past a waiting write, lines that
 close only when full, a swap that leaves lines open, a flush that drops a TLP in progress, RUN without the empty
-check, no discard after a failure, allocation without a free entry, an ID FIFO push one beat early), and every
-one gave an error.
+check, reset states carried but ignored, no discard after a failure, allocation without a free entry, an ID FIFO
+push one beat early), and every one gave an error.
 
 The models found these faults, now fixed in this document:
 
-- The contract's handshake deadlocked when a side missed a short hold pulse, with a fabric reset alone and with
-  overlapping resets. A 0.909 ns pulse of fclk is missed outright by lclk4. Holds are now low in reset, every
+- The handshake as first planned deadlocked when a side missed a short hold pulse, with a fabric reset alone and
+  with overlapping resets. A 0.909 ns pulse of fclk is missed outright by lclk4. Holds are now low in reset, every
   level lasts the minimum hold time and L lowers its hold first.
 - Clearing a side's crossing ends at its reset let the other side run with a stale pointer copy, and a Gray
   count cleared in one step can be caught as any mix of old and new bits. The ends are now kept at reset and
@@ -861,18 +911,18 @@ The pipeline model found no fault once two decisions were taken: the read comman
 full flag, and an entry freed in a cycle is allocated at the earliest in the next.
 
 The models leave out addresses, translation, windows, byte enables, strobes and lane realignment, the top's
-half-line assembly, staging registers and burst queue, the read header queue and ``rx_np_ready``, the top's
-64-byte read split, its read return registers and the NoC's interleaving, the register reset, the rate switch and
-the register port. A model holds one reset of each domain, one read in the message model and two tracker entries.
-The sixteen entries and the wrap of the 8-bit counts are argued in this document, not checked. Metastability is
-a delay of any length in the message model and a first stage that resolves one cycle late in the pipeline model,
-so the minimum hold and settling times are guards in the models and rest on the arithmetic above and on the
-crossing bound in the constraints.
+half-line assembly, staging registers and burst queue, the read header queue and ``rx_np_ready``, the top's 64-byte
+read split, its read return and NoC pin registers and the NoC's interleaving, the register reset, the rate switch
+and the register port. A model holds one reset of each domain, one read in the message model and two tracker
+entries. The sixteen entries and the wrap of the 8-bit counts are argued in this document, not checked.
+Metastability is a delay of any length in the message model and a first stage that resolves one cycle late in the
+pipeline model, so the minimum hold, minimum reset and settling times are guards in the models and rest on the
+arithmetic above and on the crossing bound in the constraints.
 
 Status of the figures
 =====================
 
-Apart from the model runs above, the first cell counts in Sizing and the unit-bench rates in Write combining in
-the top, the figures in this document are derived from the requirements, the kit's LEF and the arithmetic shown.
-Measured figures (cell counts of later runs, timing, utilization, IR drop, the two bench figures) are recorded in
-the run records with the run that made them.
+Apart from the model runs above, the cell counts in Sizing, the unit-bench rates in Write combining in the top
+and the workload figure in Throughput measurement, the figures in this document are derived from the
+requirements, the kit's LEF and the arithmetic shown. Other measured figures (cell counts of later runs, timing,
+utilization, IR drop, ``read512_cycles``) are recorded in the run records with the run that made them.

@@ -270,6 +270,8 @@ module atu_noc (
   logic [3:0][1:0]       ar_left;       // NoC reads still to issue, less one
   logic [3:0]            arready_q;
   logic [1:0]            ar_turn;
+  logic [3:0][1:0]       ar_wait;       // cycles until the partition's next line read
+  logic [3:0]            ar_eligible;
   logic                  ar_free;
   logic                  ar_issue;
   logic [1:0]            ar_part;
@@ -1035,11 +1037,16 @@ module atu_noc (
 
   // READ REQUESTS
   // A read issues while the AR skid register is empty, so arready reaches no
-  // more than the AR registers.
+  // more than the AR registers. A partition issues at most one line every 4
+  // cycles, the time its R register takes to send a line. Lines of one partition
+  // returned back to back would hold the shared R input register and stall the
+  // data of every other partition.
   always_comb begin
+    for (int p = 0; p < 4; p++)
+      ar_eligible[p] = ar_valid[p] && ar_wait[p] == 2'd0;
     ar_free = ~noc_arvalid_q | noc_arready;
-    ar_issue = |ar_valid && !ar_skid_valid;
-    ar_part = next_in_turn(ar_valid, ar_turn);
+    ar_issue = |ar_eligible && !ar_skid_valid;
+    ar_part = next_in_turn(ar_eligible, ar_turn);
     for (int p = 0; p < 4; p++) begin
       ar_pick[p] = ar_issue && ar_part == 2'(p);
       ar_take[p] = part_arvalid[p] & arready_q[p];
@@ -1056,11 +1063,18 @@ module atu_noc (
       ar_valid <= '0;
       arready_q <= '0;
       ar_turn <= '0;
+      ar_wait <= '0;
       noc_arvalid_q <= 1'b0;
       ar_skid_valid <= 1'b0;
     end else begin
       ar_valid <= ar_valid_d;
       arready_q <= ~ar_valid_d;
+      for (int p = 0; p < 4; p++) begin
+        if (ar_pick[p])
+          ar_wait[p] <= 2'd3;
+        else if (ar_wait[p] != 2'd0)
+          ar_wait[p] <= ar_wait[p] - 2'd1;
+      end
       if (ar_issue)
         ar_turn <= ar_part;
       noc_arvalid_q <= ~ar_free | ar_skid_valid | ar_issue;
