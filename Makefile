@@ -1,5 +1,5 @@
 BUILD ?= build
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -142,19 +142,33 @@ top-report: top-place
 	@cat $(BUILD)/atu_top/report/summary.rpt
 
 # CHECKS
+# Each signoff run empties its own --out folder, so every run gets one.
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
 check-floorplan: port-place
 	LEVEL=atu_port $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@echo "check_floorplan on a bad input, which must fail:"
+	@if LEVEL=atu_port SETTINGS=tests/cases/floorplan_bad_settings.tcl $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl > $(BUILD)/atu_port/place/check_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad input"; exit 1; \
+	else \
+	  grep MISS $(BUILD)/atu_port/place/check_bad.log; \
+	fi
 
 early: port-place top-synth
-	signoff run signoff/atu_port.toml --early $(BUILD)/atu_port/place/atu_port.odb
-	signoff run signoff/atu_top.toml --early $(BUILD)/atu_top/synth/atu_top.v
+	signoff run signoff/atu_port.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/atu_port/place/atu_port.odb \
+	  --out $(BUILD)/signoff/atu_port.early
+	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/atu_top/synth/atu_top.v \
+	  --out $(BUILD)/signoff/atu_top.early
 
 test:
-	signoff run signoff/atu_port.toml --only lock,design,bench
-	signoff run signoff/atu_top.toml --only lock,design,bench
+	signoff lock
+	signoff run signoff/atu_port.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/atu_port.function
+	signoff run signoff/atu_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/atu_top.function
 
 docs:
-	for file in doc/*.rst; do rst2html --halt=warning $$file > /dev/null || exit 1; done
+	for file in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
 
 check: docs test check-floorplan early
 

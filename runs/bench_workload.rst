@@ -1,0 +1,43 @@
+Bench workload: link_beats_pct from 37 to 99
+============================================
+
+Run ``test=workload`` of the top-level bench (seed 1): every port alternates aligned 512-byte writes and
+512-byte reads with ``tx_ready`` always high, the NoC model answers after 55 fclk cycles with up to 4 cycles of
+jitter, and the figure is the lower of receive and transmit beats per link cycle over 2,000 ns starting 1,000 ns
+after every port is ready. The goal is at least 100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - link_beats_pct
+     - read512_cycles
+     - Change
+   * - f43bca5
+     - 37
+     - 34
+     -
+   * - 5b8fa40
+     - 37
+     - 34
+     - every piece of a read uses the write count of its first piece
+   * - 3ad3fc3
+     - 99
+     - 34
+     - each partition reads at most one NoC line every four fclk cycles
+
+At 37, ``rx_ready`` never fell, but reads waited on ``rx_np_ready`` for 935 of 1,500 cycles and the tracker was
+full. The first fix removed false fence waits (later pieces of a read waiting for writes received after the
+read) and moved the figure by nothing, so the fence was not the limit. The trace then showed the NoC R channel
+at 0.37 lines per fclk cycle: a partition's four line reads went out in consecutive cycles, came back back to
+back, and each line held the shared R input register for up to four cycles while its partition's hold register
+drained, stalling the other three partitions. Spacing each partition's line reads to one every four fclk cycles
+(17.6 GB/s, above the link's 16 GB/s) keeps every AR slot busy with four ports active and lifted the figure to 99.
+
+Receive runs at 100% on every port. Transmit loses 1 to 6 of 2,000 cycles on ports 3 to 7 whenever a read's
+fence wait (the previous write's round trip through the write combining, 102 to 120 ns) sets a new maximum in
+the window. A 3,000 ns warm-up gave 99 too. The fence queue of 8 pieces covers about 136 link cycles of reads,
+so it hides a NoC write response of up to about 70 fclk cycles; a 16-piece queue held 99 up to 120 cycles but
+costs 3,387 cells a partition and was not taken. The figure stays open at 99 in ``signoff/pending``.
+
+Not run: seeds other than 1, the workload at Gen4, and a NoC that reorders reads.

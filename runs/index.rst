@@ -1,0 +1,76 @@
+Runs
+====
+
+One row a deciding run, newest last. WNS and TNS are the worst setup figures of the run's slowest-margin clock
+at the slow corner with 5% OCV and ideal clocks; hold is with ideal clocks and no repair. DRC is not run before
+routing. Area is cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - port_place_01
+     - c846cea
+     - placement
+     - -244.0 (lclk5)
+     - -6,382.4
+     - not read
+     - 0
+     - not run
+     - 5,764.1
+   * - port_place_02
+     - f0b4f63
+     - placement
+     - +1.3 (fclk)
+     - 0.0
+     - not read
+     - 0
+     - not run
+     - 6,248.0
+   * - top_place_01, first views
+     - 0d81e3a
+     - placement
+     - -1,294.7 (fclk)
+     - -1,245,663
+     - not read
+     - 0
+     - not run
+     - 8,540.6
+   * - top_place_01, tree views
+     - 0d81e3a
+     - placement
+     - -229.4 (fclk)
+     - -19,475.2
+     - -7.3
+     - 0
+     - not run
+     - 8,467.4
+   * - port_place_03
+     - 3ad3fc3
+     - placement
+     - -1.4 (fclk)
+     - -1.4
+     - -7.3
+     - 0
+     - not run
+     - 6,085.9
+   * - top_place_02
+     - 3ad3fc3
+     - placement
+     - -9.9 (strip outputs, fclk)
+     - -9.9
+     - -7.3
+     - 0
+     - not run
+     - 8,338.8
+
+Records: port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+sizing.rst, bench_workload.rst.
