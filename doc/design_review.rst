@@ -89,8 +89,8 @@ allowed when the case is accepted behaviour, and open while the case still stand
      - high
      - The row stands at the link-to-fabric boundary with the fclk logic east of it, all six macros unmirrored
        with pin channels of at most 12 um.
-     - global-route congestion report of the placed partition (``make port-report``), run record to be written
-       in runs/
+     - global-route congestion report of the placed partition (``make port-report``), run port_place_03 in
+       runs/: no overflow, M2 at 32.8% and M5 at 3.7% over the row
      - fixed
    * - R10
      - Assembly, hold and NoC port registers are about 12,000 flops, beyond the top's 15,000-cell estimate with
@@ -98,10 +98,10 @@ allowed when the case is accepted behaviour, and open while the case still stand
      - medium
      - No change of function. The assembly register holds half a line and the first quarter of an R beat
        bypasses the hold register. The top's own logic still comes to 35,399 cells and 14,666 flops with the NoC
-       pin registers (58,792 cells before the ``atu_noc`` rework). That is off the estimate and above the
+       pin registers and the read pacing (58,792 cells before the ``atu_noc`` rework). That is off the estimate and above the
        specification's 30,000, within the size check's 1.5 times (Silchar-ATU specification, section Sizing).
-     - cell count of the flow's top synthesis (``make top-synth``) and the sign-off size check, run record to be
-       written in runs/
+     - cell count of the flow's top synthesis (``make top-synth``, 35,910 cells at commit 3ad3fc3) and the
+       sign-off size check, record sizing in runs/
      - open
    * - R11
      - Case analysis on both mux enables removes the live clock's gating check.

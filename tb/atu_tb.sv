@@ -24,6 +24,8 @@ package atu_tb_pkg;
   localparam int LAYOUT_ORDERING = 3;            // window 0 shortened, an error window after it
   localparam int LAYOUT_EDGES = 4;               // window limits and overlaps
   localparam int LAYOUT_EDGES_48 = 5;            // 48-bit edges, a 4DW window, a window outside its BAR
+  localparam int LAYOUT_HIGH = 6;                // and a 4 KB BAR 1 with address bits 35 and 15 set, inside a
+                                                 // window 1 that reaches up to the top of 48 bits
 
   // ADDRESS PLAN
   // BAR 0 and window 0 start at 0 and need no base writes, which keeps set-up short. Every port has its own
@@ -34,6 +36,10 @@ package atu_tb_pkg;
 
   function automatic bit [63:0] bar2_base(int p);
     return 64'h0000_0040_0000_0000 + (64'(p) << 32);
+  endfunction
+
+  function automatic bit [63:0] bar1_high_base();
+    return 64'h0000_0008_0000_8000;
   endfunction
 
   function automatic bit [63:0] window_base(int p, int w);
@@ -269,6 +275,8 @@ package atu_tb_pkg;
     int         write_jitter;
     bit         out_of_order;
     bit         b_hold;                          // B responses held back
+    bit [47:0]  slow_page;                       // a 4 KB target that answers writes late
+    int         slow_extra;
     int         open_bursts[4];                  // per partition, NoC bursts without B
 
     noc_burst   addresses[$];
@@ -304,6 +312,8 @@ package atu_tb_pkg;
       write_jitter = 8;
       out_of_order = 1;
       b_hold = 0;
+      slow_page = 0;
+      slow_extra = 0;
       in_reset = 0;
       cycle = 0;
       bursts = 0;
@@ -579,6 +589,17 @@ package atu_tb_pkg;
       end
     endfunction
 
+    // NoC reads of a port that the bench's NoC has taken and not yet answered.
+    function int noc_reads_open(int p);
+      noc_state n;
+      int count;
+      n = noc[p / 4];
+      count = 0;
+      foreach (n.reads[i]) if (n.reads[i].id[5:4] == 2'(p % 4)) count++;
+      if (n.r_current != null && n.r_current.id[5:4] == 2'(p % 4)) count++;
+      return count;
+    endfunction
+
     function void pace(int p, int gap_pct, int ready_pct);
       link[p].rx_gap_pct = gap_pct;
       link[p].tx_ready_pct = ready_pct;
@@ -672,6 +693,7 @@ package atu_tb_pkg;
           if (s.current != null && s.current.kind == TLP_WRITE) model.partial_write(s.current, now);
           if (s.current != null) s.aborted++;
           s.current = null;
+          s.flush_tlp = null;
           s.assembly.delete();
           model.link_reset(p, now);
         end
@@ -708,6 +730,9 @@ package atu_tb_pkg;
         if (pins.rx_ready && (s.flush_tlp == null || s.current != s.flush_tlp))
           fail($sformatf("port %0d rx_ready high during fabric reset with no TLP in progress", p));
       end
+      if (s.flush_tlp != null && s.current == s.flush_tlp && !pins.rx_ready)
+        fail($sformatf("port %0d rx_ready fell after beat %0d of %0d of the TLP in progress at a fabric reset", p,
+                       s.current.beats_accepted, s.current.beats.size()));
       if (s.settle_state == 1 && pins.frst_n && !pins.rx_ready && now - s.fabric_rise_ns >= FABRIC_HANDSHAKE_NS) s.settle_state = 2;
       if (s.settle_state == 2 && pins.frst_n && pins.rx_ready) begin
         s.settle_state = 0;
@@ -925,6 +950,7 @@ package atu_tb_pkg;
           fail($sformatf("noc%0d WLAST %b on beat %0d of a %0d-beat burst at %h", k, last, b.data.size(), b.beats, b.address));
         if (b.data.size() == b.beats) begin
           b.ready_cycle = n.cycle + n.write_latency + n.random.below(n.write_jitter + 1);
+          if (b.address[47:12] == n.slow_page[47:12]) b.ready_cycle += n.slow_extra;
           n.responses.push_back(b);
           void'(n.addresses.pop_front());
         end
@@ -1114,6 +1140,11 @@ package atu_tb_pkg;
         return last;
       end
       last = queue_window(p, 0, 0, b, b + 64'hF_FF00, offset_to(window_axi(p, 0), b), last);
+      if (layout == LAYOUT_HIGH) begin
+        b = bar1_high_base();
+        last = queue_bar(p, 1, b, 12, last);
+        last = queue_window(p, 1, 1, b - 64'h1000, 64'hFFFF_FFFF_FF00, offset_to(r + 48'h70_0000, b - 64'h1000), last);
+      end
       if (layout == LAYOUT_STROBES)
         last = queue_window(p, 2, 0, b + 64'h20_0000, b + 64'h2F_FF00, offset_to(r + 48'h60_0100, b + 64'h20_0000), last);
       if (layout == LAYOUT_TWO) begin
@@ -1762,12 +1793,14 @@ module atu_tb;
     settle_port(p);
   endtask
 
-  // Edges of windows and BARs on port 1 in windows 0 to 3, with ordinary traffic on the other ports.
+  // Edges of windows and BARs on port 1 in windows 0 to 3, and on the other ports a small BAR 1 high in the
+  // address space under ordinary traffic.
   task automatic test_windows();
     bit [63:0] b;
+    bit [63:0] h;
     reset_all();
     for (int p = 0; p < PORTS; p++) begin
-      env.port_layout[p] = p == 1 ? LAYOUT_EDGES : LAYOUT_BASIC;
+      env.port_layout[p] = p == 1 ? LAYOUT_EDGES : LAYOUT_HIGH;
       env.port_traffic[p] = p == 1 ? TRAFFIC_NONE : TRAFFIC_RANDOM;
       env.pace(p, 20, 80);
       env.link[p].max_read_dw = 64;
@@ -1794,6 +1827,21 @@ module atu_tb;
     void'(env.read_at(1, b + 64'h5F00, 128));
     env.random_mix(1, b, 28 * 1024, 30, 50, 256);
     void'(env.read_at(1, b + 64'h6F00, 64));
+
+    // BAR 1 is 4 KB at a base with address bits 35 and 15 set, and window 1 reaches past it on both sides; every
+    // address bit above the BAR's size that differs from its base takes a request out of the BAR
+    h = bar1_high_base();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 1) continue;
+      void'(env.read_at(p, h, 1024));                            // sixteen pieces
+      void'(env.write_at(p, h + 64'h180, 128));
+      void'(env.read_at(p, h + 64'h100, 256));
+      void'(env.read_at(p, h - 64'h100, 128));                   // window 1 below the BAR, then the BAR
+      void'(env.read_at(p, h + 64'hF00, 128));                   // the BAR, then window 1 past it
+      void'(env.read_at(p, h - 64'h8000, 16));                   // bit 15 clear
+      void'(env.read_at(p, h & ~64'h8_0000_0000, 16));           // bit 35 clear, window 0
+      for (int k = 12; k < 48; k++) if (!h[k]) void'(env.read_at(p, h + (64'h1 << k), 1));
+    end
     wait_ports_ready();
     wait_answers(1, 10000.0);
 
@@ -1879,8 +1927,8 @@ module atu_tb;
   endtask
 
   // Posted writes ahead of reads to the same bytes over a slow B path, rx_np_ready with the transmit side
-  // stopped, AXI error responses, full write paths behind a NoC that holds awready low, and more than 16 short
-  // writes waiting for their B.
+  // stopped, AXI error responses, full write paths behind a NoC that holds awready low, more than 16 short
+  // writes waiting for their B, and reads cut while the write before them waits for room.
   task automatic test_ordering();
     reset_all();
     for (int p = 0; p < PORTS; p++) begin
@@ -1982,6 +2030,23 @@ module atu_tb;
       env.noc[k].b_hold = 0;
     end
     wait_all_answers(5000.0);
+
+    // port 0 alone, three rounds: 26 short writes fill its write path behind held B responses, then a 256-byte
+    // write and a read of its last bytes, so that the read is cut while its write still waits to be issued. The
+    // write's target answers 200 cycles late. Each round's read is the port's next read.
+    env.noc[0].slow_page = window_axi(0, 0) + 48'h6_1000;
+    env.noc[0].slow_extra = 200;
+    for (int round = 0; round < 3; round++) begin
+      env.noc[0].b_hold = 1;
+      for (int i = 0; i < 26; i++) void'(env.write_at(0, window_base(0, 0) + 64'h6_0000 + 64'(64 * i), 1));
+      void'(env.write_at(0, window_base(0, 0) + 64'h6_1000 + 64'(256 * round), 64));
+      void'(env.read_at(0, window_base(0, 0) + 64'h6_10C0 + 64'(256 * round), 16));
+      wait_link_idle(0, 2000.0);
+      #100;
+      env.noc[0].b_hold = 0;
+      wait_answers(0, 3000.0);
+    end
+    env.noc[0].slow_extra = 0;
   endtask
 
   // RESET STEPS
@@ -2030,10 +2095,12 @@ module atu_tb;
       if (env.link[p].settle_state != 0) env.fail($sformatf("port %0d: rx_ready did not return after the fabric reset's handshake", p));
   endtask
 
-  // Link reset of port 2 in a write payload and of port 5 with reads outstanding, then link resets overlapping a
-  // fabric reset, each followed by a request in the first cycle after the reset.
+  // Link reset of port 2 in a write payload, of port 5 with reads outstanding and of port 0 with reads still at
+  // the NoC, then link resets overlapping a fabric reset, each followed by a request in the first cycle after the
+  // reset.
   task automatic test_link_reset();
     int overlapped [$];
+    tlp slow;
     overlapped = '{1, 3, 6};
     for (int p = 0; p < PORTS; p++) env.pace(p, 10, 90);
     start_up(LAYOUT_BASIC, TRAFFIC_RANDOM);
@@ -2070,8 +2137,31 @@ module atu_tb;
     env.link[5].traffic = TRAFFIC_RANDOM;
     #600;
 
-    // link resets overlapping a fabric reset: port 1 released inside it, port 6 asserted inside it, port 3 around it
+    // link reset of port 0 while every tracker entry waits for its NoC reads; the reads after it, which reuse
+    // the AXI IDs, must return their own data once the dropped reads' data has been taken and discarded
+    env.link[0].traffic = TRAFFIC_NONE;
+    wait_answers(0, 3000.0);
+    env.noc[0].read_latency = 400;
+    for (int i = 0; i < 16; i++) void'(env.read_at(0, window_base(0, 0) + 64'h3_0000 + 64'(i * 256), 64));
+    for (int i = 0; i < 200 && env.noc_reads_open(0) < 64; i++) #2;
+    if (env.noc_reads_open(0) < 64) env.fail($sformatf("port 0 has only %0d NoC reads open before its reset", env.noc_reads_open(0)));
+    at_link_edge(0);
+    lrst_n[0] = 0;
+    for (int i = 0; i < 8; i++) void'(env.read_at(0, window_base(0, 0) + 64'h3_8000 + 64'(i * 256), 64));
+    repeat (12) at_link_edge(0);
+    lrst_n[0] = 1;
+    wait_answers(0, 5000.0);
+    env.noc[0].read_latency = 50;
+    env.link[0].traffic = TRAFFIC_RANDOM;
+
+    // link resets overlapping a fabric reset: port 1 released inside it, port 6 asserted inside it, port 3 around it;
+    // port 0 is in the payload of a slow write, which must be taken to its end
     stall_with_reads(overlapped);
+    env.link[0].traffic = TRAFFIC_NONE;
+    wait_answers(0, 3000.0);
+    env.pace(0, 75, 90);
+    slow = env.write_at(0, window_base(0, 0) + 64'h4_0000, 128);
+    while (env.link[0].current == null || env.link[0].current.beats_accepted < 3) #1;
     fork
       begin
         link_reset_pulse(3, 70);
@@ -2089,6 +2179,8 @@ module atu_tb;
         link_reset_pulse(6, 30);
       end
     join
+    if (env.link[0].flush_tlp != slow) env.fail("port 0 write not in progress when the fabric reset was noticed");
+    env.pace(0, 10, 90);
     for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_RANDOM;
     #1200;
     check_fabric_recovery();
@@ -2264,6 +2356,52 @@ module atu_tb;
     expect_registers(p, unmapped, zeros, "unmapped");
   endtask
 
+  // Base and control of every BAR, each written with its own random value while disabled, then read back.
+  task automatic check_bars(int p);
+    bit [11:0] offsets[$];
+    bit [31:0] values[$];
+    register_item last;
+    for (int b = 0; b < BARS; b++) begin
+      for (int r = 2; r >= 0; r--) begin
+        bit [63:0] wide;
+        bit [31:0] value;
+        wide = env.link[p].random.next();
+        value = r == 0 ? {wide[31:1], 1'b0} : wide[31:0];
+        offsets.push_back(REG_BAR + 12'(16 * b) + 12'(4 * r));
+        last = env.queue_port_write(p, offsets[offsets.size() - 1], value);
+      end
+    end
+    wait_access(last);
+    foreach (offsets[i]) values.push_back(env.model.config_view[p].read(offsets[i]));
+    expect_registers(p, offsets, values, "BAR field");
+  endtask
+
+  // The control and fields of one window written with random values while disabled and read back, then the same
+  // with every bit inverted.
+  task automatic check_window_fields(int p, int w);
+    bit [31:0] random_values[7];
+    foreach (random_values[r]) begin
+      bit [63:0] wide;
+      wide = env.link[p].random.next();
+      random_values[r] = wide[31:0];
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [11:0] offsets[$];
+      bit [31:0] values[$];
+      register_item last;
+      for (int r = 6; r >= 0; r--) begin
+        bit [31:0] value;
+        value = pass == 0 ? random_values[r] : ~random_values[r];
+        if (r == 0) value[0] = 0;
+        offsets.push_back(REG_WINDOW + 12'(32 * w) + 12'(4 * r));
+        last = env.queue_port_write(p, offsets[offsets.size() - 1], value);
+      end
+      wait_access(last);
+      foreach (offsets[i]) values.push_back(env.model.config_view[p].read(offsets[i]));
+      expect_registers(p, offsets, values, "window field");
+    end
+  endtask
+
   task automatic check_locks(int p);
     bit [11:0] window;
     window = REG_WINDOW + 12'(32 * (env.model.config_view[p].windows - 1));
@@ -2363,6 +2501,8 @@ module atu_tb;
 
     // port 0 with its link running, port 3 stopped in reset
     check_register_map(0, BARS - 1, env.model.config_view[0].windows - 1, 0);
+    check_bars(0);
+    check_window_fields(0, 0);
     port_expect(0, REG_STATUS, 32'h0000_0007, "status");
     top_read(port_address(3, REG_STATUS), data);
     if (data[0] != 0 || data[31:3] != 0) env.fail($sformatf("port 3 status %h with its link in reset", data));
