@@ -23,6 +23,13 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $build_dir/eco/electrical_before.rpt
 
+# INCREMENTAL ROUTE
+# The global route starts from the guides that the routed database keeps, so
+# that only the nets that the repairs touch are routed again and every other
+# wire stays as signed off.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+
 # Instances as routed, to find what the repairs touch
 set block [ord::get_db_block]
 set before [dict create]
@@ -31,45 +38,107 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK LEAVES
-# A leaf of the tree whose register pins see a slow edge gets its buffer moved
-# to the middle of its loads and the strongest clock buffer. The slew bar is
-# sign-off's at the typical corner, scaled to the slow corner loaded here.
+# A leaf of the tree whose register pins see a slow edge is mended in two
+# steps. Registers that the tree builder clustered far from the rest of the
+# leaf move to the nearest leaf of the same tree, and the leaf's buffer then
+# moves to the middle of the loads that stay, as the strongest clock buffer.
+# The slew bar is sign-off's at the typical corner, scaled to the slow corner
+# loaded here.
 set leaf_cell [lindex $clock_buffers end]
-set leaf_moves 0
+set leaf_nets [dict create]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-    continue
+  if {$driver ne "NULL" && [regexp {^clkbuf_leaf_[0-9]+_(.*)$} [[$driver getInst] getName] -> tree]} {
+    dict lappend leaf_nets $tree $net
   }
-  set worst 0.0
-  set x_sum 0.0
-  set y_sum 0.0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set clock_touched {}
+set leaf_moves 0
+set sink_moves 0
+set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
+dict for {tree nets} $leaf_nets {
+  foreach net $nets {
+    set worst 0.0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] == 0 || $worst <= $eco_clock_slew} {
       continue
     }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin ne ""} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+
+    # Far registers to the nearest other leaf
+    set x_mid [median [lmap iterm $sinks {lindex [pin_centre $iterm] 0}]]
+    set y_mid [median [lmap iterm $sinks {lindex [pin_centre $iterm] 1}]]
+    set kept {}
+    foreach iterm $sinks {
+      lassign [pin_centre $iterm] x y
+      set distance [expr {abs($x - $x_mid) + abs($y - $y_mid)}]
+      if {$distance <= $reach || [[[$iterm getInst] getMaster] isBlock]} {
+        lappend kept $iterm
+        continue
+      }
+      set nearest ""
+      set nearest_distance $distance
+      foreach other $nets {
+        if {$other eq $net} {
+          continue
+        }
+        lassign [[[$other getFirstOutput] getInst] getLocation] x_other y_other
+        set other_distance [expr {abs($x - $x_other) + abs($y - $y_other)}]
+        if {$other_distance < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $other_distance
+        }
+      }
+      if {$nearest eq ""} {
+        lappend kept $iterm
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      lappend clock_touched $net $nearest
+      incr sink_moves
+      puts [format "eco: clock sink %s from %s to %s, %.1f um from its leaf's middle" \
+        [[$iterm getInst] getName] [$net getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
     }
-    set box [$iterm getBBox]
-    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr loads
+
+    # Buffer to the middle of what stays
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $kept {
+      lassign [pin_centre $iterm] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    $buffer setLocation [expr {round($x_sum / [llength $kept])}] [expr {round($y_sum / [llength $kept])}]
+    if {[[$buffer getMaster] getName] ne $leaf_cell} {
+      $buffer swapMaster [[ord::get_db] findMaster $leaf_cell]
+    }
+    incr leaf_moves
+    puts [format "eco: clock leaf %s, %d loads, %.1f ps, buffer to the loads' middle" [$net getName] [llength $kept] $worst]
   }
-  if {$loads == 0 || $worst <= $eco_clock_slew} {
-    continue
-  }
-  set buffer [$driver getInst]
-  $buffer setLocation [expr {round($x_sum / $loads)}] [expr {round($y_sum / $loads)}]
-  if {[[$buffer getMaster] getName] ne $leaf_cell} {
-    $buffer swapMaster [[ord::get_db] findMaster $leaf_cell]
-  }
-  incr leaf_moves
-  puts [format "eco: clock leaf %s, %d loads, %.1f ps, buffer to the loads' middle" [$net getName] $loads $worst]
 }
-puts "eco: $leaf_moves clock leaves moved"
+puts "eco: $sink_moves clock sinks moved, $leaf_moves clock leaves moved"
 
 # REPAIRS
 # Slew and capacitance first, then setup at the slow corner and hold at both,
@@ -123,22 +192,26 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+foreach net $clock_touched {
+  dict set touched [$net getName] $net
+}
 puts "eco: [dict size $touched] nets touched"
 
+puts "eco: after the repairs, on the extraction and the estimates of new nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # ROUTE AGAIN
-# The detailed router does not keep the wires that are left once the global
-# route is made afresh: in a trial that kept them, it met 568,822 violations
-# at 40% of its first pass. Every signal wire is therefore taken off, and the
-# whole level is routed again from a fresh global route.
-if {[dict size $touched] > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Only the touched nets lose their wires; the global route gives them new
+# guides beside the kept ones, and the detailed router routes them among the
+# wires that stay. (A trial that made the whole global route afresh and kept
+# the wires met 568,822 violations at 40% of the router's first pass, and
+# rerouting the whole level undid the repairs.)
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  global_route -congestion_iterations 100 -congestion_report_file $build_dir/eco/congestion.rpt \
-    -guide_file $build_dir/eco/route.guide
-  detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
 }
+global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
+detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
 write_db $build_dir/eco/$top.odb

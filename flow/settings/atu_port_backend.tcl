@@ -37,6 +37,9 @@ set eco_slew_margin 10                   ;# percent under Liberty's limit, for t
 # leaf's buffer: sign-off's 60 ps at the typical corner, scaled by the ratio
 # of the two corners' slews on this layout's leaves (about 1.3)
 set eco_clock_slew 75.0
+# Registers further than this (um, Manhattan) from the middle of such a leaf's
+# loads move to the nearest leaf of the same tree. The tree clusters within 40 um.
+set eco_clock_reach 30.0
 
 # ROUTING
 set routing_adjustment 0.25
