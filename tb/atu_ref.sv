@@ -383,6 +383,7 @@ package atu_ref_pkg;
     int              next_piece;
     port_config      candidates[$];
     bit              abort_allowed;            // a fabric flush may end it with CA
+    bit              abort_required;           // still being cut at a fabric reset, so it must end with CA
 
     function int byte_count(int piece);
       bit [63:0] from;
@@ -740,6 +741,7 @@ package atu_ref_pkg;
       r.request = t;
       r.seq = ++seq;
       r.abort_allowed = unsettled[t.port];
+      r.abort_required = 0;
       lead = 0;
       top = 3;
       while (lead < 3 && !t.first_be[lead]) lead++;
@@ -808,6 +810,8 @@ package atu_ref_pkg;
       end
       if (status == STATUS_CA && r.abort_allowed) status_ok = 1;
       if (!status_ok) problem = $sformatf("status %03b not expected", status);
+      if (problem == "" && r.abort_required && status != STATUS_CA)
+        problem = $sformatf("status %03b, but the read was still being cut at the fabric reset and must end with CA", status);
 
       // header fields
       want0 = {status == STATUS_SC ? 3'b010 : 3'b000, TYPE_COMPLETION, 1'b0, t.tc, 1'b0, t.attr[2], 4'b0000, t.attr[1:0],

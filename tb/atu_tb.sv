@@ -2231,11 +2231,14 @@ module atu_tb;
   endtask
 
   // Fabric resets under traffic, with ports 4 to 7 at Gen4. The first finds reads queued behind a stopped
-  // transmit side on ports 0 and 4 and a slow 512-byte write on port 2. The second comes while every port is in the
-  // handshake of a link reset of its own, released at a different time before it.
+  // transmit side on ports 0 and 4, a slow 512-byte write on port 2 and a read on port 1 that is still being cut
+  // while the rest of its port is idle. The second comes while every port is in the handshake of a link reset of
+  // its own, released at a different time before it.
   task automatic test_fabric_reset();
     int queued [2];
     real lead_ns [2][PORTS];                      // link reset release ahead of the fabric reset
+    tlp cut_read;
+    int cut_pieces;
     queued = '{0, 4};
     lead_ns = '{'{4.0, 10.0, 16.0, 22.0, 10.0, 20.0, 30.0, 40.0}, '{7.0, 13.0, 19.0, 28.0, 15.0, 25.0, 35.0, 48.0}};
     for (int p = 0; p < PORTS; p++) begin
@@ -2267,6 +2270,17 @@ module atu_tb;
       for (int r = 1; r <= 3; r++) void'(env.read_at(q, base + 64'(4096 * r), 1024));
       for (int r = 0; r < 10; r++) void'(env.read_at(q, base + 64'h4000 + 64'(256 * r), 64));
     end
+
+    // a 4 KB read on port 1 followed back to back by writes of two DW across 256-byte blocks, one piece a cycle,
+    // whose B responses come late; a write header then always waits at the cutter, which holds the rest of the
+    // read while its first piece completes
+    env.link[1].traffic = TRAFFIC_NONE;
+    wait_answers(1, 3000.0);
+    env.pace(1, 0, 100);
+    env.noc[0].slow_page[1] = window_axi(1, 0) + 48'h8_0000;
+    env.noc[0].slow_extra = 3000;
+    cut_read = env.read_at(1, window_base(1, 0) + 64'h9_0000, 1024);
+    for (int i = 0; i < 32; i++) void'(env.write_at(1, window_base(1, 0) + 64'h8_0000 + 64'(256 * (1 + i % 15) - 4), 2));
     #600;
 
     // a 512-byte write whose payload is still arriving when the fabric side comes back
@@ -2292,10 +2306,23 @@ module atu_tb;
       if (env.link[q].rx_np_ready_seen || n < 4) env.fail($sformatf("port %0d: read header queue not full at the fabric reset", q));
       else for (int r = n - 4; r < n; r++) env.model.expected[q][r].abort_allowed = 0;
     end
+
+    // the cutter has started port 1's read and cannot finish it before the flush, which must cut the rest and
+    // end the read with CA
+    cut_pieces = 0;
+    if (env.model.outstanding(1) == 1) begin
+      if (env.model.expected[1][0].request == cut_read) cut_pieces = env.model.expected[1][0].next_piece;
+    end
+    $display("port 1: %0d of 16 pieces of the read behind the writes completed before the fabric reset, %0d writes still to send",
+             cut_pieces, env.link[1].pending.size());
+    if (cut_pieces == 0 || env.link[1].pending.size() == 0) env.fail("port 1: read not held at the cutter at the fabric reset");
+    else env.model.expected[1][0].abort_required = 1;
     repeat (40) @(posedge fclk);
     #0.2;
     frst_n = 1;
     env.note("frst_n high");
+    env.noc[0].slow_extra = 0;
+    env.pace(1, 5, 100);
     void'(env.write_at(2, window_base(2, 0) + 64'h400, 16));
     void'(env.read_at(2, window_base(2, 0) + 64'h400, 16));
     #100;
@@ -2303,6 +2330,7 @@ module atu_tb;
     foreach (queued[i]) env.link[queued[i]].tx_stall = 0;
     foreach (queued[i]) wait_answers(queued[i], 5000.0);
     wait_answers(2, 3000.0);
+    wait_answers(1, 3000.0);
     check_fabric_recovery();
     if (env.model.completions_by_status[2] == 0) env.fail("no completer abort after a fabric reset with reads outstanding");
     for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_RANDOM;
