@@ -128,3 +128,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; scan outputs stay tied low in the RTL"
+
+# BENCH OF THE PARTITION ALONE
+# The top reads no WLAST, so the partition's AXI write channel is also checked by a bench of the partition itself.
+[[extra_bench]]
+top = "atu_port_tb"
+files = ["tb/atu_ref.sv", "tb/atu_port_tb.sv"]
+plusargs = ["+test=axi_port"]
