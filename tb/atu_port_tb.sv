@@ -228,9 +228,14 @@ module atu_port_tb;
         beat_index = 0;
       end
       rx_valid = current != null;
-      rx_sop = current != null && beat_index == 0;
-      rx_eop = current != null && beat_index == current.beats.size() - 1;
-      rx_data = current != null ? current.beats[beat_index] : 128'h0;
+      rx_sop = 0;
+      rx_eop = 0;
+      rx_data = 0;
+      if (current != null) begin
+        rx_sop = beat_index == 0;
+        rx_eop = beat_index == current.beats.size() - 1;
+        rx_data = current.beats[beat_index];
+      end
       ready_seen = rx_ready;
       if (checking && tx_valid) fail($sformatf("completion %h without a read", tx_data));
     end
@@ -302,9 +307,11 @@ module atu_port_tb;
       wlast_seen = axi_wlast;
 
       // W beats against the burst of the oldest AW, and that burst against the pieces in order
-      while (addresses.size() > 0 && w_data.size() >= addresses[0].beats) begin
+      forever begin
         burst b;
         burst want;
+        if (addresses.size() == 0) break;
+        if (w_data.size() < addresses[0].beats) break;
         b = addresses.pop_front();
         for (int i = 0; i < b.beats; i++) begin
           bit last;
@@ -336,7 +343,8 @@ module atu_port_tb;
       end
 
       // drive
-      b_seen = !b_hold && b_due.size() > 0 && b_due[0] <= $realtime;
+      b_seen = 0;
+      if (!b_hold && b_due.size() > 0) b_seen = b_due[0] <= $realtime;
       axi_bvalid = b_seen;
       axi_awready = random.chance(70);
       axi_wready = random.chance(70);
