@@ -41,10 +41,10 @@ stopped in its third pass; its record and the table below give its figures up to
 | fclk through the hierarchy | skew 100 ps, insertion 600 ps | tree stage (estimates): the top's own registers 469 to 608 ps after the port, the partitions' pins 240 to 286 ps and their registers about 197 ps later on average: not met | top_route_02 |
 | Top routing, DRC, LVS, static IR (2.0%) | none; 2.0% | global route without overflow; detailed route stopped in its third pass (5,922 violations at 20% of it) | top_route_02 |
 | Flat timing across the hierarchy, own tree figures, top's reset simulation and scan flush | no negative slack; the tree figures above | not run yet: they need the top's routed netlist | scripts/flat_timing.tcl, scripts/clock_trees.tcl |
-| Bench | every run passes, under 40 s together | 11 of 11 runs pass, about 21 s of simulation together | signoff bench at both levels, 06ca419 |
+| Bench | every run passes, under 40 s together | 11 of 11 runs of the top's bench pass, 19.2 s of simulation together; the partition's own bench adds one run (0.1 s) | signoff bench at both levels, 502599a |
 | `read512_cycles` | at most 34 | 34 | bench run test=read512 |
 | `link_beats_pct` | at least 100 | 99 (open) | bench run test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 18 of 20; top 26 of 30 and 19 of 20 | `make test`, 46b198c |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (19 of 20 by the top's bench alone, which is what a release counts); top 26 of 30 and 19 of 20 | `make test`, 502599a |
 | Coverage, lines and branches | 90% | partition 99.3% and 99.4%; top 99.0% and 98.3% | `make test`, 46b198c |
 
 Closed: the specification, interface and review table; the Murphi models; the RTL of both levels, frozen; the
@@ -80,12 +80,16 @@ Open, with the reason in `signoff/pending` and in the run records:
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
   a new maximum.
-- Mutants that survive: at the top, a register-reset synchronizer stage (shows only after a `crst_n` pulse
-  shorter than the specified 8 cycles), the link side's cleared flag on leaving FLUSH (same outcome for every
-  fabric reset of legal length), a write-buffer read address while idle (no output can change), the link
-  side's check of an empty write command FIFO (a reset of legal length is always seen first), and the
-  completer-ID lock opening on the enables alone (the specification bounds the lock only from above). In the
-  partition, `split_busy` in the flush condition and `w_final` into `axi_wlast`, which the top does not read.
+- Mutants that survive at the top, each with no legal stimulus that exposes it: a register-reset
+  synchronizer stage (shows only after a `crst_n` pulse shorter than the specified 8 cycles, and then only in
+  STATUS, which the specification leaves free in the first access after the reset), the link side's cleared
+  flag on leaving FLUSH (same outcome for every fabric reset of legal length), a write-buffer read address
+  while idle (no output can change), the link side's check of an empty write command FIFO (a reset of legal
+  length is always seen first), and the completer-ID lock opening on the enables alone (the specification
+  bounds the lock only from above). The partition's two former survivors are caught: `split_busy` in the flush
+  condition by the fabric-reset run, which now requires CA for a read still being cut, and `w_final` into
+  `axi_wlast` by a bench of the partition alone (`tb/atu_port_tb.sv`), since the top does not read WLAST. A
+  release counts only the top's bench, so there the partition's control set stands at 19 of 20.
 - `runs/signoff.csv` is not recorded yet, so the `record` check stays open at both levels.
 
 ## Required tools
