@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/settings/${level}_backend.tcl
+source flow/clock_branches.tcl
 read_db $build_dir/place/$top.odb
 source flow/timing.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -243,6 +244,90 @@ foreach net_name $clock_unbalanced_nets {
 repair_clock_nets
 detailed_placement
 
+# BRANCH BALANCING
+# The tree builder balances the branches behind clock gates against each other
+# and against the free branch only coarsely. Far registers first move to the
+# nearest leaf of their tree, then delay buffers ahead of each early branch
+# (its clock gate, or the leaf buffer of a free register) bring every branch's
+# mean arrival to the latest one's, within the tolerance.
+if {[llength $branch_balance_clocks] > 0} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set reach [expr {round($clock_sink_reach * [$block getDbUnitsPerMicron])}]
+  set sink_moves 0
+  dict for {tree nets} [leaf_nets_by_tree $block] {
+    foreach net $nets {
+      lassign [move_far_sinks $block $net $nets $reach] changed kept
+      if {[llength $changed] > 0} {
+        centre_leaf_buffer $net $kept ""
+        incr sink_moves [expr {[llength $changed] / 2}]
+      }
+    }
+  }
+  puts "branch balancing: $sink_moves far registers moved to a nearer leaf"
+  estimate_parasitics -placement
+
+  set branch_of [dict create]
+  proc branch_means {clock} {
+    global branch_of
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set sums [dict create]
+    dict for {pin corners} [dict get $latencies $clock] {
+      set name [get_full_name $pin]
+      if {![dict exists $branch_of $name]} {
+        dict set branch_of $name [branch_root [sta::sta_to_db_pin $pin]]
+      }
+      set time [expr {([dict exists $corners slow] ? [dict get $corners slow] : [lindex $corners 1]) * 1e12}]
+      dict update sums [dict get $branch_of $name] entry {
+        lassign [expr {[info exists entry] ? $entry : {0.0 0}}] sum count
+        set entry [list [expr {$sum + $time}] [expr {$count + 1}]]
+      }
+    }
+    return [dict map {root entry} $sums {expr {[lindex $entry 0] / [lindex $entry 1]}}]
+  }
+
+  foreach clock $branch_balance_clocks {
+    set each [dict create]
+    set added [dict create]
+    set means [branch_means $clock]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    for {set round 0} {$round < 8} {incr round} {
+      set gaps [dict map {root mean} $means {expr {$target - $mean}}]
+      puts [format "branch balancing %s round %d: %d branches, means %.1f to %.1f ps against %.1f, %d buffers" \
+        $clock $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
+        [tcl::mathfunc::max {*}[dict values $means]] $target [tcl::mathop::+ 0 {*}[dict values $added]]]
+      set moves [dict create]
+      dict for {root gap} $gaps {
+        set step [expr {[dict exists $each $root] ? [dict get $each $root] : 20.0}]
+        set have [expr {[dict exists $added $root] ? [dict get $added $root] : 0}]
+        if {$gap > $branch_balance_tolerance} {
+          dict set moves $root [expr {max(1, int(0.7 * $gap / $step))}]
+        } elseif {$gap < -$branch_balance_tolerance && $have > 0} {
+          dict set moves $root [expr {-min($have, max(1, int(0.7 * -$gap / $step)))}]
+        }
+      }
+      if {[dict size $moves] == 0} {
+        break
+      }
+      dict for {root count} $moves {
+        pin_delay {*}$root $count branch_delay $branch_delay_cell
+        dict incr added $root $count
+      }
+      estimate_parasitics -placement
+      set before $means
+      set means [branch_means $clock]
+      dict for {root count} $moves {
+        set step [expr {([dict get $means $root] - [dict get $before $root]) / $count}]
+        dict set each $root [expr {max(3.0, $step)}]
+      }
+    }
+    puts [format "branch balancing %s: means %.1f to %.1f ps, %d buffers" $clock \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+      [tcl::mathop::+ 0 {*}[dict values $added]]]
+  }
+  detailed_placement
+}
+
 # SCAN CLOCK BALANCING
 # In shift, sclk passes every test mux and then the functional clock's tree
 # behind it, so the registers of a short tree take sclk well ahead of those
@@ -282,48 +367,6 @@ proc sclk_means {test_muxes} {
     dict set means $mux [expr {$sum / $count * 1e12}]
   }
   return $means
-}
-
-# Buffers ahead of one input pin, one at a time, made in the database: the
-# resizer's insert_buffer crashes naming a buffer ahead of a single load. A
-# negative count takes off the buffers nearest the pin again.
-proc pin_delay {inst_name pin_name count prefix cell} {
-  global block
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} {
-    error "no cell $cell"
-  }
-  set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] x y
-  set pin [$inst findITerm $pin_name]
-  for {set i 0} {$i < $count} {incr i} {
-    set index 0
-    while {[$block findInst ${prefix}_$index] ne "NULL"} {
-      incr index
-    }
-    set name ${prefix}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [$pin getNet]
-    set delayed [odb::dbNet_create $block ${name}_net]
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $pin connect $delayed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  for {set i 0} {$i > $count} {incr i -1} {
-    set delayed [$pin getNet]
-    set buffer [[$delayed getFirstOutput] getInst]
-    if {![string match ${prefix}_* [$buffer getName]]} {
-      error "no $prefix buffer left ahead of $inst_name/$pin_name"
-    }
-    set net [[$buffer findITerm A] getNet]
-    $pin disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $delayed
-    $pin connect $net
-  }
 }
 
 proc sclk_delay {mux count} {

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/settings/${level}_backend.tcl
+source flow/clock_branches.tcl
 read_db $build_dir/route_detail/$top.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -45,100 +46,29 @@ foreach inst [$block getInsts] {
 # The slew bar is sign-off's at the typical corner, scaled to the slow corner
 # loaded here.
 set leaf_cell [lindex $clock_buffers end]
-set leaf_nets [dict create]
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^clkbuf_leaf_[0-9]+_(.*)$} [[$driver getInst] getName] -> tree]} {
-    dict lappend leaf_nets $tree $net
-  }
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc median {values} {
-  set sorted [lsort -integer $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
+set reach [expr {round($clock_sink_reach * [$block getDbUnitsPerMicron])}]
 set clock_touched {}
 set leaf_moves 0
-set sink_moves 0
-set reach [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
-dict for {tree nets} $leaf_nets {
+dict for {tree nets} [leaf_nets_by_tree $block] {
   foreach net $nets {
     set worst 0.0
-    set sinks {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne ""} {
+      if {[$iterm isInputSignal] && $pin ne ""} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
-      lappend sinks $iterm
     }
-    if {[llength $sinks] == 0 || $worst <= $eco_clock_slew} {
+    if {$worst <= $eco_clock_slew} {
       continue
     }
-
-    # Far registers to the nearest other leaf
-    set x_mid [median [lmap iterm $sinks {lindex [pin_centre $iterm] 0}]]
-    set y_mid [median [lmap iterm $sinks {lindex [pin_centre $iterm] 1}]]
-    set kept {}
-    foreach iterm $sinks {
-      lassign [pin_centre $iterm] x y
-      set distance [expr {abs($x - $x_mid) + abs($y - $y_mid)}]
-      if {$distance <= $reach || [[[$iterm getInst] getMaster] isBlock]} {
-        lappend kept $iterm
-        continue
-      }
-      set nearest ""
-      set nearest_distance $distance
-      foreach other $nets {
-        if {$other eq $net} {
-          continue
-        }
-        lassign [[[$other getFirstOutput] getInst] getLocation] x_other y_other
-        set other_distance [expr {abs($x - $x_other) + abs($y - $y_other)}]
-        if {$other_distance < $nearest_distance} {
-          set nearest $other
-          set nearest_distance $other_distance
-        }
-      }
-      if {$nearest eq ""} {
-        lappend kept $iterm
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $nearest
-      lappend clock_touched $net $nearest
-      incr sink_moves
-      puts [format "eco: clock sink %s from %s to %s, %.1f um from its leaf's middle" \
-        [[$iterm getInst] getName] [$net getName] [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-    }
-
-    # Buffer to the middle of what stays
-    set x_sum 0.0
-    set y_sum 0.0
-    foreach iterm $kept {
-      lassign [pin_centre $iterm] x y
-      set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
-    }
-    set buffer [[$net getFirstOutput] getInst]
-    $buffer setLocation [expr {round($x_sum / [llength $kept])}] [expr {round($y_sum / [llength $kept])}]
-    if {[[$buffer getMaster] getName] ne $leaf_cell} {
-      $buffer swapMaster [[ord::get_db] findMaster $leaf_cell]
-    }
+    lassign [move_far_sinks $block $net $nets $reach] changed kept
+    lappend clock_touched {*}$changed
+    centre_leaf_buffer $net $kept $leaf_cell
     incr leaf_moves
     puts [format "eco: clock leaf %s, %d loads, %.1f ps, buffer to the loads' middle" [$net getName] [llength $kept] $worst]
   }
 }
-puts "eco: $sink_moves clock sinks moved, $leaf_moves clock leaves moved"
+puts "eco: [expr {[llength $clock_touched] / 2}] clock sinks moved, $leaf_moves clock leaves moved"
 
 # REPAIRS
 # Slew and capacitance first, then setup at the slow corner and hold at both,

@@ -21,6 +21,10 @@ set spine_offset 3.0
 set spine_tolerance 10.0
 set spine_lead 0.0
 
+# Clocks whose gated and free branches are balanced after the tree (none here:
+# the partition's trees meet their skew as built)
+set branch_balance_clocks {}
+
 # TIMING REPAIR
 # Hold keeps 15 ps over the bar, for the extracted parasitics and for the
 # 4 to 6 ps that flat timing across the levels loses against the block alone.
@@ -39,7 +43,7 @@ set eco_slew_margin 10                   ;# percent under Liberty's limit, for t
 set eco_clock_slew 75.0
 # Registers further than this (um, Manhattan) from the middle of such a leaf's
 # loads move to the nearest leaf of the same tree. The tree clusters within 40 um.
-set eco_clock_reach 30.0
+set clock_sink_reach 30.0
 
 # ROUTING
 set routing_adjustment 0.25

@@ -26,6 +26,18 @@ set spine_tolerance 10.0
 # views, while the paths into the partitions kept at least 349 ps.
 set spine_lead 150.0
 
+# Branch balancing after the tree. The builder left the top's fclk branches
+# (249 clock gates and the free registers' leaves) with mean arrivals 185 ps
+# apart, and its leaves up to 168 um tall. In a trial on run top_route_02's
+# placement, moving registers more than 30 um from their leaf's middle and
+# delay buffers ahead of the early branches (1,118 of them) put the top's own
+# fclk registers within 52 ps of each other, against 145 ps as built, for
+# 72 ps more insertion at the latest register.
+set branch_balance_clocks {fclk}
+set clock_sink_reach 30.0
+set branch_balance_tolerance 10.0
+set branch_delay_cell BUFx2_ASAP7_75t_L
+
 # TIMING REPAIR
 # Hold keeps 10 ps over the bar, for the extracted parasitics and for the
 # 4 to 6 ps that flat timing across the levels loses against the block alone.
