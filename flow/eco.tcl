@@ -24,10 +24,9 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $build_dir/eco/electrical_before.rpt
 
-# INCREMENTAL ROUTE
+# INCREMENTAL GLOBAL ROUTE
 # The global route starts from the guides that the routed database keeps, so
-# that only the nets that the repairs touch are routed again and every other
-# wire stays as signed off.
+# that only the nets that the repairs touch get new guides.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
@@ -47,7 +46,7 @@ foreach inst [$block getInsts] {
 # loaded here.
 set leaf_cell [lindex $clock_buffers end]
 set reach [expr {round($clock_sink_reach * [$block getDbUnitsPerMicron])}]
-set clock_touched {}
+set sink_moves 0
 set leaf_moves 0
 dict for {tree nets} [leaf_nets_by_tree $block] {
   foreach net $nets {
@@ -62,13 +61,13 @@ dict for {tree nets} [leaf_nets_by_tree $block] {
       continue
     }
     lassign [move_far_sinks $block $net $nets $reach] changed kept
-    lappend clock_touched {*}$changed
+    incr sink_moves [expr {[llength $changed] / 2}]
     centre_leaf_buffer $net $kept $leaf_cell
     incr leaf_moves
     puts [format "eco: clock leaf %s, %d loads, %.1f ps, buffer to the loads' middle" [$net getName] [llength $kept] $worst]
   }
 }
-puts "eco: [expr {[llength $clock_touched] / 2}] clock sinks moved, $leaf_moves clock leaves moved"
+puts "eco: $sink_moves clock sinks moved, $leaf_moves clock leaves moved"
 
 # REPAIRS
 # Slew and capacitance first, then setup at the slow corner and hold at both,
@@ -98,47 +97,17 @@ foreach inst $kept {
 }
 check_placement
 
-# NETS THAT CHANGED
-# Every net on a new, resized or moved instance, and every net that lost an
-# instance.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net $clock_touched {
-  dict set touched [$net getName] $net
-}
-puts "eco: [dict size $touched] nets touched"
-
 puts "eco: after the repairs, on the extraction and the estimates of new nets"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ROUTE AGAIN
-# Only the touched nets lose their wires; the global route gives them new
-# guides beside the kept ones, and the detailed router routes them among the
-# wires that stay. (A trial that made the whole global route afresh and kept
-# the wires met 568,822 violations at 40% of the router's first pass, and
-# rerouting the whole level undid the repairs.)
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+# The touched nets get new guides beside the kept ones. The detailed router
+# then routes every net again on those guides, so untouched nets keep their
+# global topology. Keeping the routed wires instead left the router with
+# 566,718 violations at half of its first pass (run port_route_03, twice).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
