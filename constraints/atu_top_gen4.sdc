@@ -6,6 +6,16 @@ source [file join [file dirname [info script]] atu_top.sdc]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The partitions' timing views relate every pin to sclk as well as to its
+# functional clock, for the shift mode, and case analysis does not reach inside
+# a view. With test_mode at 0, sclk clocks no register of a partition, so the
+# views' sclk arcs are disabled in this mode. Flat timing reads the
+# partitions' netlists instead, where case analysis does the same.
+set partition_views [get_cells -quiet -filter "is_hierarchical == 0" u_port*]
+if {[llength $partition_views] > 0} {
+  set_disable_timing -from sclk $partition_views
+}
+
 source /opt/signoff/sdc.tcl
 
 # LINK INTERFACES (lclk4 of each port)

@@ -331,3 +331,22 @@ allowed when the case is accepted behaviour, and open while the case still stand
        registers unproved and was not kept.
      - run port_route_03 (sign-off ``rtl``)
      - open
+   * - X16
+     - The partitions' timing views relate every pin to sclk as well as to its functional clock, for the shift
+       mode, and case analysis does not reach inside a view. In gen5 and gen4 the top's sign-off therefore
+       timed fclk paths into the partitions' pins against sclk (setup -842.1 ps) and read 16,936 fclk and cclk
+       paths between the partitions and the top as crossings.
+     - medium
+     - The top's gen5 and gen4 constraints disable the views' sclk arcs, and the top's crossing list takes the
+       partitions' resets, rate selects and functional pins on the reason of the partition's own crossings
+       check.
+     - run top_route_02 (sign-off slack and crossings, second runs)
+     - fixed
+   * - X17
+     - The partition's LEF obstructions follow the extent of its routed wires, so a repair stage that routes
+       the partition again moves them (57.371 to 57.407 um), and the top, made with the earlier LEF, fails
+       sign-off's ``macros`` check.
+     - low
+     - None yet: the next pass of the top reads the LEF written after the repair stage.
+     - run top_route_02 (sign-off ``macros``)
+     - open

@@ -118,14 +118,14 @@ before routing. Area is cell area without macros.
      - 0 router violations; 0 judged DRC items
      - 6,925.5
    * - top_route_02
-     - e4e708a (RTL), 845090d to 07311b2 (flow)
-     - detailed route, stopped in its third pass at the session's end
-     - -212.5 (fclk, global route)
-     - -89,501.8
-     - -162.8
+     - e4e708a (RTL), 845090d to 07311b2 (flow to global route), 8c736d7 (detailed route, final)
+     - GDS, sign-off in part (clocks, routing, IR and DRC stopped before they ended)
+     - -208.7 (fclk, extracted, sign-off)
+     - -108,674.3 (flow report)
+     - -150.9 (flow report, fast corner)
      - 0
-     - not run
-     - not read
+     - 0 router violations; DRC not judged
+     - 9,325.6
 
 Records: port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

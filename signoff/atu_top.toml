@@ -54,9 +54,42 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 # CROSSINGS
+# A partition is seen here through its Liberty model, which relates every pin
+# to sclk as well as to its functional clock, for the shift mode. Case
+# analysis does not reach inside the model, so with test_mode at 0 the fclk
+# and cclk paths between the partitions and the top's registers read as
+# crossings from or to sclk.
+[[crossing]]
+scheme = "other"
+from = ["p*_lrst_n", "frst_n", "crst_n"]
+to = ["u_port*.lrst_n", "u_port*.frst_n", "u_port*.crst_n"]
+modes = ["gen5", "gen4"]
+reason = "each partition takes its three resets through two-flop reset synchronizers of its own, which the partition's crossings check judges"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_rate_sel"]
+to = ["u_port*.rate_sel"]
+modes = ["gen5", "gen4"]
+reason = "each partition brings rate_sel into its link clocks through the glitch-free mux's own synchronizing flops, which the partition's crossings check judges"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.axi_*", "u_port*.reg_rdata", "u_port*.reg_ack"]
+modes = ["gen5", "gen4"]
+reason = "fclk and cclk paths from a partition's output pins into the top's registers, which sclk does not clock while test_mode is 0; they are timed as fclk and cclk paths"
+
+[[crossing]]
+scheme = "other"
+from = ["u_noc0.*", "u_noc1.*", "u_reg_port.*"]
+to = ["u_port*.axi_*", "u_port*.reg_we", "u_port*.reg_wdata", "u_port*.reg_req", "u_port*.reg_addr"]
+modes = ["gen5", "gen4"]
+reason = "fclk and cclk paths from the top's registers into a partition's input pins, behind which sclk clocks no register while test_mode is 0; they are timed as fclk and cclk paths"
+
 [[crossing]]
 scheme = "reset"
 from = ["frst_n", "crst_n"]
+to = ["u_frst_sync.*", "u_crst_sync.*"]
 modes = ["gen5", "gen4"]
 reason = "the top's fabric and register resets enter only their own two-flop reset synchronizers"
 
@@ -65,6 +98,11 @@ reason = "the top's fabric and register resets enter only their own two-flop res
 what = "constant_output"
 names = ["noc0_awaddr[0]", "noc0_awaddr[1]", "noc0_awaddr[2]", "noc0_awaddr[3]", "noc0_awaddr[4]", "noc0_awaddr[5]", "noc0_araddr[0]", "noc0_araddr[1]", "noc0_araddr[2]", "noc0_araddr[3]", "noc0_araddr[4]", "noc0_araddr[5]", "noc0_awid[0]", "noc0_awid[1]", "noc0_awid[2]", "noc0_awid[3]", "noc0_awlen[2]", "noc0_awlen[3]", "noc0_awlen[4]", "noc0_awlen[5]", "noc0_awlen[6]", "noc0_awlen[7]", "noc1_awaddr[0]", "noc1_awaddr[1]", "noc1_awaddr[2]", "noc1_awaddr[3]", "noc1_awaddr[4]", "noc1_awaddr[5]", "noc1_araddr[0]", "noc1_araddr[1]", "noc1_araddr[2]", "noc1_araddr[3]", "noc1_araddr[4]", "noc1_araddr[5]", "noc1_awid[0]", "noc1_awid[1]", "noc1_awid[2]", "noc1_awid[3]", "noc1_awlen[2]", "noc1_awlen[3]", "noc1_awlen[4]", "noc1_awlen[5]", "noc1_awlen[6]", "noc1_awlen[7]"]
 reason = "NoC addresses are aligned to 64-byte lines, every write of a partition carries ID {p, 4'b0000}, and a partition's burst never crosses a 256-byte boundary, so a NoC write burst holds at most four lines"
+
+[[allow]]
+what = "unread_input"
+names = ["noc0_bid[0]", "noc0_bid[1]", "noc0_bid[2]", "noc0_bid[3]", "noc1_bid[0]", "noc1_bid[1]", "noc1_bid[2]", "noc1_bid[3]"]
+reason = "every NoC write carries ID {p, 4'b0000}, so a B response's low four ID bits are always zero and only the partition number is decoded"
 
 # SCAN
 [[inserted]]

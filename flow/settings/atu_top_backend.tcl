@@ -27,7 +27,7 @@ set spine_tolerance 10.0
 set spine_lead 150.0
 
 # Branch balancing after the tree. The builder left the top's fclk branches
-# (249 clock gates and the free registers' leaves) with mean arrivals 185 ps
+# (250 clock gates and the free registers' leaves) with mean arrivals 185 ps
 # apart, and its leaves up to 168 um tall. In a trial on run top_route_02's
 # placement, moving registers more than 30 um from their leaf's middle and
 # delay buffers ahead of the early branches (1,118 of them) put the top's own

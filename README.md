@@ -8,18 +8,18 @@ under the top, `atu_top`, which merges the partitions onto two 512-bit NoC ports
 buffers and serves the register port. The kit is ASAP7. The design runs in three modes on one layout: `gen5`
 (link clock 1,000 MHz), `gen4` (500 MHz) and `shift` (scan).
 
-![atu_port routed, run port_route_03](runs/atu_port_route.png)
+![atu_top routed, run top_route_02](runs/atu_top_route.png)
 
-The picture is the routed partition of run port_route_03 after its repair stage (the frozen RTL on a
-283.716 x 57.51 um strip; link pins on the west edge, the row of six register-file macros on the south edge
-at the link-to-fabric boundary, fabric logic east).
+The picture is the routed top of run top_route_02 (383.952 x 503.424 um): the eight partition strips of run
+port_route_03 on the west, with the link pins on the die's west edge, and the top's logic column with the
+write-combining RAMs on the east. The partition alone is in `runs/atu_port_route.png`.
 
 ## Status
 
 The design is **not signed off**. The partition at the frozen RTL (commit e4e708a) has been taken through
 scan, clock trees, routing, a repair stage and GDS, and `signoff run` has judged it in full (run
-port_route_03). The top's pass on that partition (run top_route_02) reached detailed routing, which was
-stopped in its third pass; its record and the table below give its figures up to there. Every miss stands in `signoff/pending` with its figure.
+port_route_03). The top on that partition (run top_route_02) has been routed without violations and streamed
+to GDS, and `signoff run` has judged most of it; its clock, routing, IR and DRC checks were stopped before they ended. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -36,11 +36,14 @@ stopped in its third pass; its record and the table below give its figures up to
 | Partition SLVT share | at most 28% | 0.6% | flow report, port_route_03 |
 | Rate switch on the routed partition | no mux output pulse under 450 ps, no TLP lost, duplicated or reordered | shortest mux output pulse 491 ps high, 509 ps low; 18 reads and 18 writes in order (cell delays of the slow-corner SDF; Icarus takes no wire delays) | own rate run, port_route_03 |
 | Partition four-state reset and scan flush | no control output unknown; every chain flushes | pass; 4 chains flush | own checks, port_route_03 |
-| Top setup and hold | no negative slack | global route, the flow's estimates: setup -212.5 ps (TNS -89,501.8 ps), hold -162.8 ps; the top repairs neither in this pass; its detailed route was stopped in its third pass, and its whole `signoff run` follows in the next session | top_route_02 |
-| Whole design, cells after routing | about 223,000 | 419,456 (8 x 46,344 + 48,704) | port_route_03, top_route_02 (global route) |
-| fclk through the hierarchy | skew 100 ps, insertion 600 ps | tree stage (estimates): the top's own registers 469 to 608 ps after the port, the partitions' pins 240 to 286 ps and their registers about 197 ps later on average: not met | top_route_02 |
-| Top routing, DRC, LVS, static IR (2.0%) | none; 2.0% | global route without overflow; detailed route stopped in its third pass (5,922 violations at 20% of it) | top_route_02 |
-| Flat timing across the hierarchy, own tree figures, top's reset simulation and scan flush | no negative slack; the tree figures above | not run yet: they need the top's routed netlist | scripts/flat_timing.tcl, scripts/clock_trees.tcl |
+| Top setup and hold, every mode, SS and FF, extracted | no negative slack | setup -208.7 ps (2,391 endpoints, slow corner); hold -388.7 ps and output setup -229.2 ps on the link ports, which sign-off times from the top's pin; the top repairs neither setup nor hold in this pass | `signoff run` atu_top, top_route_02, 8c736d7 and the constraint fix of this landing |
+| Whole design, cells after routing | about 223,000 | 419,464 (8 x 46,344 + 48,712) | port_route_03, top_route_02 |
+| Flat timing across the hierarchy | no negative slack | gen4: setup -208.7 ps (SS), hold -128.5 ps (SS) and -150.9 ps (FF); shift: setup passes, hold -71.4 ps (SS) and -100.6 ps (FF); gen5 stopped before it ended | scripts/flat_timing.tcl, top_route_02 |
+| lclk trees (every partition copy) | skew 80 ps, insertion 350 ps from the mux | 172.7 ps, 518.0 ps | scripts/clock_trees.tcl, top_route_02 |
+| fclk through the hierarchy | skew 100 ps, insertion 600 ps | 174.7 ps over 23,926 registers, 612.8 ps; port registers up to 101.4 ps from their clock's mean against 30 | scripts/clock_trees.tcl, top_route_02 |
+| Top routing, DRC, LVS, static IR (2.0%) | none; 2.0% | router 0 violations after 18 passes, LVS clean (metal and vias traced); routing, DRC and IR stopped before they ended | top_route_02 |
+| Top equivalence, gate-level bench, crossings | pass | 2,501 outputs and 14,682 registers proved against the synthesized netlist and the RTL; every run passes on both netlists; crossings pass | `signoff run` atu_top, top_route_02 |
+| Top's four-state reset simulation and scan flush | no control output unknown; every chain flushes | reset: Icarus was killed compiling the whole design's netlist; scan: 36 chains traced, flush stopped before it ended | own checks, top_route_02 |
 | Bench | every run passes, under 40 s together | 11 of 11 runs of the top's bench pass, 19.2 s of simulation together; the partition's own bench adds one run (0.1 s) | signoff bench at both levels, 502599a |
 | `read512_cycles` | at most 34 | 34 | bench run test=read512 |
 | `link_beats_pct` | at least 100 | 99 (open) | bench run test=workload |
@@ -55,28 +58,35 @@ repair stage on the routed partition, the top's M8 and M9 mesh and its bump feed
 views; our own checks, each shown failing on a bad input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
-- The top (run top_route_02) was stopped in its third detailed-routing pass by the end of the session; its final
-  stage, GDS, its whole `signoff run` and our own checks on it follow from its global-route database.
-- The top's fclk tree: the tree builder reaches the top's own registers up to 220 ps apart, which causes most
-  of the top's 10,993 hold endpoints (with 4,199 inputs of the write-combining RAMs, which want about 50 ps of
-  hold) and much of its setup miss. Setup and hold repair are off at the top in this pass, since neither
-  finished in half an hour on those endpoints. The spine to the partitions' fclk pins leaves them 46 ps apart
-  against 30.
-- The top's handshake logic behind the partitions' AXI outputs takes up to 640 ps where the Budgets allow about
-  460 (review finding X14); the partitions' lead on the spine makes up part of it.
-- The top's clock pins on the partitions' sclk and cclk pins see up to 365 ps of slew, since the tree builder
-  leaves those long nets with few buffers.
+- The top (run top_route_02) is routed and streamed to GDS, but setup and hold are repaired at neither of its
+  stages in this pass: setup -208.7 ps at the slow corner (2,391 endpoints) and hold -150.9 ps at the fast
+  corner in the flow's report and in flat timing. Its own fclk tree reaches its registers 475 to 613 ps after
+  the port, with the gated branches' means 101 ps apart; the tree stage now balances those branches (a trial
+  on this run's placement: 52 ps instead of 145, for 72 ps more insertion), which the next pass of the top uses.
+- fclk through the hierarchy: 174.7 ps of skew, partly by intent, since the spine leads the partitions'
+  registers by up to 150 ps to make up for the top's handshake logic behind the partitions' AXI outputs (up
+  to 640 ps where the Budgets allow about 460, review finding X14). The lclk trees inside each partition copy
+  read 172.7 ps of skew and 518.0 ps of insertion from the mux against 80 and 350.
+- The top's remaining sign-off checks (clocks, routing, IR, DRC and the rest) were stopped before they ended;
+  52 pins are over 320 ps of slew, and the top was made with the partition's LEF from before its repair stage
+  (obstructions 36 nm lower than in the current LEF).
 - Link ports at the top: the top's sign-off constraints time them from the clock at the top's pin, because
   sign-off's mean arrival counts only a level's own registers, while the budget counts from the partition's
-  link registers. The flow counts them from the partition's registers (the mean that its views write), and
-  flat timing across the levels is the check that stands in.
+  link registers (sign-off reads hold -388.7 ps there). The flow counts them from the partition's registers
+  (the mean that its views write), and flat timing across the levels is the check that stands in.
+- The partitions' timing views relate every pin to sclk as well, so the top's functional-mode constraints
+  disable those arcs and the top's crossing list takes the partition pins on the reason of the partition's own
+  crossings check (scheme `other`, not verified by sign-off).
+- The top's four-state reset simulation does not run (Icarus is killed compiling the whole design's netlist),
+  and its scan flush of 36 chains was stopped before it ended.
 - Partition (run port_route_03): setup -42.7 ps on 29 endpoints from `axi_wready`, output setup -20.4 ps on 3
   AXI W outputs, hold -7.6 ps at the fast corner on one endpoint, 2 pins at 323.5 ps of slew against 320, and 8
-  clock pins over 60 ps. The repair stage routes the whole level again, so its repairs do not hold on the new
-  wires; a stage that reroutes only what it touches is the next step.
+  clock pins over 60 ps. Its repair stage routed the whole level again from a fresh global route, so the
+  repairs did not hold; the stage now keeps the global route of untouched nets and routes every net again on
+  it, and moves far registers to a nearer leaf, but has not yet run through the router.
 - Partition `rtl` check: Yosys's FSM pass recodes the link crossing-reset state machine into unnamed registers,
   so one register cannot be paired (review finding X15).
-- The whole design is 419,456 cells against the requirements' 223,000, and the top's own logic is over its
+- The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
   a new maximum.
@@ -118,7 +128,8 @@ runs `signoff run --early` on the placed partition and on the top's synthesized 
 
 `make port` and `make top` run the flow stage by stage into `build/` (one checkpoint a stage; a stage reruns
 when the content of its inputs changes): synthesis, floorplan, power grid, scan flops, placement with scan
-stitching, clock trees, global route, detailed route, final (fill, extraction, SDF, GDS) and the hand-off views
+stitching, clock trees (with branch balancing at the top), global route, detailed route, a repair stage on the
+routed partition, final (fill, extraction, SDF, GDS) and the hand-off views
 (LEF and one Liberty file a corner). `make all` runs both levels. `NUM_THREADS` (default 8) is pinned because
 the tools repeat exactly only at a fixed count. `make signoff` rebuilds every level to GDS and runs `signoff`
 and our own checks (`make own-checks`: utilization and channels, SLVT share, tree skew and insertion, flat
@@ -132,7 +143,7 @@ into `signoff/atu_top.power.toml`. `make model` runs the Murphi models.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the SRAM macros with the LEF pin names |
-| `tb/` | the top-level testbench and the reference model |
+| `tb/` | the top-level testbench, a bench of the partition alone and the reference model |
 | `model/` | Murphi models of the ordering protocol and the read pipeline |
 | `doc/` | specification, interface and review table |
 | `constraints/` | SDC by level and mode |
