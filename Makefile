@@ -291,9 +291,9 @@ own_sta = MODE=$(1) CORNER=$(2) NUM_THREADS=$(OWN_THREADS) REPORT_DIR=$(OWN)/$(3
 	TOP_NETLIST=$(TOP_FINAL).v PORT_NETLIST=$(PORT_FINAL).v TOP_SPEF=$(TOP_FINAL).spef PORT_SPEF=$(PORT_FINAL).spef \
 	sta -no_init -no_splash -exit scripts/$(3).tcl
 
-.PHONY: own-start own-channels own-slvt $(OWN_TREES) $(OWN_FLAT) $(OWN_GATE)
+.PHONY: own-start own-channels own-slvt own-ir own-ir-lump $(OWN_TREES) $(OWN_FLAT) $(OWN_GATE)
 
-own-checks: own-channels own-slvt $(OWN_TREES) $(OWN_FLAT) $(OWN_GATE)
+own-checks: own-channels own-slvt own-ir $(OWN_TREES) $(OWN_FLAT) $(OWN_GATE)
 	@if [ -s $(OWN)/failed.txt ]; then echo "own checks that missed or could not run:"; cat $(OWN)/failed.txt; exit 1; fi
 	@echo "own checks passed"
 
@@ -305,6 +305,19 @@ own-channels: own-start
 
 own-slvt: own-start
 	$(call own_check,slvt,PORT_DB=$(PORT_FINAL).odb TOP_DB=$(TOP_FINAL).odb $(OPENROAD) -no_init -no_splash -exit scripts/check_slvt.tcl)
+
+# IR drop of the top with each partition's current spread over its supply
+# pins; reads both levels' sign-off power. own-ir-lump is its bad input: the
+# whole current of each copy on one point, which must miss.
+own_ir = TOP_POWER=$(BUILD)/signoff/atu_top/power/instances.tsv PORT_POWER=$(BUILD)/signoff/atu_port/power/instances.tsv \
+	PORT_REPORT=$(BUILD)/signoff/atu_port/report.json NUM_THREADS=$(OWN_THREADS) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS) scripts/ir_hier.tcl
+
+own-ir: own-start
+	$(call own_check,ir,REPORT_DIR=$(OWN)/ir $(own_ir))
+
+own-ir-lump: own-start
+	$(call own_check,ir-lump,sh -c 'LUMP=1 REPORT_DIR=$(OWN)/ir_lump $(own_ir); test $$? -eq 2')
 
 $(OWN_TREES): own-trees-%: own-start
 	$(call own_check,trees-$*,$(call own_sta,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),clock_trees))

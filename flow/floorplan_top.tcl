@@ -88,7 +88,8 @@ foreach name $macros {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set north [expr {[$box yMax] + [ord::microns_to_dbu $macro_halo_north]}]
-  set keepout [list [expr {[$box xMin] - [ord::microns_to_dbu $pin_channel]}] [$box yMin] [$box xMax] $north]
+  set south [expr {[$box yMin] - [ord::microns_to_dbu $macro_halo_south]}]
+  set keepout [list [expr {[$box xMin] - [ord::microns_to_dbu $pin_channel]}] $south [$box xMax] $north]
   odb::dbBlockage_create $block {*}$keepout
   lappend keepouts $keepout
   incr index

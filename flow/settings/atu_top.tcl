@@ -25,6 +25,11 @@ set target_utilization 53
 set macro_order {fakeram7_64x256}
 set pin_channel 10.8                    ;# placement-blocked, west of each macro, at most 12
 set macro_halo_north 1.08
+# The memory grid's halo cuts the core's M5 straps 0.8 um below each macro, so
+# the rows there had rails that no strap reached: cells in them drew their
+# current along 15 um of M1 and M2 rail, and read 25 mV of drop (own IR check
+# on run top_route_02). Those rows stay empty.
+set macro_halo_south 1.08
 set max_channel 12.0
 
 # Pins. Each port's link pins sit level with the same pin of its strip; the rest
@@ -54,14 +59,24 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7}
 set m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.7}
 set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0}
 set v6_cut_pitch 0.078
-set m8_strap {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5}
-set m9_strap {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5}
+# M8 and M9 carry only the supply. A strap may be 2 um wide at most, and one of
+# 1 um or more keeps 1 um from its neighbour, so each rail has a 1.4 um strap
+# every 5 um: 2.8 um of metal in 10 um, against 1.6 um before, when the mesh
+# gave about half the drop at the partitions' pins (own IR check, run
+# top_route_02).
+set m8_strap {-width 1.4 -spacing 1.1 -pitch 5.0 -offset 1.25}
+set m9_strap {-width 1.4 -spacing 1.1 -pitch 5.0 -offset 1.25}
 set v7_cut_pitch 0.1
 set v8_cut_pitch 0.114
 
-# Bumps of each rail 50 um apart, on pads of 16 um
+# Bumps of each rail 50 um apart, on pads of 16 um. A rail whose nearest row
+# or column of bumps lies more than 0.75 of a pitch from a die edge gets an
+# extra row or column along that edge: without one, the south strip's macros
+# were 44 um from the nearest ground bump and read 28.8 mV of ground bounce
+# (own IR check, run top_route_02).
 set bump_pitch 50.0
 set bump_pad 16.0
+set bump_edge_reach 0.75
 
 # SCAN
 set scan_exclude {}
