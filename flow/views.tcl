@@ -43,12 +43,12 @@ write_timing_model -library_name ${top}_$view -cell_name $top $build_dir/views/$
 # The link ports' budgets count from the mean clock arrival at the link
 # registers, which a view hides inside its arcs. The partition writes that
 # mean for each link clock and corner, so that the level above can count the
-# same budgets from the same point in its own flow, and the mean fclk arrival,
-# to which the top balances its own fclk registers.
+# same budgets from the same point in its own flow, and the mean fclk and sclk
+# arrivals, to which the top balances its spines to the partitions' pins.
 if {$level eq "atu_port"} {
   set out [open $build_dir/views/${top}_latency_$view.tcl w]
   puts $out "# Written by flow/views.tcl: mean clock arrival (ps) at the registers of each clock, $view corner"
-  foreach clock {lclk5 lclk4 fclk} {
+  foreach clock {lclk5 lclk4 fclk sclk} {
     set mean [mean_clock_arrival $clock]
     if {$mean <= 0.0} {
       error "no mean clock arrival for $clock"
