@@ -78,8 +78,10 @@ Variant F models the last two only roughly (the mesh by a lower resistance, not 
 old layout; none of this is measured on a routed top yet. The first placement with these changes made 80
 supply and 88 ground bumps with 1,920 and 2,728 feed points.
 
-Not done
---------
+The bad input
+-------------
 
-The check's bad input (``make own-ir-lump``, each copy's current on one crossing) has not been run yet; it
-can only show a failure once a layout passes.
+``LUMP=1`` puts each copy's whole current on the one crossing nearest its middle. On the same layout the
+check misses as it must: 56.96% (VDD) and 56.55% (VSS) on the top's grid, 398.7 mV at the partitions' pins.
+The figures in the tables above are from the committed script (commit 174aca6) on the same inputs: 3.56% and
+4.12%, 13.9 and 28.8 mV at the partitions' pins.

@@ -193,3 +193,12 @@ stage. The partition's repair stage was tried again on that run's routed databas
 met 566,718 violations at half of the router's first pass, and the version that routes every net again on the
 kept guides (commit 3733110) was stopped twice for memory, the second time in its router's second pass (8,407
 violations after the first), when the partition's next pass (run port_route_04) needed the memory.
+
+DRC, run later
+--------------
+
+``signoff run --only drc`` on this run's GDS (commit 174aca6's configuration, two cores, 2 h 21 min): 0 judged
+violations in the 398 of the die's 1,989 windows that the deck drew; 246,973 markers lie in the 18 rules that
+stock blocks break too and are not judged (most: V7.M8.AUX.2, V5.M6.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2). The
+write-combining RAMs have no layout and stand as their LEF pins. The GDS holds every wire, via, pin and cell
+of the database.
