@@ -9,7 +9,7 @@ export NUM_THREADS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-report port-cts port-views \
-	port-route-global port-route-detail port-eco port-final port-final-report \
+	port-route-global port-route-detail port-eco port-touchup port-final port-final-report \
 	top top-synth top-floorplan top-pdn top-scan top-place top-report \
 	top-cts top-route-global top-route-detail top-final top-final-report top-views \
 	check check-floorplan early test docs model clean power-sources signoff own-checks handoff
@@ -47,6 +47,7 @@ port_cts_key := $(call key,$(port_place_key) $(BACKEND_CORNERS),flow/cts.tcl $(p
 port_route_global_key := $(call key,$(port_cts_key),flow/route_global.tcl $(port_backend))
 port_route_detail_key := $(call key,$(port_route_global_key),flow/route_detail.tcl $(port_backend))
 port_eco_key := $(call key,$(port_route_detail_key),flow/eco.tcl $(port_backend))
+port_touchup_key := $(call key,$(port_eco_key),flow/touchup_extract.tcl flow/touchup.tcl flow/settings/atu_port_touchup.tcl $(port_backend))
 port_final_key := $(call key,$(port_eco_key),flow/final.tcl flow/gds.sh $(port_backend))
 port_final_report_key := $(call key,$(port_final_key),flow/report.tcl $(port_backend))
 port_views_key := $(call key,$(port_final_key),flow/views.tcl $(port_common))
@@ -140,6 +141,15 @@ port-route-detail: port-route-global
 port-eco: port-route-detail
 	$(call run_stage,atu_port,eco,$(port_eco_key),$(BUILD)/atu_port/eco/atu_port.odb,\
 	  $(call backend_stage,atu_port,$(PORT_SDC),flow/eco.tcl))
+
+# The last violations, by ECO on the routed database: only touched nets are
+# routed again. Not yet in the chain to the final stage: its router stopped
+# twice (runs/port_route_05.rst), and the final stage still reads the repair
+# stage's database.
+port-touchup: port-eco
+	$(call run_stage,atu_port,touchup,$(port_touchup_key),$(BUILD)/atu_port/touchup/atu_port.odb,\
+	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/touchup_extract.tcl) && \
+	    $(call backend_stage,atu_port,$(PORT_SDC),flow/touchup.tcl) ))
 
 port-final: port-eco
 	$(call run_stage,atu_port,final,$(port_final_key),$(BUILD)/atu_port/final/atu_port.gds,\

@@ -153,6 +153,15 @@ before routing. Area is cell area without macros.
      - not run
      - not run
      - not read
+   * - port_route_05
+     - e4e708a (RTL), 465770a (flow); views 13304cd
+     - GDS, whole sign-off with its record; touch-up stage not through
+     - -1.2 (AXI input path, sign-off); +2.6 (fclk, flow report)
+     - -1.2 (sign-off)
+     - +10.7 (fast corner, sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC items
+     - 6,852.6
 
-Records: top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

@@ -1,0 +1,191 @@
+# TOUCH-UP: THE LAST VIOLATIONS, BY ECO ON THE ROUTED DATABASE
+# The repair stage routes every net again, and the new wires moved the slack:
+# run port_route_05 read +10.3 ps of setup after its repairs, +2.6 ps on the
+# final extraction and -1.2 ps at sign-off (one AXI input path), and nine
+# register clock pins went over sign-off's 60 ps of slew at the typical
+# corner. This stage works on the repair stage's routed database with its own
+# extraction, mends what is left within the margins below, and routes again
+# only the nets whose pins moved or changed; every other wire stays.
+source flow/open.tcl
+source flow/settings/${level}_backend.tcl
+source flow/settings/${level}_touchup.tcl
+source flow/clock_branches.tcl
+read_db $build_dir/eco/$top.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+file mkdir $build_dir/touchup
+
+# The extraction comes from a session of its own (flow/touchup_extract.tcl):
+# extract_parasitics drops the router's patches from the database, and with
+# them gone the router found 940,838 violations on the kept wires.
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build_dir/touchup/routed.spef
+}
+puts "touchup: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+
+# CLOCK LEAVES over the touch-up's slew bar (slow corner) get their buffer at
+# the middle of their loads, as the strongest clock buffer
+set leaf_cell [lindex $clock_buffers end]
+set leaf_moves 0
+dict for {tree nets} [leaf_nets_by_tree $block] {
+  foreach net $nets {
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isInputSignal] && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend loads $iterm
+      }
+    }
+    if {$worst <= $touchup_clock_slew || [llength $loads] == 0} {
+      continue
+    }
+    centre_leaf_buffer $net $loads $leaf_cell
+    incr leaf_moves
+    puts [format "touchup: clock leaf %s, %d loads, %.1f ps" [$net getName] [llength $loads] $worst]
+  }
+}
+puts "touchup: $leaf_moves clock leaves mended"
+
+# SETUP AND HOLD within the touch-up's margins; slews and capacitance as before
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $touchup_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new, resized and moved cells are legalized
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before [$inst getName]] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets with a pin on a new, resized or moved cell lose their wires and get
+# new guides; the router then routes them and keeps the rest.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set same 0
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+  }
+  if {!$same} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# A cell that moves or grows can take the access to its neighbours' pins, and
+# the router then stops (DRT-1231). Nets of cells within 1 um of a changed one
+# are routed again too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed_boxes [$inst getBBox]
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed_boxes [$inst getBBox]
+  }
+}
+set near [expr {[$block getDbUnitsPerMicron]}]
+set neighbours 0
+foreach box $changed_boxes {
+  set x0 [expr {[$box xMin] - $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "touchup: [llength $changed_boxes] cells changed, $neighbours nets of their neighbours"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "touchup: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build_dir/touchup/congestion.rpt
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that was not touched (run port_route_05). That net loses its wires
+# too, and the router starts again, up to four times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/touchup/drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The pin's name is in the router's message in this stage's log
+  flush stdout
+  set pin_name ""
+  if {[file readable $build_dir/touchup/touchup.log]} {
+    set in [open $build_dir/touchup/touchup.log]
+    foreach line [split [read $in] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $in
+  }
+  if {$attempt >= 4 || $pin_name eq ""} {
+    error "touchup: detailed route failed: $message"
+  }
+  # The router names the pin as the database does, brackets escaped
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "touchup: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "touchup: router attempt $attempt stopped at $pin_name; net [$net getName] routed again"
+}
+write_db $build_dir/touchup/$top.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/touchup/after.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build_dir/touchup/after.spef
+}
+puts "touchup: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+source flow/clock_slew.tcl
+report_clock_slew $build_dir/touchup/clock_slew.rpt

@@ -12,13 +12,14 @@ buffers and serves the register port. The kit is ASAP7. The design runs in three
 
 The picture is the routed top of run top_route_02 (383.952 x 503.424 um): the eight partition strips of run
 port_route_03 on the west, with the link pins on the die's west edge, and the top's logic column with the
-write-combining RAMs on the east. The partition of run port_route_04 alone is in `runs/atu_port_route_04.png`.
+write-combining RAMs on the east. The partition of run port_route_05 alone is in `runs/atu_port_route_05.png`.
 
 ## Status
 
 The design is **not signed off**. The partition (RTL frozen at commit e4e708a and unchanged since) has been
 taken through scan, clock trees, routing, a repair stage and GDS, and `signoff run` has judged it in full
-(run port_route_04): it misses only one AXI output by 1.3 ps, 21 clock pins' slew and the record row. The top
+with its record (run port_route_05): it misses only one AXI input path by 1.2 ps and 9 clock pins' slew, which
+a touch-up stage on the routed database is written to mend and has not yet run through. The top
 (RTL frozen at e4e708a, with one change since for review finding X14 at commit 394b65c) was routed without
 violations and streamed to GDS on the earlier partition (run top_route_02), and `signoff run` has judged it
 but for DRC and the four checks that rest on a timing audit which timed out; its timing is not repaired yet.
@@ -26,23 +27,23 @@ Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition cells (synthesis) | nearest 26,000 with `WINDOWS` in 4 to 16 | 34,955 at `WINDOWS` = 4 | port_route_04, e4e708a (frozen RTL) |
+| Partition cells (synthesis) | nearest 26,000 with `WINDOWS` in 4 to 16 | 34,949 at `WINDOWS` = 4 | port_route_05, e4e708a (frozen RTL) |
 | Top's own cells (synthesis) | 15,000 estimated, 30,000 in the limits | 35,671 (14,682 flops) | top_route_02, e4e708a |
 | Macros | 6 per partition, 8 in the top, 56 | 6 and 8, 56 | port_route_04, top_route_02 |
 | Header to crossing | at most 8 link cycles | 7 | doc/specification.rst, Budgets |
-| Partition setup and hold, every mode, SS and FF, extracted | no negative slack | output setup -1.3 ps (1 of 421 AXI outputs, slow corner); setup between registers and hold pass (hold +9.6 ps at the fast corner) | `signoff run` atu_port, port_route_04, 5e52212 |
-| Partition clock pin slew at the typical corner | at most 60 ps | 77.1 ps worst, 21 of 8,892 pins over | same run |
-| Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,153 markers in 14 rules that stock blocks break too), LVS clean | same run |
-| Partition static IR | 1.0% | 0.59% (4.1 mV) | same run |
-| Partition utilization | 53% | 53.6% of the 15,888 um2 core | flow report, port_route_04 |
-| Partition power (workload, typical corner) | measured | 63.0 mW, of which 45.3 mW macros (estimates) | `signoff run` atu_port, port_route_04 |
-| Partition SLVT share | at most 28% | 0.5% | flow report, port_route_04 |
-| Rate switch on the routed partition | no mux output pulse under 450 ps, no TLP lost, duplicated or reordered | shortest mux output pulse 494 ps high, 506 ps low; 18 reads and 18 writes in order (cell delays of the slow-corner SDF; Icarus takes no wire delays) | own rate run, port_route_04 |
-| Partition four-state reset and scan flush | no control output unknown; every chain flushes | pass; 4 chains flush | own checks, port_route_04 |
+| Partition setup and hold, every mode, SS and FF, extracted | no negative slack | setup -1.2 ps on 1 of 18,320 endpoints (an AXI input path, slow corner); hold passes (+10.7 ps at the fast corner) | `signoff run` atu_port, port_route_05, 13304cd |
+| Partition clock pin slew at the typical corner | at most 60 ps | 64.8 ps worst, 9 of 8,892 pins over, all on one leaf | same run |
+| Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,337 markers in 14 rules that stock blocks break too), LVS clean | same run |
+| Partition static IR | 1.0% | 0.59% | same run |
+| Partition utilization | 53% | 53.4% of the 15,888 um2 core | flow report, port_route_05 |
+| Partition power (workload, typical corner) | measured | 63.0 mW (macros are estimates) | `signoff run` atu_port, port_route_05 |
+| Partition SLVT share | at most 28% | 0.7% | flow report, port_route_05 |
+| Rate switch on the routed partition | no mux output pulse under 450 ps, no TLP lost, duplicated or reordered | shortest mux output pulse 519 ps high, 481 ps low; 18 reads and 18 writes in order (cell delays of the slow-corner SDF; Icarus takes no wire delays) | own rate run, port_route_05 |
+| Partition four-state reset and scan flush | no control output unknown; every chain flushes | pass; 4 chains flush | own checks, port_route_05 |
 | Top setup and hold, every mode, SS and FF, extracted | no negative slack | setup -208.7 ps (2,391 endpoints, slow corner); hold -388.7 ps and output setup -229.2 ps on the link ports, which sign-off times from the top's pin; the top repairs neither setup nor hold in this pass | `signoff run` atu_top, top_route_02, 939c978 |
 | Whole design, cells after routing | about 223,000 | 419,464 (8 x 46,344 + 48,712) | port_route_03, top_route_02 |
 | Flat timing across the hierarchy | no negative slack | gen5 and gen4 alike: setup -208.7 ps (SS), hold -128.5 ps (SS) and -150.9 ps (FF); shift: setup passes, hold -71.4 ps (SS) and -100.6 ps (FF) | scripts/flat_timing.tcl, top_route_02 |
-| lclk trees (every partition copy) | skew 80 ps, insertion 350 ps from the mux | 172.7 ps, 518.0 ps on the partition of port_route_03; the partition of port_route_04 alone: 33.3 ps, 429.5 ps (flow's extraction, not yet through the top) | scripts/clock_trees.tcl, top_route_02; port_route_04.rst |
+| lclk trees (every partition copy) | skew 80 ps, insertion 350 ps from the mux | 172.7 ps, 518.0 ps on the partition of port_route_03; the partition alone: 33.3 ps, 429.5 ps (port_route_04) and 87.9 ps, 365.4 ps (port_route_05), flow's extraction, not yet through the top | scripts/clock_trees.tcl, top_route_02; port_route_04.rst, port_route_05.rst |
 | fclk through the hierarchy | skew 100 ps, insertion 600 ps | 174.7 ps over 23,926 registers, 612.8 ps; port registers up to 101.4 ps from their clock's mean against 30 | scripts/clock_trees.tcl, top_route_02 |
 | Top routing, DRC, LVS, static IR (2.0%) | none; 2.0% | routing passes (router 0 violations after 18 passes), LVS clean (metal and vias traced), DRC 0 judged violations (398 of 1,989 windows drawn); IR 7.76% on VDD with each partition's whole current at one node; 3.56% (VDD) and 4.12% (VSS) with it spread over the partitions' pins | `signoff run` atu_top and own IR check, top_route_02 |
 | Top equivalence, gate-level bench, crossings | pass | 2,501 outputs and 14,682 registers proved against the synthesized netlist and the RTL; every run passes on both netlists; crossings pass | `signoff run` atu_top, top_route_02 |
@@ -68,13 +69,15 @@ Open, with the reason in `signoff/pending` and in the run records:
   partitions' spine leads by 50 ps instead of 150, and setup and hold repair are on. Trials on the earlier
   partition's views (run top_place_03) took tree-stage setup from -176.9 to -67.2 ps before repair and to
   -1.2 ps after it. The top's next pass, on the partition of run port_route_04 (run top_route_03), ended its
-  tree stage with setup +5.3 ps and hold -72.1 ps after 5,294 hold buffers (80 minutes of hold repair), and
-  its global route was running when this landed.
+  tree stage with setup +5.3 ps and hold -72.1 ps after 5,294 hold buffers (80 minutes of hold repair); its
+  global route ended with that session. Three trials of the tree stage since (run top_place_04) show that the
+  top's hold misses come from the 5% early and late derates on the long clock paths that the partitions' and
+  the top's registers do not share, not from the registers' own arrivals.
 - fclk through the hierarchy (run top_route_02): 174.7 ps of skew and 612.8 ps of insertion, with port
-  registers up to 101.4 ps from their clock's mean. The lclk trees of the partition of run port_route_04 read
-  33.3 ps of skew and 429.5 ps of insertion from the mux alone; the insertion still misses 350 ps, because the
-  link clock's test mux ends the tree stage in the core's middle, 137 um from the merge gate, and that wire
-  costs about 170 ps.
+  registers up to 101.4 ps from their clock's mean. With the link clock's mux moved to its tree's root, the
+  lclk trees of the partition of run port_route_05 read 87.9 ps of skew and 365.4 ps of insertion from the mux
+  alone (run port_route_04: 33.3 and 429.5 ps): both miss (80 and 350 ps), the skew because the branch
+  balancing left the gated branches' means 58 ps apart.
 - The top's static IR drop reads 7.76% on VDD against 2%. Sign-off puts each partition's whole current (its
   63 mW) on one node joined to the middle of every supply pin of the copy. The own check that spreads each
   copy's current over its pins (`make own-ir`) misses too on run top_route_02: 3.56% (VDD) and 4.12% (VSS)
@@ -93,8 +96,10 @@ Open, with the reason in `signoff/pending` and in the run records:
   crossings check (scheme `other`, not verified by sign-off).
 - The top's scan flush: 34 of its 36 chains flush, and two of the top's own four give the marker one shift
   early, where the top's shift hold is not yet repaired (its four-state reset simulation passes).
-- Partition (run port_route_04): output setup -1.3 ps on one AXI W output, 21 clock pins over 60 ps of slew
-  at the typical corner (worst 77.1 ps), and utilization 53.6% against 53%.
+- Partition (run port_route_05): setup -1.2 ps on one AXI input path, 9 clock pins over 60 ps of slew at the
+  typical corner (worst 64.8 ps, one leaf), and utilization 53.4% against 53%. The touch-up stage that mends
+  the first two on the routed database (`make port-touchup`, `flow/touchup.tcl`) stopped twice in the router
+  (runs/port_route_05.rst), and is not yet in the chain to GDS.
 - The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
