@@ -1,11 +1,8 @@
 source flow/open.tcl
 source flow/settings/${level}_backend.tcl
 source flow/clock_branches.tcl
-read_db $build_dir/route_detail/$top.odb
-set ::clock_tree_built 1
-source flow/timing.tcl
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/eco_procs.tcl
+open_routed route_detail
 file mkdir $build_dir/eco
 
 # ROUTED PARASITICS
@@ -13,14 +10,7 @@ file mkdir $build_dir/eco
 # read once for each corner. Nets that the repairs make or change have no
 # parasitics until they are routed again (placement estimates on top of the
 # extraction stop repair_design with EST-0104).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/routed.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build_dir/eco/routed.spef
-}
-puts "eco: before the repairs"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+extract_and_report $build_dir/eco/routed.spef "eco: before the repairs"
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $build_dir/eco/electrical_before.rpt
 
@@ -32,10 +22,7 @@ global_route -start_incremental
 
 # Instances as routed, to find what the repairs touch
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [instances_as_placed $block]
 
 # CLOCK LEAVES
 # A leaf of the tree whose register pins see a slow edge is mended in two
@@ -81,21 +68,7 @@ if {$repair_setup} {
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin
 }
-set kept {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $before [$inst getName]] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $block $before
 
 puts "eco: after the repairs, on the extraction and the estimates of new nets"
 report_worst_slack -max -digits 1

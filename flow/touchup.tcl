@@ -10,11 +10,8 @@ source flow/open.tcl
 source flow/settings/${level}_backend.tcl
 source flow/settings/${level}_touchup.tcl
 source flow/clock_branches.tcl
-read_db $build_dir/eco/$top.odb
-set ::clock_tree_built 1
-source flow/timing.tcl
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source flow/eco_procs.tcl
+open_routed eco
 file mkdir $build_dir/touchup
 
 # The extraction comes from a session of its own (flow/touchup_extract.tcl):
@@ -28,10 +25,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [instances_as_placed $block]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
@@ -66,21 +60,7 @@ repair_timing -setup -setup_margin $touchup_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new, resized and moved cells are legalized
-set kept {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $before [$inst getName]] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_changed $block $before
 
 # Nets with a pin on a new, resized or moved cell lose their wires and get
 # new guides; the router then routes them and keeps the rest.
@@ -179,13 +159,6 @@ for {set attempt 1} {1} {incr attempt} {
 }
 write_db $build_dir/touchup/$top.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/touchup/after.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build_dir/touchup/after.spef
-}
-puts "touchup: after"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+extract_and_report $build_dir/touchup/after.spef "touchup: after"
 source flow/clock_slew.tcl
 report_clock_slew $build_dir/touchup/clock_slew.rpt

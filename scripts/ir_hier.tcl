@@ -212,6 +212,19 @@ proc macro_points {block net_name box} {
   return $points
 }
 
+# The crossing nearest a point (Manhattan)
+proc nearest_crossing {points x y} {
+  set best ""
+  foreach q $points {
+    set d [expr {abs([lindex $q 0] - $x) + abs([lindex $q 1] - $y)}]
+    if {$best eq "" || $d < $best_d} {
+      set best $q
+      set best_d $d
+    }
+  }
+  return $best
+}
+
 # Each crossing's share of the partition's power
 proc crossing_shares {block net_name points power_file limits_file lump} {
   set power [read_power $power_file $limits_file]
@@ -258,15 +271,7 @@ proc crossing_shares {block net_name points power_file limits_file lump} {
       set p [list [{*}$nearest $xs $cx] [{*}$nearest $ys $cy]]
       if {![dict exists $index $p]} {
         # no crossing there: the nearest crossing by distance
-        set best ""
-        foreach q $points {
-          set d [expr {abs([lindex $q 0] - $cx) + abs([lindex $q 1] - $cy)}]
-          if {$best eq "" || $d < $best_d} {
-            set best $q
-            set best_d $d
-          }
-        }
-        set p $best
+        set p [nearest_crossing $points $cx $cy]
       }
       set inside [list $p]
     }
@@ -286,15 +291,7 @@ proc crossing_shares {block net_name points power_file limits_file lump} {
     set die [$block getDieArea]
     set cx [expr {([$die xMin] + [$die xMax]) / 2}]
     set cy [expr {([$die yMin] + [$die yMax]) / 2}]
-    set best ""
-    foreach q $points {
-      set d [expr {abs([lindex $q 0] - $cx) + abs([lindex $q 1] - $cy)}]
-      if {$best eq "" || $d < $best_d} {
-        set best $q
-        set best_d $d
-      }
-    }
-    set index [dict create $best $matched]
+    set index [dict create [nearest_crossing $points $cx $cy] $matched]
   }
   return [list $index $matched]
 }
