@@ -113,8 +113,15 @@ their neighbours within 1 um are routed again (5,041 nets). Three attempts, none
    pass with DRT-1231 at ``u_split.cut_block[45]_reg/SI``; the retry did not find the instance, since it
    stripped the escapes of the router's name. Fixed, not run again.
 
-A copy of the stage that routes every net again on the kept guides, as the repair stage does, was started
-beside the third attempt, in a build folder of its own.
+A copy of the stage that routes every net again on the kept guides, as the repair stage does, ran beside
+the third attempt in a build folder of its own (six threads, 67 minutes; router 15,351, 1,843, 1,431 and at
+last 0 violations). Its flow report read setup +11.5 ps and hold +12.9 ps; the final stage and
+``signoff run --only slack,clocks`` on it (``-D build=`` that folder) read setup +9.0 ps and hold +12.6 ps in
+every mode and corner, so the setup miss is mended. The clock leaf got worse: 9 pins over 60 ps at the typical
+corner, worst 74.5 ps on ``u_rob.u_landed_fifo.store[3][2]_reg`` (97.4 ps at the slow corner), since the
+leaf's buffer, moved to the middle of its 22 loads, now takes a longer wire from the level above. The leaf
+needs its far registers moved to other leaves or a second buffer instead. That copy's script is not the
+committed one (it destroys every wire), and nothing of it is in the chain.
 
 The final stage, views and sign-off above are of the repair stage's database, and the final stage still
 reads it: ``make port-touchup`` runs the touch-up on its own until its router goes through.

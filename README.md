@@ -99,7 +99,8 @@ Open, with the reason in `signoff/pending` and in the run records:
 - Partition (run port_route_05): setup -1.2 ps on one AXI input path, 9 clock pins over 60 ps of slew at the
   typical corner (worst 64.8 ps, one leaf), and utilization 53.4% against 53%. The touch-up stage that mends
   the first two on the routed database (`make port-touchup`, `flow/touchup.tcl`) stopped twice in the router
-  (runs/port_route_05.rst), and is not yet in the chain to GDS.
+  (runs/port_route_05.rst), and is not yet in the chain to GDS. A copy that routes every net again mended the
+  setup miss (+9.0 ps at sign-off) but made the clock leaf worse (74.5 ps).
 - The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
