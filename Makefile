@@ -48,7 +48,7 @@ port_route_global_key := $(call key,$(port_cts_key),flow/route_global.tcl $(port
 port_route_detail_key := $(call key,$(port_route_global_key),flow/route_detail.tcl $(port_backend))
 port_eco_key := $(call key,$(port_route_detail_key),flow/eco.tcl flow/eco_procs.tcl $(port_backend))
 port_touchup_key := $(call key,$(port_eco_key),flow/touchup_extract.tcl flow/touchup.tcl flow/eco_procs.tcl flow/settings/atu_port_touchup.tcl $(port_backend))
-port_final_key := $(call key,$(port_eco_key),flow/final.tcl flow/gds.sh $(port_backend))
+port_final_key := $(call key,$(port_touchup_key),flow/final.tcl flow/gds.sh $(port_backend))
 port_final_report_key := $(call key,$(port_final_key),flow/report.tcl $(port_backend))
 port_views_key := $(call key,$(port_final_key),flow/views.tcl $(port_common))
 
@@ -142,18 +142,16 @@ port-eco: port-route-detail
 	$(call run_stage,atu_port,eco,$(port_eco_key),$(BUILD)/atu_port/eco/atu_port.odb,\
 	  $(call backend_stage,atu_port,$(PORT_SDC),flow/eco.tcl))
 
-# The last violations, by ECO on the routed database: only touched nets are
-# routed again. Not yet in the chain to the final stage: its router stopped
-# twice (runs/port_route_05.rst), and the final stage still reads the repair
-# stage's database.
+# The last violations, by ECO on the routed database (flow/touchup.tcl), with
+# the extraction in a session of its own
 port-touchup: port-eco
 	$(call run_stage,atu_port,touchup,$(port_touchup_key),$(BUILD)/atu_port/touchup/atu_port.odb,\
 	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/touchup_extract.tcl) && \
 	    $(call backend_stage,atu_port,$(PORT_SDC),flow/touchup.tcl) ))
 
-port-final: port-eco
+port-final: port-touchup
 	$(call run_stage,atu_port,final,$(port_final_key),$(BUILD)/atu_port/final/atu_port.gds,\
-	  ( FINAL_INPUT=eco $(call backend_stage,atu_port,$(PORT_SDC),flow/final.tcl) && LEVEL=atu_port sh flow/gds.sh ))
+	  ( FINAL_INPUT=touchup $(call backend_stage,atu_port,$(PORT_SDC),flow/final.tcl) && LEVEL=atu_port sh flow/gds.sh ))
 
 port-final-report: port-final
 	$(call run_stage,atu_port,report_final,$(port_final_report_key),$(BUILD)/atu_port/report_final/summary.rpt,\

@@ -29,10 +29,75 @@ set before [instances_as_placed $block]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 
-# CLOCK LEAVES over the touch-up's slew bar (slow corner) get their buffer at
-# the middle of their loads, as the strongest clock buffer
+# CLOCK LEAVES over the touch-up's slew bar (slow corner) are split: a second
+# buffer of the strongest kind, on the same parent net and so at the same
+# depth, takes part of the loads. On run port_route_05 the one such leaf drove
+# 20 registers and two register-file macros' clock pins up to 38 um below
+# them, and its buffer's own output slew (85 ps) was most of the registers'
+# 90 ps; moving that buffer to the loads' middle (a trial) lengthened its
+# input wire and made the registers' slew worse (74.5 ps at the typical
+# corner at sign-off, against 64.8).
+proc split_leaf {block net loads cell} {
+  set macros {}
+  set others {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  # Macros' clock pins go to the new buffer; without macros, the half of the
+  # loads farther from the buffer along the wider side of their box
+  if {[llength $macros] > 0 && [llength $others] > 0} {
+    set moved $macros
+  } else {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs_sorted [lsort -integer $xs]
+    set ys_sorted [lsort -integer $ys]
+    set axis [expr {([lindex $xs_sorted end] - [lindex $xs_sorted 0]) >= ([lindex $ys_sorted end] - [lindex $ys_sorted 0]) ? 0 : 1}]
+    set values [expr {$axis == 0 ? $xs : $ys}]
+    set cut [median $values]
+    lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+    set upper [expr {($axis == 0 ? $bx : $by) < $cut}]
+    set moved {}
+    foreach iterm $loads value $values {
+      if {($upper && $value >= $cut) || (!$upper && $value < $cut)} {
+        lappend moved $iterm
+      }
+    }
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  set name [$driver getName]_split
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set new_net [odb::dbNet_create $block [$net getName]_split]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $new_net
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $new_net
+    lassign [pin_centre $iterm] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  $buffer setLocation [expr {round($x_sum / [llength $moved])}] [expr {round($y_sum / [llength $moved])}]
+  $buffer setPlacementStatus PLACED
+  return [list $net $new_net $parent [llength $moved]]
+}
+
 set leaf_cell [lindex $clock_buffers end]
-set leaf_moves 0
+set leaf_splits 0
+set split_nets {}
 dict for {tree nets} [leaf_nets_by_tree $block] {
   foreach net $nets {
     set worst 0.0
@@ -44,15 +109,18 @@ dict for {tree nets} [leaf_nets_by_tree $block] {
         lappend loads $iterm
       }
     }
-    if {$worst <= $touchup_clock_slew || [llength $loads] == 0} {
+    if {$worst <= $touchup_clock_slew || [llength $loads] < 2} {
       continue
     }
-    centre_leaf_buffer $net $loads $leaf_cell
-    incr leaf_moves
-    puts [format "touchup: clock leaf %s, %d loads, %.1f ps" [$net getName] [llength $loads] $worst]
+    set split [split_leaf $block $net $loads $leaf_cell]
+    lappend split_nets {*}[lrange $split 0 2]
+    incr leaf_splits
+    puts [format "touchup: clock leaf %s, %d loads, %.1f ps: %d loads to a second buffer" \
+      [$net getName] [llength $loads] $worst [lindex $split 3]]
   }
 }
-puts "touchup: $leaf_moves clock leaves mended"
+puts "touchup: $leaf_splits clock leaves split"
+global_connect
 
 # SETUP AND HOLD within the touch-up's margins; slews and capacitance as before
 repair_design -slew_margin $eco_slew_margin
@@ -63,7 +131,8 @@ repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block $before
 
 # Nets with a pin on a new, resized or moved cell lose their wires and get
-# new guides; the router then routes them and keeps the rest.
+# new guides. With touchup_route_all set, every other net loses its wires as
+# well and keeps its guides; else the router keeps them.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -118,6 +187,18 @@ foreach box $changed_boxes {
   }
 }
 puts "touchup: [llength $changed_boxes] cells changed, $neighbours nets of their neighbours"
+# A split leaf's own net lost loads, so its wires go too
+foreach net $split_nets {
+  dict set touched [$net getName] $net
+}
+if {$touchup_route_all} {
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

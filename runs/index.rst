@@ -163,7 +163,17 @@ before routing. Area is cell area without macros.
      - 0 router violations; 0 judged DRC items
      - 6,852.6
 
+   * - port_route_06
+     - e4e708a (RTL); flow of the commit that adds its record
+     - GDS, whole sign-off with its record: SIGNOFF PASS
+     - +10.1 (sign-off); +14.3 (fclk, flow report)
+     - 0.0
+     - +11.9 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC items
+     - 6,860.0
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: port_route_06.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.
