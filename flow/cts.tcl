@@ -384,6 +384,51 @@ if {[llength $branch_balance_clocks] > 0} {
   detailed_placement
 }
 
+# MACRO CLOCK BUFFERS
+# A macro clock pin farther than macro_clock_reach (um, where the level's
+# settings give it) from its leaf's driver gets a buffer of its own at the
+# pin, fed from the net ahead of that driver, so after the leaf's balancing
+# delay and at the leaf's depth. At the top the RAMs' clock pins hung 31 to
+# 104 um from their leaves' drivers and saw up to 314 ps of slew and 137 ps of
+# wire delay (run top_place_05); fed from ahead of the balancing delay, they
+# came out early, and setup into the RAMs missed (a trial of that run).
+if {[info exists macro_clock_reach]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set own_buffers 0
+  foreach entry $macro_clock_pins {
+    lassign $entry inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    set leaf [$iterm getNet]
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_centre $iterm] px py
+    lassign [$leaf_driver getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance <= $macro_clock_reach * $dbu} {
+      continue
+    }
+    set feed [[$leaf_driver findITerm A] getNet]
+    set name clkbuf_macro_[string map {\\ {} [ _ ] _ . _ / _} $inst_name]_$mterm_name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] $name]
+    set own [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $own
+    $iterm disconnect
+    $iterm connect $own
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    incr own_buffers
+    puts [format "macro clock %s/%s on a buffer of its own at its pin, fed from %s (%.1f um from %s)" \
+      $inst_name $mterm_name [$feed getName] [expr {$distance / double($dbu)}] [$leaf_driver getName]]
+  }
+  if {$own_buffers > 0} {
+    detailed_placement
+  }
+}
+
 # SCAN CLOCK BALANCING
 # In shift, sclk passes every test mux and then the functional clock's tree
 # behind it, so the registers of a short tree take sclk well ahead of those

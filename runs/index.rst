@@ -173,7 +173,17 @@ before routing. Area is cell area without macros.
      - 0 router violations; 0 judged DRC items
      - 6,860.0
 
+   * - top_place_05, trial A, on port_route_05's views
+     - 394b65c (RTL); flow of the commit that adds its record
+     - tree stage
+     - -76.3 (tree stage, after hold repair)
+     - -3,817.5
+     - -53.4 (tree stage, after 265 hold buffers)
+     - not run
+     - not run
+     - not read
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: port_route_06.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

@@ -15,7 +15,11 @@ set sclk_balance_tolerance 10.0
 # Hardened blocks' clock pins fed by a spine of their own (pin and clock),
 # with its buffers, its groups of pins, its offset east of the pins (um) and
 # its tolerance (ps)
-set block_clock_spines {fclk fclk}
+# The partitions' sclk pins have a spine too: in a trial on run port_route_04's
+# views (runs/top_place_04.rst) it took the worst clock pin slew from 403.6 to
+# 257.8 ps, and added no delay, since the partitions' sclk registers already
+# sit at the top's mean sclk arrival.
+set block_clock_spines {fclk fclk sclk sclk}
 set spine_cell BUFx12_ASAP7_75t_L
 set spine_delay_cell BUFx4_ASAP7_75t_L
 set spine_groups 4
@@ -29,6 +33,13 @@ set spine_tolerance 10.0
 # the top's registers behind the partitions' AXI outputs 61 ps short of hold
 # at the fast corner (trial on run port_route_03's views).
 set spine_lead 50.0
+
+# Macro clock pins farther than this (um) from the nearest register leaf's
+# driver get a clock buffer of their own at the pin. On run top_place_05's
+# tree stage the write-combining RAMs hung 31 to 104 um from their leaves'
+# drivers: up to 314 ps of slew at the slow corner and 137 ps of wire delay,
+# which made their inputs the worst hold endpoints (-131.8 ps before repair).
+set macro_clock_reach 20.0
 
 # Branch balancing after the tree. The builder left the top's fclk branches
 # (250 clock gates and the free registers' leaves) with mean arrivals 185 ps
@@ -56,6 +67,20 @@ set hold_margin 10
 # top's registers with a spine lead of 150 ps, now 50.
 set repair_setup 1
 set repair_hold 1
+# Hold repair at the top may use the kit's HB delay cells, which the
+# platform's bar on every *xp* cell keeps out elsewhere: the top's hold misses
+# come from the 5% derates on long clock paths that the two ends do not share
+# (runs/top_place_04.rst), and run top_route_03's tree stage needed 5,294
+# buffers of the smallest kind and 80 minutes to reach -72.1 ps. The bar
+# stays on every other *xp* cell (the kit has them starting with A, C, H, I,
+# M, N, O and X). In run top_place_05's trials they left hold at -53.4 ps
+# (TNS -1.7 ns) against -74.5 ps (TNS -50.3 ns) with the smallest buffer, but
+# took setup to -76.3 ps where they pad the NoC inputs: one HB4xp67 of run 1
+# took 68.9 ps at the slow corner and 34.6 ps at the fast one, where hold is
+# mended, so the padding costs setup twice over.
+set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells {*xp*_ASAP7*}]
+lappend dont_use_cells A*xp*_ASAP7* C*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 # Repair keeps slews 20% under Liberty's limit, since nets that the estimates
 # call short come out longer once extracted.
 set slew_margin 20

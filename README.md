@@ -73,7 +73,10 @@ Open, with the reason in `signoff/pending` and in the run records:
   tree stage with setup +5.3 ps and hold -72.1 ps after 5,294 hold buffers (80 minutes of hold repair); its
   global route ended with that session. Three trials of the tree stage since (run top_place_04) show that the
   top's hold misses come from the 5% early and late derates on the long clock paths that the partitions' and
-  the top's registers do not share, not from the registers' own arrivals.
+  the top's registers do not share, not from the registers' own arrivals. Run top_place_05 (tree stage on the
+  partition of run port_route_05, not routed) gives the write-combining RAMs clock buffers of their own at
+  their pins (worst clock pin slew 313.9 to 252.0 ps) and frees the HB delay cells for the top's hold repair:
+  hold -53.4 ps (TNS -1.7 ns), but setup -76.3 ps where the HB cells pad the NoC inputs.
 - fclk through the hierarchy (run top_route_02): 174.7 ps of skew and 612.8 ps of insertion, with port
   registers up to 101.4 ps from their clock's mean. With the link clock's mux moved to its tree's root, the
   lclk trees of the partition of run port_route_05 read 87.9 ps of skew and 365.4 ps of insertion from the mux
@@ -84,7 +87,8 @@ Open, with the reason in `signoff/pending` and in the run records:
   copy's current over its pins (`make own-ir`) misses too on run top_route_02: 3.56% (VDD) and 4.12% (VSS)
   on the top's grid, from unstrapped rows below the write-combining RAMs, ground bumps 40 um from the south
   strip's macros and a thin M8 and M9 mesh (runs/top_ir_01.rst). The floorplan, bumps and mesh are changed
-  for the next pass of the top and not yet measured. The top's DRC passes on run top_route_02 (398 of its 1,989 windows drawn), and
+  since; on the placed top of run top_place_05 the same check reads 1.41% (VDD) and 1.30% (VSS) for the top's
+  grid, with the top's own cells' power from an earlier netlist, so the routed top is still to be judged. The top's DRC passes on run top_route_02 (398 of its 1,989 windows drawn), and
   its sdc, constrained, exceptions and clocks checks wait on a timing audit that had not finished in 60
   minutes (the top's patience is now 8). 52 pins are over 320 ps of slew, and the top was made with the
   partition's LEF from before its repair stage (review X17).
