@@ -53,19 +53,26 @@ port_final_report_key := $(call key,$(port_final_key),flow/report.tcl $(port_bac
 port_views_key := $(call key,$(port_final_key),flow/views.tcl $(port_common))
 
 top_synth_key := $(call key,$(TOOLS) $(TOP_RTL),$(TOP_RTL) flow/synth.tcl flow/kit.tcl flow/settings/atu_top.tcl)
+# The top reads the partition through its views alone, so the keys of the top's
+# stages from the floorplan on end in a digest of the views' content, which the
+# shell reads when the stage is due, after the views are written. A partition
+# built again to the same views leaves the top as it is.
+PORT_VIEW_FILES = $(addprefix $(BUILD)/atu_port/views/,atu_port.lef atu_port_slow.lib atu_port_typical.lib \
+  atu_port_fast.lib atu_port_latency_slow.tcl atu_port_latency_typical.tcl atu_port_latency_fast.tcl)
+port_views_digest := -$$(cat $(PORT_VIEW_FILES) | sha256sum | cut -c1-16)
 top_common := $(FLOW_COMMON) flow/settings/atu_top.tcl $(TOP_SDC) constraints/atu_top.sdc $(SDC_HELPERS)
-top_floorplan_key := $(call key,$(top_synth_key) $(port_views_key) $(NUM_THREADS) $(TOP_SDC),flow/floorplan_top.tcl flow/pins.tcl $(top_common))
-top_pdn_key := $(call key,$(top_floorplan_key),flow/pdn_top.tcl $(top_common))
-top_scan_key := $(call key,$(top_pdn_key),flow/scan.tcl $(top_common))
-top_place_key := $(call key,$(top_scan_key),flow/place.tcl flow/stitch.tcl $(top_common))
-top_report_key := $(call key,$(top_place_key),flow/report.tcl $(top_common))
+top_floorplan_key := $(call key,$(top_synth_key) $(NUM_THREADS) $(TOP_SDC),flow/floorplan_top.tcl flow/pins.tcl $(top_common))$(port_views_digest)
+top_pdn_key := $(call key,$(top_floorplan_key),flow/pdn_top.tcl $(top_common))$(port_views_digest)
+top_scan_key := $(call key,$(top_pdn_key),flow/scan.tcl $(top_common))$(port_views_digest)
+top_place_key := $(call key,$(top_scan_key),flow/place.tcl flow/stitch.tcl $(top_common))$(port_views_digest)
+top_report_key := $(call key,$(top_place_key),flow/report.tcl $(top_common))$(port_views_digest)
 top_backend := $(top_common) flow/settings/atu_top_backend.tcl flow/clock_slew.tcl flow/clock_branches.tcl
-top_cts_key := $(call key,$(top_place_key) $(BACKEND_CORNERS),flow/cts.tcl $(top_backend))
-top_route_global_key := $(call key,$(top_cts_key),flow/route_global.tcl $(top_backend))
-top_route_detail_key := $(call key,$(top_route_global_key),flow/route_detail.tcl $(top_backend))
-top_final_key := $(call key,$(top_route_detail_key) $(port_final_key),flow/final.tcl flow/gds.sh $(top_backend))
-top_final_report_key := $(call key,$(top_final_key),flow/report.tcl $(top_backend))
-top_views_key := $(call key,$(top_final_key) $(port_views_key),flow/views.tcl $(top_common))
+top_cts_key := $(call key,$(top_place_key) $(BACKEND_CORNERS),flow/cts.tcl $(top_backend))$(port_views_digest)
+top_route_global_key := $(call key,$(top_cts_key),flow/route_global.tcl $(top_backend))$(port_views_digest)
+top_route_detail_key := $(call key,$(top_route_global_key),flow/route_detail.tcl $(top_backend))$(port_views_digest)
+top_final_key := $(call key,$(top_route_detail_key) $(port_final_key),flow/final.tcl flow/gds.sh $(top_backend))$(port_views_digest)
+top_final_report_key := $(call key,$(top_final_key),flow/report.tcl $(top_backend))$(port_views_digest)
+top_views_key := $(call key,$(top_final_key),flow/views.tcl $(top_common))$(port_views_digest)
 
 # STAGE RUNNER
 # $(1) level, $(2) stage, $(3) key, $(4) checkpoint, $(5) command. The key is

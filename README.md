@@ -149,7 +149,9 @@ runs `signoff run --early` on the placed partition and on the top's synthesized 
 when the content of its inputs changes): synthesis, floorplan, power grid, scan flops, placement with scan
 stitching, clock trees (with branch balancing at the top), global route, detailed route, a repair stage on the
 routed partition, final (fill, extraction, SDF, GDS) and the hand-off views
-(LEF and one Liberty file a corner). `make all` runs both levels. `NUM_THREADS` (default 8) is pinned because
+(LEF and one Liberty file a corner). The top's stages read the partition only through its views, so their
+keys end in a digest of the views' content: a partition run again to the same views leaves the top as it is.
+`make all` runs both levels. `NUM_THREADS` (default 8) is pinned because
 the tools repeat exactly only at a fixed count. `make signoff` rebuilds every level to GDS and runs `signoff`
 and our own checks (`make own-checks`: utilization and channels, SLVT share, tree skew and insertion, flat
 timing across the hierarchy, a four-state reset simulation, a scan flush of every chain, the rate switch on
