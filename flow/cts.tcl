@@ -637,6 +637,57 @@ if {$repair_setup} {
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 }
+
+# HOLD CELL TRIM
+# Hold repair walks each failing path from its start and pads every driver on
+# it whose loads fail, before the timing is brought up to date, so a path with
+# two drivers (an input port and its input buffer) gets two hold cells where
+# one would do. At the top every NoC read-data input came out with two HB4
+# cells: 90 ps of hold slack left at the fast corner and the setup miss of run
+# top_place_05's tree stage (-69.7 ps at u_noc0.rin_data[113]). Each hold
+# cell, in the order the repair made them, takes the quickest cell of the
+# level's list, in its own threshold voltage, that keeps the worst hold slack
+# through its output at the hold margin over both corners; a quicker cell
+# shortens the setup paths through it, so setup only gains. Only hold cells on
+# paths with less setup slack than the level's hold_trim_setup_slack are
+# tried, since each trial brings the timing up to date: over every hold cell
+# of that tree stage (more than 4,500) the trim had not ended after an hour.
+# Hold repair then runs once more, on the placement parasitics again, for
+# whatever the trim left short.
+if {[info exists hold_trim_cells] && [llength $hold_trim_cells] > 0} {
+  set hold_cells {}
+  foreach cell [get_cells -quiet hold*] {
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $out slack_max] < $hold_trim_setup_slack} {
+      lappend hold_cells [get_full_name $cell]
+    }
+  }
+  set hold_cells [lsort -dictionary $hold_cells]
+  set trimmed 0
+  foreach name $hold_cells {
+    set inst [get_cells $name]
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set original [get_property $inst ref_name]
+    if {![regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $original -> base vt]} {
+      continue
+    }
+    set rank [lsearch -exact $hold_trim_cells $base]
+    foreach cell [lrange $hold_trim_cells 0 [expr {$rank - 1}]] {
+      replace_cell $inst [lindex [get_lib_cells */$cell$vt] 0]
+      if {[get_property $out slack_min] >= $hold_margin} {
+        incr trimmed
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "hold cell trim: %d of %d hold cells under %.1f ps of setup slack made quicker" \
+    $trimmed [llength $hold_cells] $hold_trim_setup_slack]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -81,6 +81,13 @@ set repair_hold 1
 set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells {*xp*_ASAP7*}]
 lappend dont_use_cells A*xp*_ASAP7* C*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
   M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+# Hold cells that the tree stage's trim may put in place of a hold cell, the
+# quickest first: BUFx2, then HB1 to HB4 (34 to 68 ps at the fast corner with
+# 20 ps of input slew and 5 fF of load, from the kit's fast Liberty through
+# OpenSTA's report_dcalc, RVT). Each keeps the threshold voltage of the cell it
+# replaces; a hold cell of another kind stays as it is.
+set hold_trim_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set hold_trim_setup_slack 60.0           ;# ps; hold cells on paths with less setup slack are tried
 # Repair keeps slews 20% under Liberty's limit, since nets that the estimates
 # call short come out longer once extracted.
 set slew_margin 20
@@ -94,3 +101,4 @@ set filler_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
