@@ -150,25 +150,67 @@ proc branch_root {iterm} {
 }
 
 # A late branch's root takes its clock from the net ahead of the buffer that
-# drives it, one level up the tree. A buffer left without loads goes. Returns
-# 1 when the root moved.
+# drives it, one level up the tree. Returns the name of the net it left, or ""
+# when the root did not move. A buffer left without loads stays until
+# drop_unloaded_buffers, so that branch_down can take the move back.
 proc branch_up {inst_name pin_name} {
   global block
   set pin [[$block findInst $inst_name] findITerm $pin_name]
   set net [$pin getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    return 0
+    return ""
   }
   set buffer [$driver getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} {
-    return 0
+    return ""
   }
   $pin disconnect
   $pin connect [[$buffer findITerm A] getNet]
-  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+  return [$net getName]
+}
+
+# Takes back a branch_up: the root takes its clock from the net it left.
+proc branch_down {inst_name pin_name net_name} {
+  global block
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "branch_down: no net $net_name for $inst_name/$pin_name"
+  }
+  $pin disconnect
+  $pin connect $net
+}
+
+# Buffers that drive the named nets and have no load left go, with their
+# nets, and so on up the tree where that leaves a buffer above without loads.
+# Returns how many went.
+proc drop_unloaded_buffers {net_names} {
+  global block
+  set dropped 0
+  set work [lsort -unique $net_names]
+  while {[llength $work] > 0} {
+    set net_name [lindex $work 0]
+    set work [lrange $work 1 end]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set above [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
+    incr dropped
+    if {$above ne "NULL"} {
+      lappend work [$above getName]
+    }
   }
-  return 1
+  return $dropped
 }

@@ -275,7 +275,12 @@ detailed_placement
 # as the target, late clock gates take their clock one tree level higher each
 # round. Free leaves stay put, since a leaf buffer moved up loads the net
 # above it and delays its neighbours. The enable flops on the raw link clocks
-# are left out.
+# are left out. A round that leaves the branch means further apart than they
+# were is taken back and the balancing ends: a gate moved up loads the net
+# above it and unloads the one it left, so the rounds can swing, and on run
+# port_route_07's placement, before this check, the spread of the link
+# clock's means went from 118.8 ps to 30.3 ps in four rounds and back to
+# 82.1 ps in the next four.
 if {[llength $branch_balance_clocks] > 0} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
@@ -337,6 +342,7 @@ if {[llength $branch_balance_clocks] > 0} {
     set each [dict create]
     set added [dict create]
     set advanced 0
+    set left_nets {}
     set means [branch_means $clock]
     set target [branch_target $means]
     for {set round 0} {$round < 8} {incr round} {
@@ -358,8 +364,14 @@ if {[llength $branch_balance_clocks] > 0} {
         }
       }
       set up_count 0
+      set round_ups {}
       foreach root $ups {
-        incr up_count [branch_up {*}$root]
+        set left [branch_up {*}$root]
+        if {$left ne ""} {
+          lappend round_ups [list {*}$root $left]
+          lappend left_nets $left
+          incr up_count
+        }
       }
       incr advanced $up_count
       if {[dict size $moves] == 0 && $up_count == 0} {
@@ -372,14 +384,32 @@ if {[llength $branch_balance_clocks] > 0} {
       estimate_parasitics -placement
       set before $means
       set means [branch_means $clock]
+      set spread_before [expr {[tcl::mathfunc::max {*}[dict values $before]] - [tcl::mathfunc::min {*}[dict values $before]]}]
+      set spread_after [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+      if {$spread_after > $spread_before} {
+        dict for {root count} $moves {
+          pin_delay {*}$root [expr {-$count}] branch_delay $branch_delay_cell
+          dict incr added $root [expr {-$count}]
+        }
+        foreach entry [lreverse $round_ups] {
+          branch_down {*}$entry
+        }
+        incr advanced -$up_count
+        estimate_parasitics -placement
+        set means [branch_means $clock]
+        puts [format "branch balancing %s round %d taken back: means %.1f ps apart after it against %.1f before" \
+          $clock $round $spread_after $spread_before]
+        break
+      }
       dict for {root count} $moves {
         set step [expr {([dict get $means $root] - [dict get $before $root]) / $count}]
         dict set each $root [expr {max(3.0, $step)}]
       }
     }
-    puts [format "branch balancing %s: means %.1f to %.1f ps, %d buffers, %d branches moved up" $clock \
+    set dropped [drop_unloaded_buffers $left_nets]
+    puts [format "branch balancing %s: means %.1f to %.1f ps, %d buffers, %d branches moved up, %d buffers left without loads removed" $clock \
       [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
-      [tcl::mathop::+ 0 {*}[dict values $added]] $advanced]
+      [tcl::mathop::+ 0 {*}[dict values $added]] $advanced $dropped]
   }
   detailed_placement
 }

@@ -84,3 +84,14 @@ Own checks and figures on this database
 
 The routed partition of this run, from the final stage's report (``flow/report.tcl``), scaled to 1,200
 pixels.
+
+Built again from a clean checkout
+---------------------------------
+
+``make NUM_THREADS=8 port`` at commit 9244484 (whose partition files are this run's) on a new machine with an
+empty build folder, its cores at 2.0 GHz. Every figure it printed up to its repair stage equals this run's and
+run port_route_05's: tree stage setup -1.5 ps and hold +11.8 ps after 5,981 hold buffers; global route setup
+-27.8 then -14.5 ps and hold -0.5 then +5.6 ps after 286 hold buffers; 491,356 vias; repair stage setup -25.6
+then +10.3 ps and hold +3.5 then +15.0 ps after 367 hold buffers. Detailed routing took 1 h 48 min (17.2 GB
+peak) against 41 min before. The machine was taken away during the repair stage's router, so the touch-up
+stage, the final stage, the views and sign-off of that build were not reached.

@@ -104,3 +104,33 @@ What they show
   them off the NoC input paths, or to repair setup again after hold.
 - Neither tree stage closes: the top's hold misses stand where the two ends of a path share little of their
   clock path (runs/top_place_04.rst). None of these databases was routed.
+
+Hold cell trim on trial A's tree-stage database
+-----------------------------------------------
+
+The tree stage of commit 9244484 adds a hold cell trim after hold repair (``flow/cts.tcl``, section HOLD CELL
+TRIM): each hold cell on a path with less than ``hold_trim_setup_slack`` (60 ps) of setup slack takes the
+quickest cell of ``hold_trim_cells`` in its own VT that keeps its hold slack at the margin, and hold repair
+then runs once more. It ran on trial A's saved tree-stage database, loaded again with placement estimates and
+both corners, in a session of its own (8 threads). It was not routed, and that database was lost with its
+machine afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - hold cells tried
+     - 2,031 of 12,779 (those under 60 ps of setup slack; selected in 21 s)
+   * - trim
+     - 152 s; 1,154 cells made quicker
+   * - setup WNS before and after
+     - -69.7 ps, then +1.6 ps (TNS 0)
+   * - hold WNS before and after
+     - -60.1 ps, then -60.1 ps, at RAM address and chip-enable inputs (the RAM model's hold is 50 ps)
+   * - one NoC input (``rin_data[113]``), hold slack at the fast corner
+     - 89.8 ps, then 33.0 ps
+
+The trim mends the setup that the HB cells cost on the NoC input paths (see What they show), and leaves the
+hold misses at the RAM inputs, which hold repair does not mend on these estimates. A first form that tried every
+hold cell had not ended after an hour, hence the setup-slack filter.

@@ -6,11 +6,15 @@ set synth_vts {L R SL}
 set synth_period_ps 700                 ;# fclk less the flop overhead, OCV and uncertainty
 
 # FLOORPLAN
-# The strip is set at RTL freeze so that cells, taps and macros of the routed
-# partition fill 53% of the core, in the plan's 5:1 shape.
+# The strip is set so that cells, taps and macros of the routed partition fill
+# 53% of the core, in the plan's 5:1 shape. At RTL freeze it was 283.716 um
+# wide (52.6% on run port_route_02); the routed partition of run port_route_06
+# filled 53.5% of that core (8,500 um2 with its clock tree, hold cells and
+# touch-up buffers), so the strip is 60 sites wider: a core of
+# 284.796 x 56.43 um (16,071 um2) holds that area at 52.9%.
 # The macros stand on the die's south edge, below the first row, where their
 # M4 pins fall on the track grid.
-set die_width 283.716
+set die_width 286.956
 set die_height 57.51
 set core_margin_x 1.08
 set core_margin_y 0.54
