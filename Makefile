@@ -9,7 +9,7 @@ export NUM_THREADS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-report port-cts port-views \
-	port-route-global port-route-detail port-eco port-touchup port-final port-final-report \
+	port-route-global port-route-detail port-eco port-touchup port-vt-swap port-final port-final-report \
 	top top-synth top-floorplan top-pdn top-scan top-place top-report \
 	top-cts top-route-global top-route-detail top-final top-final-report top-views \
 	check check-floorplan early test docs model clean power-sources signoff own-checks handoff
@@ -48,7 +48,8 @@ port_route_global_key := $(call key,$(port_cts_key),flow/route_global.tcl $(port
 port_route_detail_key := $(call key,$(port_route_global_key),flow/route_detail.tcl $(port_backend))
 port_eco_key := $(call key,$(port_route_detail_key),flow/eco.tcl flow/eco_procs.tcl $(port_backend))
 port_touchup_key := $(call key,$(port_eco_key),flow/touchup_extract.tcl flow/touchup.tcl flow/eco_procs.tcl flow/settings/atu_port_touchup.tcl $(port_backend))
-port_final_key := $(call key,$(port_touchup_key),flow/final.tcl flow/gds.sh $(port_backend))
+port_vt_swap_key := $(call key,$(port_touchup_key),flow/vt_swap_extract.tcl flow/vt_swap.tcl flow/eco_procs.tcl flow/settings/atu_port_vt_swap.tcl $(port_backend))
+port_final_key := $(call key,$(port_vt_swap_key),flow/final.tcl flow/gds.sh $(port_backend))
 port_final_report_key := $(call key,$(port_final_key),flow/report.tcl $(port_backend))
 port_views_key := $(call key,$(port_final_key),flow/views.tcl $(port_common))
 
@@ -156,9 +157,17 @@ port-touchup: port-eco
 	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/touchup_extract.tcl) && \
 	    $(call backend_stage,atu_port,$(PORT_SDC),flow/touchup.tcl) ))
 
-port-final: port-touchup
+# The last setup misses by threshold voltage on the touch-up stage's routed
+# database, with every wire kept (flow/vt_swap.tcl), the extraction again in
+# a session of its own
+port-vt-swap: port-touchup
+	$(call run_stage,atu_port,vt_swap,$(port_vt_swap_key),$(BUILD)/atu_port/vt_swap/atu_port.odb,\
+	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/vt_swap_extract.tcl) && \
+	    $(call backend_stage,atu_port,$(PORT_SDC),flow/vt_swap.tcl) ))
+
+port-final: port-vt-swap
 	$(call run_stage,atu_port,final,$(port_final_key),$(BUILD)/atu_port/final/atu_port.gds,\
-	  ( FINAL_INPUT=touchup $(call backend_stage,atu_port,$(PORT_SDC),flow/final.tcl) && LEVEL=atu_port sh flow/gds.sh ))
+	  ( FINAL_INPUT=vt_swap $(call backend_stage,atu_port,$(PORT_SDC),flow/final.tcl) && LEVEL=atu_port sh flow/gds.sh ))
 
 port-final-report: port-final
 	$(call run_stage,atu_port,report_final,$(port_final_report_key),$(BUILD)/atu_port/report_final/summary.rpt,\

@@ -814,7 +814,8 @@ Top
 ---
 
 - The eight strips are stacked north to south along the west (PHY) edge, port 0 at the north, with channels of
-  5.4 um (at most 12 um). With the strip of the freeze the top's die is 383.952 x 503.424 um.
+  5.4 um (at most 12 um). With the strip of the freeze the top's die was 383.952 x 503.424 um; with the wider
+  strip it is 387.216 x 503.424 um (floorplan stage of run top_place_06).
 - East of the stack, a logic column holds ``u_noc0`` beside ports 0 to 3, the register port in the middle and
   ``u_noc1`` beside ports 4 to 7.
 - The eight ``fakeram7_64x256`` stand in a column along the east edge (8 x 46.8 = 374 um), pins facing west, with

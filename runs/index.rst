@@ -183,7 +183,27 @@ before routing. Area is cell area without macros.
      - not run
      - not read
 
+   * - port_route_07
+     - e4e708a (RTL); flow of the commit that adds its record
+     - GDS, whole sign-off with its record: SIGNOFF PASS
+     - +6.3 (sign-off); +9.4 (fclk, flow report)
+     - 0.0
+     - +7.1 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC items
+     - 6,857.0
+
+   * - top_place_06, on port_route_07's views
+     - 394b65c (RTL); 43b16d9 (flow)
+     - tree stage, second hold repair not finished
+     - +0.3 (tree stage, after hold repair and trim)
+     - not read
+     - -90.3 (tree stage, after 104 hold buffers)
+     - not run
+     - not run
+     - not read
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

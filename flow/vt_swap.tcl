@@ -1,0 +1,151 @@
+# VT SWAP: THE LAST SETUP MISSES, WITH EVERY WIRE KEPT
+# The touch-up stage repairs setup on its own extraction and then routes every
+# net again, and the new wires move the slack once more: on run port_route_07
+# it mended setup to +15.0 ps before routing, and the final extraction read
+# -11.8 ps after it, on seven AXI input paths. The kit's three threshold
+# voltages of a cell share one footprint and every pin shape (their LEF
+# differs only in the implant layers), so a cell on such a path can take a
+# quicker threshold voltage on the routed database with no wire moved and no
+# routing. Each cell on a path under the margin, in path order, takes the next
+# quicker threshold voltage where that raises the worst setup slack through its
+# output and keeps the worst hold slack through it at the bar over both
+# corners; otherwise it goes back. A flip-flop on such a path (its quicker
+# threshold voltage has a shorter setup time and clock-to-output) is judged at
+# its data input and its output together: the worse setup slack of the two
+# must rise and both hold slacks stay at the bar. Latches, clock gates and the
+# cells of the clock trees stay. On run port_route_07 sign-off's extraction
+# read -0.06 ps on one AXI input path whose gates were all SLVT already, with
+# 29.9 ps of the capture flop's setup time in it. Fill is placed afterwards by the
+# final stage, from the new cells' own flavours.
+source flow/open.tcl
+source flow/settings/${level}_backend.tcl
+source flow/settings/${level}_vt_swap.tcl
+source flow/eco_procs.tcl
+open_routed touchup
+
+# The extraction comes from a session of its own (flow/vt_swap_extract.tcl).
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build_dir/vt_swap/routed.spef
+}
+puts "vt swap: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+proc vt_counts {block} {
+  set total 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $total $slvt]
+}
+lassign [vt_counts $block] cell_count slvt_count
+
+set swapped 0
+set tried 0
+for {set pass 0} {$pass < $vt_swap_passes} {incr pass} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $vt_swap_setup_margin -sort_by_slack]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set cells {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {$name eq ""} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || $db_inst eq ""} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {!$clock_cell && [lsearch -exact $cells $name] < 0} {
+        lappend cells $name
+      }
+    }
+  }
+  set pass_swaps 0
+  foreach name $cells {
+    set inst [get_cells $name]
+    set original [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $original -> base vt]} {
+      continue
+    }
+    if {[regexp {^(DHL|DLL|ICG|ASYNC)} $base]} {
+      continue
+    }
+    set flop [regexp {^(DFF|SDF)} $base]
+    set rank [lsearch -exact $vt_swap_order $vt]
+    if {$rank < 0 || $rank == [llength $vt_swap_order] - 1} {
+      continue
+    }
+    set quicker [lindex $vt_swap_order [expr {$rank + 1}]]
+    if {$quicker eq "SL" && 100.0 * ($slvt_count + 1) / $cell_count > $vt_swap_slvt_pct} {
+      continue
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$quicker] 0]
+    if {$lib_cell eq ""} {
+      continue
+    }
+    set outs [get_pins -of_objects $inst -filter "direction == output"]
+    if {[llength $outs] != 1} {
+      continue
+    }
+    set judged $outs
+    if {$flop} {
+      set data [get_pins -quiet -of_objects $inst -filter "lib_pin_name == D"]
+      if {[llength $data] != 1} {
+        continue
+      }
+      lappend judged $data
+    }
+    set setup_before [tcl::mathfunc::min {*}[lmap pin $judged {get_property $pin slack_max}]]
+    incr tried
+    replace_cell $inst $lib_cell
+    set setup_after [tcl::mathfunc::min {*}[lmap pin $judged {get_property $pin slack_max}]]
+    set hold_after [tcl::mathfunc::min {*}[lmap pin $judged {get_property $pin slack_min}]]
+    if {$setup_after > $setup_before + 0.1 && $hold_after >= $vt_swap_hold_bar} {
+      incr pass_swaps
+      if {$quicker eq "SL"} {
+        incr slvt_count
+      }
+      puts [format "vt swap: %s %s to %s, setup through it %.1f to %.1f ps, hold %.1f ps" \
+        $name $original [get_property $lib_cell name] $setup_before $setup_after $hold_after]
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+    }
+  }
+  incr swapped $pass_swaps
+  puts [format "vt swap pass %d: %d paths under %.1f ps, %d cells on them, %d swapped" \
+    $pass [llength $path_ends] $vt_swap_setup_margin [llength $cells] $pass_swaps]
+  if {$pass_swaps == 0} {
+    break
+  }
+}
+puts [format "vt swap: %d of %d tries kept; SLVT %d of %d cells" $swapped $tried $slvt_count $cell_count]
+# No figures after the swaps from this session: on run port_route_07 it read
+# -604.4 ps of setup after the 24 swaps, where a new session on the written
+# database with the same extraction, making the same 24 swaps one by one,
+# read +3.0 ps after each from the third on, as the final stage's own
+# extraction did. The cause was not found; the final stage's report stands
+# for the figures after this stage.
+write_db $build_dir/vt_swap/$top.odb

@@ -12,14 +12,15 @@ buffers and serves the register port. The kit is ASAP7. The design runs in three
 
 The picture is the routed top of run top_route_02 (383.952 x 503.424 um): the eight partition strips of run
 port_route_03 on the west, with the link pins on the die's west edge, and the top's logic column with the
-write-combining RAMs on the east. The partition of run port_route_06 alone is in `runs/atu_port_route_06.png`.
+write-combining RAMs on the east. The partition of run port_route_07 alone is in `runs/atu_port_route_07.png`.
 
 ## Status
 
 The design is **not signed off**. The partition (RTL frozen at commit e4e708a and unchanged since) has been
 taken through scan, clock trees, routing, a repair stage, a touch-up stage on the routed database and GDS,
-and `signoff run` in full with its record reads **SIGNOFF PASS atu_port** (run port_route_06; our own lclk
-tree and utilization figures still miss, see below). The top
+and `signoff run` in full with its record reads **SIGNOFF PASS atu_port** (run port_route_07, on a strip widened
+to hold 53% and with a VT swap stage on the routed database; our own lclk insertion figure still misses by
+4.3 ps, see below). The top
 (RTL frozen at e4e708a, with one change since for review finding X14 at commit 394b65c) was routed without
 violations and streamed to GDS on the earlier partition (run top_route_02), and `signoff run` has judged it
 but for DRC and the four checks that rest on a timing audit which timed out; its timing is not repaired yet.
@@ -31,20 +32,20 @@ Every miss stands in `signoff/pending` with its figure.
 | Top's own cells (synthesis) | 15,000 estimated, 30,000 in the limits | 35,671 (14,682 flops) | top_route_02, e4e708a |
 | Macros | 6 per partition, 8 in the top, 56 | 6 and 8, 56 | port_route_04, top_route_02 |
 | Header to crossing | at most 8 link cycles | 7 | doc/specification.rst, Budgets |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, the rest not applicable | `signoff run` atu_port, port_route_06 |
-| Partition setup and hold, every mode, SS and FF, extracted | no negative slack | setup +10.1 ps, hold +11.9 ps | same run |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, the rest not applicable | `signoff run` atu_port, port_route_07 |
+| Partition setup and hold, every mode, SS and FF, extracted | no negative slack | setup +6.3 ps, hold +7.1 ps | same run |
 | Partition clock pin slew at the typical corner | at most 60 ps | passes (27 of 27 clock items) | same run |
-| Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,337 markers in 14 rules that stock blocks break too), LVS clean | same run |
+| Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,632 markers in 14 rules that stock blocks break too, 36 of 174 windows), LVS clean | same run |
 | Partition static IR | 1.0% | passes | same run (0.59% on run port_route_05) |
-| Partition utilization | 53% | 53.5% of the 15,888 um2 core | flow report, port_route_06 |
-| Partition power (workload, typical corner) | measured | 63.0 mW (macros are estimates) | `signoff run` atu_port, port_route_06 |
-| Partition SLVT share | at most 28% | 0.7% | flow report, port_route_06 |
+| Partition utilization | 53% | 52.8% of the 16,071 um2 core of the wider strip (run port_route_06: 53.5% of the earlier 15,888 um2 core) | flow report, port_route_07 |
+| Partition power (workload, typical corner) | measured | 63.1 mW (macros are estimates) | `signoff run` atu_port, port_route_07 |
+| Partition SLVT share | at most 28% | 1.0% | flow report, port_route_07 |
 | Rate switch on the routed partition | no mux output pulse under 450 ps, no TLP lost, duplicated or reordered | shortest mux output pulse 519 ps high, 481 ps low; 18 reads and 18 writes in order (cell delays of the slow-corner SDF; Icarus takes no wire delays) | own rate run, port_route_05; port_route_06 passes too (520 ps high, 480 ps low) |
-| Partition four-state reset and scan flush | no control output unknown; every chain flushes | pass; 4 chains flush | own checks, port_route_06 |
+| Partition four-state reset and scan flush | no control output unknown; every chain flushes | pass; 4 chains flush | own checks, port_route_07 |
 | Top setup and hold, every mode, SS and FF, extracted | no negative slack | setup -208.7 ps (2,391 endpoints, slow corner); hold -388.7 ps and output setup -229.2 ps on the link ports, which sign-off times from the top's pin; the top repairs neither setup nor hold in this pass | `signoff run` atu_top, top_route_02, 939c978 |
 | Whole design, cells after routing | about 223,000 | 419,464 (8 x 46,344 + 48,712) | port_route_03, top_route_02 |
 | Flat timing across the hierarchy | no negative slack | gen5 and gen4 alike: setup -208.7 ps (SS), hold -128.5 ps (SS) and -150.9 ps (FF); shift: setup passes, hold -71.4 ps (SS) and -100.6 ps (FF) | scripts/flat_timing.tcl, top_route_02 |
-| lclk trees (every partition copy) | skew 80 ps, insertion 350 ps from the mux | 172.7 ps, 518.0 ps on the partition of port_route_03; the partition alone: 33.3 ps, 429.5 ps (port_route_04) and 87.9 ps, 365.4 ps (port_route_05) and 88.2 ps, 365.4 ps (port_route_06), flow's extraction, not yet through the top | scripts/clock_trees.tcl, top_route_02; port_route_04.rst to port_route_06.rst |
+| lclk trees (every partition copy) | skew 80 ps, insertion 350 ps from the mux | 172.7 ps, 518.0 ps on the partition of port_route_03; the partition alone: 33.3 ps, 429.5 ps (port_route_04) and 87.9 ps, 365.4 ps (port_route_05) and 88.2 ps, 365.4 ps (port_route_06) and 78.2 ps, 354.3 ps (port_route_07, gen5 and gen4 alike), flow's extraction, not yet through the top | scripts/clock_trees.tcl, top_route_02; port_route_04.rst to port_route_07.rst |
 | fclk through the hierarchy | skew 100 ps, insertion 600 ps | 174.7 ps over 23,926 registers, 612.8 ps; port registers up to 101.4 ps from their clock's mean against 30 | scripts/clock_trees.tcl, top_route_02 |
 | Top routing, DRC, LVS, static IR (2.0%) | none; 2.0% | routing passes (router 0 violations after 18 passes), LVS clean (metal and vias traced), DRC 0 judged violations (398 of 1,989 windows drawn); IR 7.76% on VDD with each partition's whole current at one node; 3.56% (VDD) and 4.12% (VSS) with it spread over the partitions' pins | `signoff run` atu_top and own IR check, top_route_02 |
 | Top equivalence, gate-level bench, crossings | pass | 2,501 outputs and 14,682 registers proved against the synthesized netlist and the RTL; every run passes on both netlists; crossings pass | `signoff run` atu_top, top_route_02 |
@@ -59,7 +60,7 @@ Closed: the specification, interface and review table; the Murphi models; the RT
 bench and reference model; constraints by mode; the flow from synthesis to GDS at both levels, with scan
 stitching, clock trees (a buffer for the mux's enable flops, sclk balanced at the test muxes, macro clock pins
 on the register tree, a spine for the partitions' fclk pins at the top), hold repair at the fast corner, a
-repair stage on the routed partition, the top's M8 and M9 mesh and its bump feed points, routing and hand-off
+repair stage, a touch-up stage and a VT swap stage on the routed partition, the top's M8 and M9 mesh and its bump feed points, routing and hand-off
 views; our own checks, each shown failing on a bad input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
@@ -101,10 +102,17 @@ Open, with the reason in `signoff/pending` and in the run records:
   crossings check (scheme `other`, not verified by sign-off).
 - The top's scan flush: 34 of its 36 chains flush, and two of the top's own four give the marker one shift
   early, where the top's shift hold is not yet repaired (its four-state reset simulation passes).
-- Partition (run port_route_06): sign-off passes in full. The touch-up stage (`flow/touchup.tcl`, in the
-  chain between the repair and final stages) split the one clock leaf over its bar and mended setup within
-  15 ps, routing every net again on its kept guides (runs/port_route_06.rst). Our own figures still miss:
-  utilization 53.5% against 53%, and the lclk tree (88.2 ps of skew, 365.4 ps of insertion from the mux).
+- Partition (run port_route_07): sign-off passes in full. The strip is 60 sites wider (utilization 52.8%),
+  branch balancing takes back a round that spreads the link clock's branches, and a VT swap stage
+  (`flow/vt_swap.tcl`, after the touch-up stage) takes the last setup paths from -11.8 to +9.4 ps on the
+  routed database with every wire kept (runs/port_route_07.rst). The lclk tree of the partition alone now
+  reads 78.2 ps of skew (limit 80) and 354.3 ps of insertion from the mux (limit 350, open). The own
+  four-state reset and scan flush pass on its netlist; the own rate run is that of run port_route_06, not
+  run on this one.
+- Branch balancing's take-back costs the top: on run port_route_07's views (run top_place_06, tree stage
+  not finished) the top's fclk branches ended 69.0 ps apart against 17.7 ps without it, since at the top
+  the rounds narrow again after a wider one. Taking back only rounds that move a branch up is the fix; it
+  changes the tree stage's script and so rebuilds the partition from its tree stage.
 - The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
@@ -119,7 +127,7 @@ Open, with the reason in `signoff/pending` and in the run records:
   condition by the fabric-reset run, which now requires CA for a read still being cut, and `w_final` into
   `axi_wlast` by a bench of the partition alone (`tb/atu_port_tb.sv`), since the top does not read WLAST. A
   release counts only the top's bench, so there the partition's control set stands at 19 of 20.
-- `runs/signoff.csv` holds the partition's figures (run port_route_06); the top has no recorded run yet, so its `record` check stays open.
+- `runs/signoff.csv` holds the partition's figures (run port_route_07); the top has no recorded run yet, so its `record` check stays open.
 
 ## Required tools
 
