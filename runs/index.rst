@@ -195,10 +195,10 @@ before routing. Area is cell area without macros.
 
    * - top_place_06, on port_route_07's views
      - 394b65c (RTL); 43b16d9 (flow)
-     - tree stage, second hold repair not finished
-     - +0.3 (tree stage, after hold repair and trim)
-     - not read
-     - -90.3 (tree stage, after 104 hold buffers)
+     - tree stage; global route running when recorded
+     - -23.8 (tree stage, after repair, trim and legalization)
+     - -238.9
+     - -64.6 (tree stage, after 106 hold buffers)
      - not run
      - not run
      - not read

@@ -110,7 +110,8 @@ Open, with the reason in `signoff/pending` and in the run records:
   four-state reset and scan flush pass on its netlist; the own rate run is that of run port_route_06, not
   run on this one.
 - Branch balancing's take-back costs the top: on run port_route_07's views (run top_place_06, tree stage
-  not finished) the top's fclk branches ended 69.0 ps apart against 17.7 ps without it, since at the top
+  setup -23.8 ps and hold -64.6 ps at the scan inputs of the top's NoC logic, not routed) the top's fclk
+  branches ended 69.0 ps apart against 17.7 ps without it, since at the top
   the rounds narrow again after a wider one. Taking back only rounds that move a branch up is the fix; it
   changes the tree stage's script and so rebuilds the partition from its tree stage.
 - The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
