@@ -78,7 +78,7 @@ top_route_global_base := $(call key,$(top_cts_base),flow/route_global.tcl flow/s
 # count is part of its key, since the router's result follows it.
 TOP_ROUTE_THREADS ?= 14
 top_route_detail_base := $(call key,$(top_route_global_base) $(TOP_ROUTE_THREADS),flow/route_detail_top.tcl flow/settings/atu_top_route_detail.tcl $(top_backend))
-top_route_clean_base := $(call key,$(top_route_detail_base) $(TOP_ROUTE_THREADS),flow/route_detail_top.tcl flow/settings/atu_top_route_detail.tcl $(top_backend))
+top_route_clean_base := $(call key,$(top_route_detail_base) $(TOP_ROUTE_THREADS),flow/route_clean_top.tcl flow/drt_retry.tcl $(top_backend))
 top_touchup_base := $(call key,$(top_route_clean_base),flow/touchup_extract.tcl flow/touchup.tcl flow/eco_procs.tcl flow/settings/atu_top_touchup.tcl $(top_backend))
 top_final_base := $(call key,$(top_touchup_base) $(port_final_key),flow/final.tcl flow/gds.sh $(top_backend))
 top_final_report_base := $(call key,$(top_final_base),flow/report.tcl $(top_backend))
@@ -226,16 +226,16 @@ top-route-global: top-cts
 	$(call run_stage,atu_top,route_global,$(top_route_global_key),$(BUILD)/atu_top/route_global/atu_top.odb,\
 	  $(call backend_stage,atu_top,$(TOP_SDC),flow/route_global.tcl))
 
-# The detailed route in two stages, each with a database of its own (see
-# flow/route_detail_top.tcl): a fixed number of passes, then the rest until
-# clean
+# The detailed route in two stages, each with a database of its own: a fixed
+# number of passes (flow/route_detail_top.tcl), then the rest until clean
+# (flow/route_clean_top.tcl)
 top-route-detail: top-route-global
 	$(call run_stage,atu_top,route_detail,$(top_route_detail_key),$(BUILD)/atu_top/route_detail/atu_top.odb,\
-	  ROUTE_PART=first NUM_THREADS=$(TOP_ROUTE_THREADS) $(call backend_stage,atu_top,$(TOP_SDC),flow/route_detail_top.tcl))
+	  NUM_THREADS=$(TOP_ROUTE_THREADS) $(call backend_stage,atu_top,$(TOP_SDC),flow/route_detail_top.tcl))
 
 top-route-clean: top-route-detail
 	$(call run_stage,atu_top,route_clean,$(top_route_clean_key),$(BUILD)/atu_top/route_clean/atu_top.odb,\
-	  ROUTE_PART=rest NUM_THREADS=$(TOP_ROUTE_THREADS) $(call backend_stage,atu_top,$(TOP_SDC),flow/route_detail_top.tcl))
+	  NUM_THREADS=$(TOP_ROUTE_THREADS) $(call backend_stage,atu_top,$(TOP_SDC),flow/route_clean_top.tcl))
 
 # The last violations by ECO on the routed database (flow/touchup.tcl), which
 # routes again only the nets that it touches

@@ -1,0 +1,19 @@
+# DETAILED ROUTE OF THE TOP, SECOND STAGE
+# Routes on from the first stage's database (flow/route_detail_top.tcl) until
+# the block is clean, writing the violations after every pass, so that the
+# tiles of the slow one-thread tail can be read while it runs.
+# The router does not go on from where the first stage stopped: a call on a
+# routed database starts again at its first pass, which reworks every tile with
+# the wires as its start (in a trial on the partition's clean database, about
+# 30 minutes at two threads, 477 violations at 90% of that pass).
+# In that trial the router then stopped with DRT-1231 (a pin without access
+# point); drt_retry.tcl routes that pin's net again and calls the router again.
+source flow/open.tcl
+source flow/settings/${level}_backend.tcl
+source flow/drt_retry.tcl
+read_db $build_dir/route_detail/$top.odb
+file mkdir $build_dir/route_clean
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route_retry $build_dir/route_clean/route_clean.log 4 \
+  -output_drc $build_dir/route_clean/drc.rpt -verbose 1 -drc_report_iter_step 1
+write_db $build_dir/route_clean/$top.odb
