@@ -235,37 +235,10 @@ dict for {name net} $touched {
 puts "touchup: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build_dir/touchup/congestion.rpt
 # The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that was not touched (run port_route_05). That net loses its wires
-# too, and the router starts again, up to four times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/touchup/drc.rpt -verbose 1} message]} {
-    break
-  }
-  # The pin's name is in the router's message in this stage's log
-  flush stdout
-  set pin_name ""
-  if {[file readable $build_dir/touchup/touchup.log]} {
-    set in [open $build_dir/touchup/touchup.log]
-    foreach line [split [read $in] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $in
-  }
-  if {$attempt >= 4 || $pin_name eq ""} {
-    error "touchup: detailed route failed: $message"
-  }
-  # The router names the pin as the database does, brackets escaped
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "touchup: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "touchup: router attempt $attempt stopped at $pin_name; net [$net getName] routed again"
-}
+# on a net that was not touched (run port_route_05); drt_retry.tcl routes that
+# net again and calls the router again, up to four calls in all.
+source flow/drt_retry.tcl
+detailed_route_retry $build_dir/touchup/touchup.log 4 -output_drc $build_dir/touchup/drc.rpt -verbose 1
 write_db $build_dir/touchup/$top.odb
 
 extract_and_report $build_dir/touchup/after.spef "touchup: after"
