@@ -29,11 +29,21 @@ module gate_link (
   end
 
   // TRANSMIT COUNT
-  // Outputs are sampled mid-cycle, where they hold for the next rising edge,
-  // and just after the falling edge, so that a tx_ready changed at that edge
-  // counts.
+  // Outputs are sampled 5 ps after 60% of the link period from the rising
+  // edge, because the link budget only guarantees them valid from there. The
+  // period is twice the high phase of the same cycle, which keeps it right
+  // across a rate switch and puts the sample after the falling edge, where
+  // tx_ready changes.
+  localparam realtime SAMPLE_STEP = 0.005;
+  realtime rise = 0.0;
+  realtime period = 0.0;
+
+  always @(posedge clk)
+    rise = $realtime;
+
   always @(negedge clk) begin
-    #0.05;
+    period = 2 * ($realtime - rise);
+    #(rise + 0.6 * period + SAMPLE_STEP - $realtime);
     if (tx_valid === 1'b1 && tx_ready) begin
       beats++;
       if (tx_sop === 1'b1) begin

@@ -43,7 +43,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition utilization | 53% | 52.8% of the 16,071 um2 core of the wider strip (run port_route_06: 53.5% of the earlier 15,888 um2 core) | flow report, port_route_07 |
 | Partition power (workload, typical corner) | measured | 63.1 mW (macros are estimates) | `signoff run` atu_port, port_route_07 |
 | Partition SLVT share | at most 28% | 1.0% | flow report, port_route_07 |
-| Rate switch on the routed partition | no mux output pulse under 450 ps, no TLP lost, duplicated or reordered | port_route_07 misses: 9 completions for 18 reads (the link model samples TX where the outputs change at Gen5, see runs/port_route_07.rst); its pulses pass (521 ps high, 479 ps low). port_route_05 and 06 passed (519/481 and 520/480 ps; 18 reads and 18 writes in order). Cell delays of the slow-corner SDF; Icarus takes no wire delays | own rate run, port_route_07; port_route_05 and 06 |
+| Rate switch on the routed partition | no mux output pulse under 450 ps, no TLP lost, duplicated or reordered | passes on port_route_07's netlist: 18 reads and 18 writes in order, pulses 521 ps high and 479 ps low, with the link model sampling TX at 60% of the link period (runs/rate_switch_01.rst; the earlier model's sample point, inside the Gen5 output transition, gave 9 completions for 18 reads). Cell delays of the slow-corner SDF; Icarus takes no wire delays | own rate run, rate_switch_01 |
 | Partition four-state reset and scan flush | no control output unknown; every chain flushes | pass; 4 chains flush | own checks, port_route_07 |
 | Top setup and hold, every mode, SS and FF, extracted | no negative slack | setup -208.7 ps (2,391 endpoints, slow corner); hold -388.7 ps and output setup -229.2 ps on the link ports, which sign-off times from the top's pin; the top repairs neither setup nor hold in this pass | `signoff run` atu_top, top_route_02, 939c978 |
 | Whole design, cells after routing | about 223,000 | 419,464 (8 x 46,344 + 48,712) | port_route_03, top_route_02 |
@@ -110,7 +110,8 @@ Open, with the reason in `signoff/pending` and in the run records:
   (`flow/vt_swap.tcl`, after the touch-up stage) takes the last setup paths from -11.8 to +9.4 ps on the
   routed database with every wire kept (runs/port_route_07.rst). The lclk tree of the partition alone now
   reads 78.2 ps of skew (limit 80) and 354.3 ps of insertion from the mux (limit 350, open). The own
-  four-state reset and scan flush pass on its netlist; the own rate run misses on it (below).
+  four-state reset and scan flush pass on its netlist, and so does the own rate run with the link model on the
+  port budget (runs/rate_switch_01.rst).
 - The top's detailed route on that global route (run top_route_04, one call at 14 threads) was stopped
   after 15 passes and 4 h 55 min with 25 violations left and nothing saved: from its ninth pass on each pass
   took 12 to 23 minutes on one thread. The top's detailed route is now two stages with a database each
@@ -128,9 +129,9 @@ Open, with the reason in `signoff/pending` and in the run records:
   endpoints are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays;
   the far partitions' `cclk` pins read up to 283.5 ps of slew at the tree stage, since the register clock has
   no spine (runs/top_place_07.rst).
-- The own rate run misses on run port_route_07's netlist (9 completions for 18 reads): at Gen5 the partition's
-  TX outputs change 48 to 60 ps after lclk5's falling edge, where the bench's link model samples them; the
-  netlist passes without delays (runs/port_route_07.rst).
+- The gate-level link model has known weaknesses (runs/rate_switch_01.rst): it checks no payload beat or data,
+  reads `rx_ready` at the falling edge and drives the RX inputs there, after the 40% input budget, and at the
+  switch to Gen4 its clock follows the netlist's mux two cycles late.
 - The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
