@@ -4,8 +4,8 @@
 # tiles of the slow one-thread tail can be read while it runs.
 # The router does not go on from where the first stage stopped: a call on a
 # routed database starts again at its first pass, which reworks every tile with
-# the wires as its start (in a trial on the partition's clean database, about
-# 30 minutes at two threads, 477 violations at 90% of that pass).
+# the wires as its start: on run top_route_05's first-stage database (245
+# violations) it stood at 1,298 violations at 60% of that pass, 9 minutes in.
 # In that trial the router then stopped with DRT-1231 (a pin without access
 # point); drt_retry.tcl routes that pin's net again and calls the router again.
 source flow/open.tcl

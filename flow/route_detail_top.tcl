@@ -3,8 +3,8 @@
 # the end of its sixth pass (373 violations left), and from its ninth pass on
 # 12 to 23 minutes a pass on one thread, since the last violations lie in few
 # tiles; after fifteen passes and 4 h 50 min it still had 25, and it was
-# stopped with nothing saved. This stage stops after the settings' number of
-# passes and writes its database, and the violations left, for the second
+# stopped with nothing saved. This stage stops after the settings' last pass
+# and writes its database, and the violations left, for the second
 # stage (flow/route_clean_top.tcl), which routes on until the block is clean.
 source flow/open.tcl
 source flow/settings/${level}_backend.tcl
