@@ -63,7 +63,7 @@ module atu_port_rate_tb;
     .rvalid  (axi_rvalid),
     .rready  (axi_rready),
     .rid     (axi_rid),
-    .rdata   (axi_rdata),
+    .rdata   (),
     .rresp   (axi_rresp),
     .rlast   (axi_rlast)
   );
@@ -74,6 +74,100 @@ module atu_port_rate_tb;
     misses++;
     $display("MISS %0.3f ns: %s", $realtime, message);
   endfunction
+
+  // AXI MEMORY
+  // gate_axi answers reads with a fill pattern, so this run keeps the
+  // window's 4 KB of AXI space itself and drives axi_rdata from it. It takes
+  // AW, W and AR and advances R at the same points as gate_axi, beat for beat.
+  localparam logic [47:0] MEMORY_BASE = 48'h2000_0000;
+  logic [127:0] memory [256];
+  logic [47:0] write_bursts [$];
+  logic [127:0] write_data [$];
+  logic [15:0] write_strobes [$];
+  logic write_lasts [$];
+  int write_beat = 0;
+  logic [47:0] read_bursts [$];
+  logic [7:0] read_lengths [$];
+  int read_beat = 0;
+  logic read_taken = 1'b0;
+
+  initial
+    foreach (memory[line])
+      memory[line] = '0;
+
+  function automatic int memory_line(input logic [47:0] address);
+    logic [47:0] offset;
+    offset = address - MEMORY_BASE;
+    if (offset >= 48'h1000)
+      return -1;
+    return int'(offset[11:4]);
+  endfunction
+
+  always @(negedge fclk) begin
+    logic [47:0] address;
+    int line;
+    if (read_taken) begin
+      if (read_beat == read_lengths[0]) begin
+        void'(read_bursts.pop_front());
+        void'(read_lengths.pop_front());
+        read_beat = 0;
+      end else begin
+        read_beat++;
+      end
+    end
+    axi_rdata = '0;
+    if (read_bursts.size() > 0) begin
+      address = read_bursts[0];
+      address = {address[47:4], 4'h0} + 16 * read_beat;
+      line = memory_line(address);
+      if (line >= 0)
+        axi_rdata = memory[line];
+    end
+
+    #0.1;
+    if (axi_arvalid === 1'b1) begin
+      if (memory_line(axi_araddr) < 0)
+        miss($sformatf("AXI read of %h outside the window", axi_araddr));
+      read_bursts.push_back(axi_araddr);
+      read_lengths.push_back(axi_arlen);
+    end
+    read_taken = axi_rvalid === 1'b1 && axi_rready === 1'b1;
+    if (axi_awvalid === 1'b1)
+      write_bursts.push_back(axi_awaddr);
+    if (axi_wvalid === 1'b1) begin
+      write_data.push_back(axi_wdata);
+      write_strobes.push_back(axi_wstrb);
+      write_lasts.push_back(axi_wlast);
+    end
+
+    // W beats may come ahead of their AW
+    while (write_bursts.size() > 0 && write_data.size() > 0) begin
+      logic [127:0] data;
+      logic [127:0] beat;
+      logic [15:0] strobes;
+      address = write_bursts[0];
+      address = {address[47:4], 4'h0} + 16 * write_beat;
+      line = memory_line(address);
+      data = line < 0 ? '0 : memory[line];
+      beat = write_data[0];
+      strobes = write_strobes[0];
+      for (int lane = 0; lane < 16; lane++)
+        if (strobes[lane])
+          data[8 * lane +: 8] = beat[8 * lane +: 8];
+      if (line < 0)
+        miss($sformatf("AXI write beat to %h outside the window", address));
+      else
+        memory[line] = data;
+      write_beat++;
+      if (write_lasts[0] === 1'b1) begin
+        void'(write_bursts.pop_front());
+        write_beat = 0;
+      end
+      void'(write_data.pop_front());
+      void'(write_strobes.pop_front());
+      void'(write_lasts.pop_front());
+    end
+  end
 
   // MUX OUTPUT PULSES
   // Every high and low phase of the link clock after the mux is timed from
@@ -151,8 +245,11 @@ module atu_port_rate_tb;
   // Writes and reads of 8 DW to the window, each write to its own 32 bytes.
   // The switches fall while reads are on AXI and completions are queued.
   localparam int REQUESTS = 36;
+  localparam int REQUEST_DW = 8;
   logic [7:0] read_tags [$];
+  logic [31:0] read_addresses [$];
   logic [47:0] write_targets [$];
+  logic [31:0] written [1024];          // last DW written at each DW of the window
 
   initial begin
     bit ok;
@@ -184,11 +281,14 @@ module atu_port_rate_tb;
       logic [31:0] address;
       address = 32'h1000_0000 + 32 * (request / 2);
       if (request % 2 == 0) begin
-        link.write(address, 8, 8'(request));
+        link.write(address, REQUEST_DW, 8'(request));
         write_targets.push_back(48'h2000_0000 + 32 * (request / 2));
+        for (int dw = 0; dw < REQUEST_DW; dw++)
+          written[address[11:2] + dw] = link.payload_dw(8'(request), dw);
       end else begin
-        link.read(address, 8, 8'(request));
+        link.read(address, REQUEST_DW, 8'(request));
         read_tags.push_back(8'(request));
+        read_addresses.push_back(address);
       end
       if (request == 11)
         switch_rate(1'b0);
@@ -215,6 +315,23 @@ module atu_port_rate_tb;
         miss($sformatf("AXI write %0d to %h, expected %h", index, axi.write_addresses[index], write_targets[index]));
     end
 
+    // READ DATA
+    // Each read returns what the write before it put at its address
+    for (int index = 0; index < link.lengths.size() && index < read_addresses.size(); index++) begin
+      logic [31:0] address;
+      address = read_addresses[index];
+      if (link.lengths[index] != REQUEST_DW)
+        miss($sformatf("completion %0d has %0d DW, expected %0d", index, link.lengths[index], REQUEST_DW));
+      for (int dw = 0; dw < REQUEST_DW; dw++) begin
+        if (link.completion_dw(index, dw) !== written[address[11:2] + dw]) begin
+          miss($sformatf("completion %0d DW %0d is %h, expected %h from %h", index, dw, link.completion_dw(index, dw),
+                         written[address[11:2] + dw], address + 4 * dw));
+          break;
+        end
+      end
+    end
+    misses += link.misses;
+
     $display("FIGURE mux_delay_ps %0d", int'(mux_delay * 1000));
     $display("FIGURE mux_min_high_ps %0d", int'(shortest[0] * 1000));
     $display("FIGURE mux_min_low_ps %0d", int'(shortest[1] * 1000));
@@ -229,7 +346,7 @@ module atu_port_rate_tb;
   initial begin
     #30000;
     miss("time-out at 30 us");
-    $display("GATE FAIL rate: %0d misses", misses);
+    $display("GATE FAIL rate: %0d misses", misses + link.misses);
     $finish;
   end
 

@@ -42,6 +42,10 @@ module atu_port_reset_tb;
                                      "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready", "axi_arvalid",
                                      "axi_rready", "reg_ack"};
 
+  function automatic int link_misses();
+    return link.misses;
+  endfunction
+
   `include "gate_check.svh"
 
   gate_axi axi (

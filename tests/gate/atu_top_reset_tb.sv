@@ -169,6 +169,11 @@ module atu_top_reset_tb;
     control_name[index] = "reg_ack";
   end
 
+  function automatic int link_misses();
+    return g_link[0].link.misses + g_link[1].link.misses + g_link[2].link.misses + g_link[3].link.misses +
+           g_link[4].link.misses + g_link[5].link.misses + g_link[6].link.misses + g_link[7].link.misses;
+  endfunction
+
   `include "gate_check.svh"
 
   // REGISTER PORT

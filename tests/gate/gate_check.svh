@@ -1,4 +1,4 @@
-// Unknown-output check of the reset benches, which declare CONTROLS, control and control_name (top bit first).
+// Unknown-output check of the reset benches, which declare CONTROLS, control and control_name (top bit first), and link_misses().
 
   logic armed = 1'b0;
   int misses = 0;
@@ -22,11 +22,13 @@
     end
   end
 
+  // The link models' own misses (beat counts, handshakes) count too, from the
+  // bench's link_misses()
   task automatic finish();
-    if (misses == 0)
+    if (misses + link_misses() == 0)
       $display("GATE PASS reset: no control output unknown after any reset");
     else
-      $display("GATE FAIL reset: %0d misses", misses);
+      $display("GATE FAIL reset: %0d misses", misses + link_misses());
     $finish;
   endtask
 

@@ -129,9 +129,9 @@ Open, with the reason in `signoff/pending` and in the run records:
   endpoints are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays;
   the far partitions' `cclk` pins read up to 283.5 ps of slew at the tree stage, since the register clock has
   no spine (runs/top_place_07.rst).
-- The gate-level link model has known weaknesses (runs/rate_switch_01.rst): it checks no payload beat or data,
-  reads `rx_ready` at the falling edge and drives the RX inputs there, after the 40% input budget, and at the
-  switch to Gen4 its clock follows the netlist's mux two cycles late.
+- The gate-level link model has known weaknesses (runs/rate_switch_01.rst): a read header's `rx_np_ready`
+  can only be seen a cycle ahead, AR addresses and completion byte counts are not checked, and at the switch
+  to Gen4 its clock follows the netlist's mux two cycles late.
 - The whole design is 419,464 cells against the requirements' 223,000, and the top's own logic is over its
   15,000 estimate and the limits' 30,000 (review finding R10).
 - `link_beats_pct` is 99 against 100: transmit loses 1 to 6 cycles in 2,000 whenever a read's fence wait sets
