@@ -88,7 +88,12 @@ set scan_chains {
 }
 
 # PLACEMENT
-set place_density 0.62
+# The top's cells cover about a third of the area that the partitions and
+# macros leave, but at 0.62 the NoC's queue registers sat at 62 to 76% in 20 um
+# bins beside the write-combining RAMs once the trees and hold cells were in,
+# and that patch held the global route's congestion and every violation left
+# after the detailed route's seventh pass (runs top_route_05 and top_place_08).
+set place_density 0.50
 set tap_distance 25
 
 # CLOCK TREES
