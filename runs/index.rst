@@ -221,8 +221,26 @@ before routing. Area is cell area without macros.
      - 0 (global route)
      - not run
      - not read
+   * - top_route_05, top_place_07's global route
+     - 8dd0a26
+     - first detailed-route stage (seven passes): 245 violations, all in one NoC patch; second stage stopped
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not run
+     - not read
+   * - top_place_08, scan chains ordered by clock gate
+     - 8bfeb21
+     - global route
+     - -87.9 (global route, after repair and legalization); -11.2 at the tree stage
+     - -544.4
+     - -38.3 (global route); -48.0 at the tree stage
+     - 0 (global route)
+     - not run
+     - not read
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

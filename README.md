@@ -24,9 +24,10 @@ to hold 53% and with a VT swap stage on the routed database; our own lclk insert
 (RTL frozen at e4e708a, with one change since for review finding X14 at commit 394b65c) was routed without
 violations and streamed to GDS on the earlier partition (run top_route_02), and `signoff run` has judged it
 but for DRC and the four checks that rest on a timing audit which timed out; its timing is not repaired yet.
-On the current partition the top has reached global route (run top_place_07: setup -44.0 ps, hold -42.0 ps,
-no overflow); its detailed route (run top_route_04) was stopped unfinished after 15 passes and nearly five
-hours with 25 violations left, and is now split into two stages with a database each.
+On the current partition the top has reached global route, and its detailed route has not yet come out
+clean: on run top_place_07's placement it kept its last violations in one dense patch of NoC registers and
+hold cells (runs top_route_04 and top_route_05), so the top's scan chains are now ordered by clock gate and
+its placement density lowered (runs top_place_08 and top_place_09).
 Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
@@ -112,23 +113,27 @@ Open, with the reason in `signoff/pending` and in the run records:
   reads 78.2 ps of skew (limit 80) and 354.3 ps of insertion from the mux (limit 350, open). The own
   four-state reset and scan flush pass on its netlist, and so does the own rate run with the link model on the
   port budget (runs/rate_switch_01.rst).
-- The top's detailed route on that global route (run top_route_04, one call at 14 threads) was stopped
-  after 15 passes and 4 h 55 min with 25 violations left and nothing saved: from its ninth pass on each pass
-  took 12 to 23 minutes on one thread. The top's detailed route is now two stages with a database each
-  (`flow/route_detail_top.tcl`: six passes, then the rest until clean, with the violations written after
-  every pass), followed by a touch-up stage on the routed database (`flow/touchup.tcl`), which routes again
-  only the nets that it touches; neither has been run. A trial of the second stage's call on the partition's
-  clean routed database reworked the whole first pass and stopped with DRT-1231 (a pin without access
-  point), for which the second stage has no retry yet (runs/top_route_04.rst). The touch-up script's change
-  puts the partition's touch-up stage and those after it due again; their rerun had not ended at this
-  record.
-- The top on run port_route_07's views (run top_place_07) has reached global route: setup -44.0 ps and hold -42.0 ps with global-route estimates, no overflow (run top_place_06 read
-  -287.2 ps and -265.4 ps there, from one register on an fclk trunk that let the router put the trunk on M2
-  and M3). The tree stage now moves such registers to a leaf, branch balancing at the top keeps every round
-  (fclk branches 17.4 ps apart, against 69.0 ps), and the top's global route is resistance-aware. The worst
-  endpoints are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays;
+- The top's detailed route on run top_place_07's global route: one call (run top_route_04) was stopped
+  after 15 passes with 25 violations and nothing saved, since from its ninth pass each pass took 12 to 23
+  minutes on one thread. It now runs in two stages with a database each (`flow/route_detail_top.tcl`, then
+  `flow/route_clean_top.tcl`, whose router call retries on DRT-1231 through `flow/drt_retry.tcl`). The first
+  stage (run top_route_05) left 245 violations after seven passes, every one in one 11 by 23 um patch of
+  the NoC's queue registers beside `u_noc1`'s RAMs, where cells covered 86% of the area, half of them hold
+  cells on scan hops between clock gates (7,435 of the 7,762 such hops had one, against 331 of 6,924 hops
+  within a gate). The second stage was stopped in its first pass, which reworks every tile
+  (runs/top_route_05.rst).
+- The top's placement now orders each scan chain by clock gate (`flow/scan_order_top.tcl`): on run
+  top_place_08 the hops between gates went from 7,762 to 281, the tree stage's hold cells from 12,887 to
+  7,317, and the patch from 86% to 75%. Its global route read setup -87.9 ps and hold -38.3 ps after repair
+  and the incremental route (run top_place_07: -44.0 and -42.0), the worst path through one gate on a
+  detour in that patch, which was still the densest place and held the global route's congestion
+  (runs/top_place_08.rst). The top's placement density is now 0.50 (was 0.62). The worst endpoints beside
+  it are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays, and
   the far partitions' `cclk` pins read up to 283.5 ps of slew at the tree stage, since the register clock has
   no spine (runs/top_place_07.rst).
+- The partition's touch-up, VT swap, final and view stages, due again after the touch-up script changed,
+  were run again in a folder of their own: the views, netlist, DEF and database came out byte for byte those
+  of run port_route_07, and the GDS, SPEF and SDF differ only in their dates.
 - The gate-level link model has known weaknesses (runs/rate_switch_01.rst): a read header's `rx_np_ready`
   can only be seen a cycle ahead, AR addresses and completion byte counts are not checked, and at the switch
   to Gen4 its clock follows the netlist's mux two cycles late.
