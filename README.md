@@ -127,8 +127,11 @@ Open, with the reason in `signoff/pending` and in the run records:
   7,317, and the patch from 86% to 75%. Its global route read setup -87.9 ps and hold -38.3 ps after repair
   and the incremental route (run top_place_07: -44.0 and -42.0), the worst path through one gate on a
   detour in that patch, which was still the densest place and held the global route's congestion
-  (runs/top_place_08.rst). The top's placement density is now 0.50 (was 0.62). The worst endpoints beside
-  it are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays, and
+  (runs/top_place_08.rst). At a placement density of 0.50 (was 0.62, run top_place_09) the patch holds 58%
+  and no bin is over 63%, the global route writes no congestion report, and setup reads -43.6 ps and hold
+  -33.2 ps after global route; the detailed route of that global route is the next step. The fclk branches
+  come out at 624.2 to 641.5 ps, about 30 ps later than before (limit 600 from the top's port). The worst
+  endpoints are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays, and
   the far partitions' `cclk` pins read up to 283.5 ps of slew at the tree stage, since the register clock has
   no spine (runs/top_place_07.rst).
 - The partition's touch-up, VT swap, final and view stages, due again after the touch-up script changed,
