@@ -88,8 +88,11 @@ $(foreach stage,floorplan pdn scan place report cts route_global route_detail ro
 
 # STAGE RUNNER
 # $(1) level, $(2) stage, $(3) key, $(4) checkpoint, $(5) command. The key is
-# written only after the command succeeds. A constraint that matches nothing
-# (an object not found while the SDC is read) fails the stage.
+# written only after the command succeeds. A stage that runs empties its
+# folder first, so that no report of an earlier run (one that the tools write
+# only on a finding, such as a congestion report) is read as this run's. A
+# constraint that matches nothing (an object not found while the SDC is read)
+# fails the stage.
 SDC_MISSES := STA-03(49|51|53|61|63|66)
 
 define run_stage
@@ -97,7 +100,7 @@ define run_stage
 	@if [ -f $(4) ] && [ "$$(cat $(BUILD)/$(1)/$(2)/stage.key 2>/dev/null)" = "$(3)" ]; then \
 	  echo "$(1) $(2): unchanged"; \
 	else \
-	  rm -f $(BUILD)/$(1)/$(2)/stage.key; \
+	  rm -rf $(BUILD)/$(1)/$(2); mkdir -p $(BUILD)/$(1)/$(2); \
 	  echo "$(1) $(2): running, log in $(BUILD)/$(1)/$(2)/$(2).log"; \
 	  if ! $(5) > $(BUILD)/$(1)/$(2)/$(2).log 2>&1; then \
 	    tail -n 30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; \

@@ -8,12 +8,34 @@
 # violations) it stood at 1,298 violations at 60% of that pass, 9 minutes in.
 # In that trial the router then stopped with DRT-1231 (a pin without access
 # point); drt_retry.tcl routes that pin's net again and calls the router again.
+# Where the first stage ended clean, that rework would only put violations
+# back, so the stage then writes the first stage's database as it is. The
+# count is the last one that the first stage's log gives; a log without one
+# fails the stage.
 source flow/open.tcl
 source flow/settings/${level}_backend.tcl
 source flow/drt_retry.tcl
+set first_log $build_dir/route_detail/route_detail.log
+if {![file readable $first_log]} {
+  error "route_clean: no log of the first stage at $first_log"
+}
+set first_left ""
+set in [open $first_log]
+foreach line [split [read $in] "\n"] {
+  regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> first_left
+}
+close $in
+if {$first_left eq ""} {
+  error "route_clean: the first stage's log gives no violation count"
+}
+puts "route_clean: the first stage left $first_left violations"
 read_db $build_dir/route_detail/$top.odb
 file mkdir $build_dir/route_clean
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route_retry $build_dir/route_clean/route_clean.log 4 \
-  -output_drc $build_dir/route_clean/drc.rpt -verbose 1 -drc_report_iter_step 1
+if {$first_left == 0} {
+  puts "route_clean: the first stage ended clean; its database is written as it is"
+} else {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  detailed_route_retry $build_dir/route_clean/route_clean.log 4 \
+    -output_drc $build_dir/route_clean/drc.rpt -verbose 1 -drc_report_iter_step 1
+}
 write_db $build_dir/route_clean/$top.odb
