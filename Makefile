@@ -102,8 +102,11 @@ define run_stage
 	else \
 	  rm -rf $(BUILD)/$(1)/$(2); mkdir -p $(BUILD)/$(1)/$(2); \
 	  echo "$(1) $(2): running, log in $(BUILD)/$(1)/$(2)/$(2).log"; \
-	  if ! $(5) > $(BUILD)/$(1)/$(2)/$(2).log 2>&1; then \
+	  if ! ( $(5) ) > $(BUILD)/$(1)/$(2)/$(2).log 2>&1; then \
 	    tail -n 30 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; \
+	  fi; \
+	  if [ ! -s $(BUILD)/$(1)/$(2)/$(2).log ]; then \
+	    echo "$(1) $(2): the stage wrote no log"; exit 1; \
 	  fi; \
 	  if grep -E '$(SDC_MISSES)' $(BUILD)/$(1)/$(2)/$(2).log; then \
 	    echo "$(1) $(2): a constraint matches nothing"; exit 1; \
@@ -111,6 +114,14 @@ define run_stage
 	  echo $(3) > $(BUILD)/$(1)/$(2)/stage.key; \
 	fi
 endef
+
+# Each corner's Liberty view of a level must stand after its views stage: on
+# run top_route_06 every session wrote the top's view under the fast corner's
+# name, and the stage still passed on its one checkpoint.
+views_present = for view in slow typical fast; do \
+	  test -s $(BUILD)/$(1)/views/$(1)_$$view.lib || { echo "views: no $$view view of $(1)"; exit 1; }; \
+	  grep -q "library *( *$(1)_$$view *)" $(BUILD)/$(1)/views/$(1)_$$view.lib || { echo "views: $(1)_$$view.lib names another library"; exit 1; }; \
+	done
 
 openroad_stage = LEVEL=$(1) SDC_FILE=$(2) $(OPENROAD) -no_init -no_splash -exit $(3)
 
@@ -191,7 +202,8 @@ port-final-report: port-final
 # One session a corner, since a session with several gives every view the slow clock-to-output
 port-views: port-final
 	$(call run_stage,atu_port,views,$(port_views_key),$(BUILD)/atu_port/views/atu_port_fast.lib,\
-	  for corner in SS TT FF; do CORNER=$$corner $(call openroad_stage,atu_port,$(PORT_SDC),flow/views.tcl) || exit 1; done)
+	  for corner in SS TT FF; do CORNER=$$corner $(call openroad_stage,atu_port,$(PORT_SDC),flow/views.tcl) || exit 1; done && \
+	  $(call views_present,atu_port))
 
 # TOP
 top: top-report top-final-report top-views
@@ -262,7 +274,8 @@ top-final-report: top-final
 # One session a corner, as for the partition
 top-views: top-final port-views
 	$(call run_stage,atu_top,views,$(top_views_key),$(BUILD)/atu_top/views/atu_top_fast.lib,\
-	  for corner in SS TT FF; do CORNER=$$corner $(call openroad_stage,atu_top,$(TOP_SDC),flow/views.tcl) || exit 1; done)
+	  for corner in SS TT FF; do CORNER=$$corner $(call openroad_stage,atu_top,$(TOP_SDC),flow/views.tcl) || exit 1; done && \
+	  $(call views_present,atu_top))
 
 # CHECKS
 # Each signoff run empties its own --out folder, so every run gets one.

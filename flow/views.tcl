@@ -4,7 +4,11 @@ source flow/kit.tcl
 source flow/settings/$level.tcl
 set_thread_count $::env(NUM_THREADS)
 set corner $::env(CORNER)
-set view [dict get {SS slow TT typical FF fast} $corner]
+# The view's name is kept under a name of its own: the top's flow SDC, which
+# timing.tcl reads below, runs a loop over "view" to read the partition's
+# clock latency, and with the plain name every corner's view of the top was
+# written as the fast one (found on run top_route_06).
+set view_name [dict get {SS slow TT typical FF fast} $corner]
 
 # LIBRARIES OF ONE CORNER
 # The macros have a typical view only, which serves every corner.
@@ -16,7 +20,7 @@ foreach master $macro_masters {
   read_liberty [macro_lib $master]
 }
 foreach block $black_boxes {
-  read_liberty $::env(BUILD_ROOT)/$block/views/${block}_$view.lib
+  read_liberty $::env(BUILD_ROOT)/$block/views/${block}_$view_name.lib
 }
 # The top can start early on views of an earlier stage (VIEW_STAGE), whose
 # clock latency is only estimated.
@@ -37,7 +41,7 @@ if {$stage eq "final"} {
 }
 
 file mkdir $build_dir/views
-write_timing_model -library_name ${top}_$view -cell_name $top $build_dir/views/${top}_$view.lib
+write_timing_model -library_name ${top}_$view_name -cell_name $top $build_dir/views/${top}_$view_name.lib
 
 # CLOCK LATENCY INSIDE THE PARTITION
 # The link ports' budgets count from the mean clock arrival at the link
@@ -46,14 +50,14 @@ write_timing_model -library_name ${top}_$view -cell_name $top $build_dir/views/$
 # same budgets from the same point in its own flow, and the mean fclk and sclk
 # arrivals, to which the top balances its spines to the partitions' pins.
 if {$level eq "atu_port"} {
-  set out [open $build_dir/views/${top}_latency_$view.tcl w]
-  puts $out "# Written by flow/views.tcl: mean clock arrival (ps) at the registers of each clock, $view corner"
+  set out [open $build_dir/views/${top}_latency_$view_name.tcl w]
+  puts $out "# Written by flow/views.tcl: mean clock arrival (ps) at the registers of each clock, $view_name corner"
   foreach clock {lclk5 lclk4 fclk sclk} {
     set mean [mean_clock_arrival $clock]
     if {$mean <= 0.0} {
       error "no mean clock arrival for $clock"
     }
-    puts $out [format "set ::atu_port_latency(%s,%s) %.1f" $view $clock $mean]
+    puts $out [format "set ::atu_port_latency(%s,%s) %.1f" $view_name $clock $mean]
   }
   close $out
 }
