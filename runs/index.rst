@@ -249,7 +249,17 @@ before routing. Area is cell area without macros.
      - not run
      - not read
 
+   * - top_route_06, top_place_09's global route
+     - 8ddcdb2
+     - routed without router violations (two detailed-route stages, touch-up), final, GDS, views; sign-off in part
+     - -136.2 (final extraction, after the touch-up); -93.6 before the touch-up's repairs
+     - -18,354.6
+     - -28.9 (fast corner); -8.3 at the slow corner
+     - 0 (global route)
+     - not run
+     - 10,125.6
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

@@ -8,10 +8,10 @@ under the top, `atu_top`, which merges the partitions onto two 512-bit NoC ports
 buffers and serves the register port. The kit is ASAP7. The design runs in three modes on one layout: `gen5`
 (link clock 1,000 MHz), `gen4` (500 MHz) and `shift` (scan).
 
-![atu_top routed, run top_route_02](runs/atu_top_route.png)
+![atu_top routed, run top_route_06](runs/atu_top_route_06.png)
 
-The picture is the routed top of run top_route_02 (383.952 x 503.424 um): the eight partition strips of run
-port_route_03 on the west, with the link pins on the die's west edge, and the top's logic column with the
+The picture is the routed top of run top_route_06 (383.952 x 503.424 um): the eight partition strips of run
+port_route_07 on the west, with the link pins on the die's west edge, and the top's logic column with the
 write-combining RAMs on the east. The partition of run port_route_07 alone is in `runs/atu_port_route_07.png`.
 
 ## Status
@@ -24,10 +24,11 @@ to hold 53% and with a VT swap stage on the routed database; our own lclk insert
 (RTL frozen at e4e708a, with one change since for review finding X14 at commit 394b65c) was routed without
 violations and streamed to GDS on the earlier partition (run top_route_02), and `signoff run` has judged it
 but for DRC and the four checks that rest on a timing audit which timed out; its timing is not repaired yet.
-On the current partition the top has reached global route, and its detailed route has not yet come out
-clean: on run top_place_07's placement it kept its last violations in one dense patch of NoC registers and
-hold cells (runs top_route_04 and top_route_05), so the top's scan chains are now ordered by clock gate and
-its placement density lowered (runs top_place_08 and top_place_09).
+On the current partition the top (run top_route_06, on run top_place_09's placement, with scan chains ordered
+by clock gate and a placement density of 0.50) is routed without router violations, through its touch-up,
+final and view stages and streamed to GDS; `signoff run --only placement,macros,grid,routing,antenna` passes
+on it but for a stale pending row, and the rest of sign-off has not been run on it, since its flow report
+reads setup -136.2 ps and hold -28.9 ps (runs/top_route_06.rst).
 Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
@@ -134,6 +135,16 @@ Open, with the reason in `signoff/pending` and in the run records:
   endpoints are the NoC's write-combining RAMs, whose clock buffers tap the trunks ahead of the branch delays, and
   the far partitions' `cclk` pins read up to 283.5 ps of slew at the tree stage, since the register clock has
   no spine (runs/top_place_07.rst).
+- Run top_route_06: the first detailed-route stage left 27 violations after seven passes (1 h 35 min; run
+  top_route_05: 245). The second stage, with the clock trees' non-default rules on, stuck at 1,843
+  violations, 1,817 of them M1 and M2 spacings naming clock nets; it now takes those rules off
+  (`flow/route_clean_top.tcl`) and ended clean in 19 minutes. The touch-up stage split two clock leaves,
+  inserted 282 hold buffers and routed 17,418 nets again (15,912 of them its changed cells' neighbours'),
+  clean after six passes in 53 minutes, but setup went from -93.6 to -136.2 ps: the worst NoC path crosses a
+  buffer 48 to 73 um from its loads. 56 pins are over 320 ps of slew, the worst on one tie cell's net that
+  feeds the constant NoC address bits' port buffers. Its views stage had written every corner's view under
+  the fast corner's name (a variable that the top's flow SDC also uses); `flow/views.tcl` is mended and both
+  views stages now fail unless all three views stand.
 - The partition's touch-up, VT swap, final and view stages, due again after the touch-up script changed,
   were run again in a folder of their own: the views, netlist, DEF and database came out byte for byte those
   of run port_route_07, and the GDS, SPEF and SDF differ only in their dates.
