@@ -71,7 +71,7 @@ top_scan_base := $(call key,$(top_pdn_base),flow/scan.tcl $(top_common))
 top_place_base := $(call key,$(top_scan_base),flow/place.tcl flow/stitch.tcl flow/scan_order_top.tcl $(top_common))
 top_report_base := $(call key,$(top_place_base),flow/report.tcl $(top_common))
 top_backend := $(top_common) flow/settings/atu_top_backend.tcl flow/clock_slew.tcl flow/clock_branches.tcl
-top_cts_base := $(call key,$(top_place_base) $(BACKEND_CORNERS),flow/cts.tcl $(top_backend))
+top_cts_base := $(call key,$(top_place_base) $(BACKEND_CORNERS),flow/cts.tcl flow/macro_clock_top.tcl $(top_backend))
 top_route_global_base := $(call key,$(top_cts_base),flow/route_global.tcl flow/settings/atu_top_route_global.tcl $(top_backend))
 # The top's detailed route needs 30 to 42 GB (run top_route_04 at 14 threads:
 # 42.0 GB at its peak), so it runs alone and takes the machine's cores; their
@@ -236,9 +236,12 @@ top-report: top-place
 	  $(call openroad_stage,atu_top,$(TOP_SDC),flow/report.tcl))
 	@cat $(BUILD)/atu_top/report/summary.rpt
 
+# The RAMs' clock buffers are fed at a leaf's depth in a second session
+# (flow/macro_clock_top.tcl), which writes the stage's database again
 top-cts: top-place
 	$(call run_stage,atu_top,cts,$(top_cts_key),$(BUILD)/atu_top/cts/atu_top.odb,\
-	  $(call backend_stage,atu_top,$(TOP_SDC),flow/cts.tcl))
+	  ( $(call backend_stage,atu_top,$(TOP_SDC),flow/cts.tcl) && \
+	    $(call backend_stage,atu_top,$(TOP_SDC),flow/macro_clock_top.tcl) ))
 
 top-route-global: top-cts
 	$(call run_stage,atu_top,route_global,$(top_route_global_key),$(BUILD)/atu_top/route_global/atu_top.odb,\

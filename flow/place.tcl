@@ -43,6 +43,18 @@ global_placement -timing_driven -density $place_density
 source flow/stitch.tcl
 buffer_ports -inputs -outputs
 
+# TIE CELLS
+# Synthesis gives each constant one tie cell. At the top one TIELOx1 drove the
+# port buffers of every constant NoC address bit across the die (run
+# top_route_06: 640 ps of slew at the slow corner against Liberty's 320).
+# Where the level's settings give tie_separation (um), each load gets a tie
+# cell of its own beside it.
+if {[info exists tie_separation]} {
+  foreach tie [list $tie_low $tie_high] {
+    repair_tie_fanout -separation $tie_separation [join $tie /]
+  }
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

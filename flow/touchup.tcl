@@ -149,8 +149,9 @@ foreach inst [$block getInsts] {
   }
 }
 # A cell that moves or grows can take the access to its neighbours' pins, and
-# the router then stops (DRT-1231). Nets of cells within 1 um of a changed one
-# are routed again too.
+# the router then stops (DRT-1231). Nets of cells within touchup_neighbour_um
+# of a changed one are routed again too; at 0 none are, and the router's
+# retries below meet such stops one pin at a time.
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -163,16 +164,16 @@ foreach inst [$block getInsts] {
     lappend changed_boxes [$inst getBBox]
   }
 }
-set near [expr {[$block getDbUnitsPerMicron]}]
+set near [expr {round($touchup_neighbour_um * [$block getDbUnitsPerMicron])}]
 # Cells are binned by their boxes on a 10 um grid once, so that each changed
 # cell looks only at the bins that it reaches (the top has some 230,000 cells).
 # Macros and partitions are left out: their pins stand on their edges with
 # access of their own, and a partition's nets would all be routed again for
 # one changed cell beside it.
-set bin [expr {10 * $near}]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || $touchup_neighbour_um <= 0} {
     continue
   }
   set box [$inst getBBox]
@@ -236,9 +237,9 @@ puts "touchup: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build_dir/touchup/congestion.rpt
 # The router can stop on a pin that it finds no access point for (DRT-1231),
 # on a net that was not touched (run port_route_05); drt_retry.tcl routes that
-# net again and calls the router again, up to four calls in all.
+# net again and calls the router again, up to touchup_route_calls calls in all.
 source flow/drt_retry.tcl
-detailed_route_retry $build_dir/touchup/touchup.log 4 -output_drc $build_dir/touchup/drc.rpt -verbose 1
+detailed_route_retry $build_dir/touchup/touchup.log $touchup_route_calls -output_drc $build_dir/touchup/drc.rpt -verbose 1
 write_db $build_dir/touchup/$top.odb
 
 extract_and_report $build_dir/touchup/after.spef "touchup: after"

@@ -14,3 +14,8 @@ set touchup_clock_slew 70.0
 # DRT-1231 (a pin without access point on a net that was not touched), and a
 # trial that routed every net again ran through in 56 minutes at eight threads.
 set touchup_route_all 1
+# With every net routed again the neighbour rule below selects nothing more;
+# it is kept at the 1 um with which runs port_route_05 to port_route_07 ran.
+set touchup_neighbour_um 1.0
+# Router calls in all, the first and its retries on DRT-1231
+set touchup_route_calls 4

@@ -95,6 +95,9 @@ set scan_chains {
 # after the detailed route's seventh pass (runs top_route_05 and top_place_08).
 set place_density 0.50
 set tap_distance 25
+# Each constant's load gets a tie cell of its own within this distance (um),
+# in place of synthesis's one tie cell for the whole top (flow/place.tcl).
+set tie_separation 1.0
 
 # CLOCK TREES
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -1,0 +1,126 @@
+# RAM CLOCK FEEDS AT LEAF DEPTH (the top's tree stage, second session)
+# flow/cts.tcl hangs each macro clock pin on the nearest net below its former
+# net that clocks registers, and gives a pin far from that net's driver a
+# buffer of its own, fed from the net ahead of the driver. On the top a trunk
+# net of the fclk tree still clocked two registers when the macros were hung
+# (branch balancing moves them to leaves later), so a RAM could take that
+# trunk net: u_noc1.u_pong_high's buffer was fed ahead of a third-level trunk
+# buffer, the RAM was clocked before its registers, and its address inputs
+# were the tree stage's worst setup endpoints (-185.2 ps before repair on run
+# top_place_09, -158.0 ps in a trial on the tree-stage views of the current
+# partition) and still the worst after global route (-43.6 ps, run
+# top_place_09).
+#
+# Here every macro clock buffer whose feed net drives no leaf buffer is fed
+# instead from the input net of the nearest leaf buffer of the same tree, so
+# that it sits at a leaf's depth, after that leaf's balancing delays, and a
+# macro clock pin left on a trunk net moves to the nearest leaf of its tree.
+# The global-route stage's repairs then time the moved RAMs. The stage fails
+# when a pin's tree has no leaf.
+source flow/open.tcl
+source flow/settings/${level}_backend.tcl
+source flow/clock_branches.tcl
+read_db $build_dir/cts/$top.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set trees [leaf_nets_by_tree $block]
+estimate_parasitics -placement
+puts "macro clock: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Does the net drive a leaf buffer?
+proc feeds_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest leaf net of a tree to a point
+proc nearest_leaf {leaves x y} {
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x_leaf y_leaf
+    set distance [expr {abs($x - $x_leaf) + abs($y - $y_leaf)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
+}
+
+# The tree of a clock net, from the tree builder's names (clknet_<levels>_<tree>)
+proc net_tree {net trees} {
+  set tree ""
+  regexp {^clknet_[0-9_]+_(.*)$} [$net getName] -> tree
+  if {$tree eq "" || ![dict exists $trees $tree]} {
+    error "no leaf tree for clock net [$net getName]"
+  }
+  return $tree
+}
+
+# Every clock pin of a macro (not a hardened partition): on a leaf, on a
+# buffer of its own fed at a leaf's depth, or moved here
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $black_boxes [$master getName]] >= 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set driver [[$net getFirstOutput] getInst]
+    set driver_name [$driver getName]
+    if {[string match clkbuf_leaf_* $driver_name]} {
+      incr kept
+      continue
+    }
+    if {[string match clkbuf_macro_* $driver_name]} {
+      # A buffer of its own: its feed moves to the input net of the nearest leaf
+      set input [$driver findITerm A]
+      set feed [$input getNet]
+      if {[feeds_leaf $feed]} {
+        incr kept
+        continue
+      }
+      lassign [$driver getLocation] x y
+      lassign [nearest_leaf [dict get $trees [net_tree $feed $trees]] $x $y] leaf distance
+      set new_feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $new_feed
+      set what "its buffer's feed [$feed getName] to [$new_feed getName]"
+    } else {
+      # On a trunk net: the pin moves to the nearest leaf
+      lassign [pin_centre $iterm] x y
+      lassign [nearest_leaf [dict get $trees [net_tree $net $trees]] $x $y] leaf distance
+      $iterm disconnect
+      $iterm connect $leaf
+      set what "from [$net getName] to [$leaf getName]"
+    }
+    incr moved
+    puts [format "macro clock %s: %s, %.1f um away" $pin_name $what [expr {$distance / $dbu}]]
+  }
+}
+puts "macro clock pins at a leaf's depth already: $kept"
+puts "macro clock pins moved to a leaf's depth: $moved"
+
+estimate_parasitics -placement
+puts "macro clock: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_db $build_dir/cts/$top.odb
