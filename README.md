@@ -28,7 +28,9 @@ On the current partition the top (run top_route_06, on run top_place_09's placem
 by clock gate and a placement density of 0.50) is routed without router violations, through its touch-up,
 final and view stages and streamed to GDS; `signoff run --only placement,macros,grid,routing,antenna` passes
 on it but for a stale pending row, and the rest of sign-off has not been run on it, since its flow report
-reads setup -136.2 ps and hold -28.9 ps (runs/top_route_06.rst).
+reads setup -136.2 ps and hold -28.9 ps (runs/top_route_06.rst). The flow's changes since (tie cells, RAM
+clock feeds, a narrower touch-up) were tried to global route on the partition's tree-stage views only (trial
+top_place_10); no top has been built on them with the partition's final views yet.
 Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
@@ -145,6 +147,16 @@ Open, with the reason in `signoff/pending` and in the run records:
   feeds the constant NoC address bits' port buffers. Its views stage had written every corner's view under
   the fast corner's name (a variable that the top's flow SDC also uses); `flow/views.tcl` is mended and both
   views stages now fail unless all three views stand.
+- Trial top_place_10 (runs/top_place_10.rst), on views written from the partition's tree-stage database while
+  the partition was built again on a new machine: the top's placement now gives each constant load a tie cell
+  of its own (44 where one drove every constant NoC address bit), and the tree stage's second session
+  (`flow/macro_clock_top.tcl`) feeds a RAM clock buffer that the tree left on a trunk net from the nearest
+  leaf (one RAM, `u_noc1.u_pong_high`; the session's setup went from -10.7 to +8.2 ps). Global route read
+  -7.0 ps of setup and -28.7 ps of hold without that session, -1.1 ps and -28.9 ps with it with it. The NoC's read-data input
+  registers sit east of the RAM column beside the NoC's pins, so the select of the first quarter crosses that
+  column twice on the path that ended run top_route_06; this is not changed yet. The touch-up stage now
+  routes again only the nets of changed cells at the top (its neighbour rule is a setting, off at the top),
+  which has not run yet. No detailed route ran on the trial.
 - The partition's touch-up, VT swap, final and view stages, due again after the touch-up script changed,
   were run again in a folder of their own: the views, netlist, DEF and database came out byte for byte those
   of run port_route_07, and the GDS, SPEF and SDF differ only in their dates.
