@@ -236,8 +236,9 @@ top-report: top-place
 	  $(call openroad_stage,atu_top,$(TOP_SDC),flow/report.tcl))
 	@cat $(BUILD)/atu_top/report/summary.rpt
 
-# The RAMs' clock buffers are fed at a leaf's depth in a second session
-# (flow/macro_clock_top.tcl), which writes the stage's database again
+# The RAMs' clock buffers are fed at a leaf's depth, and RAM inputs short of
+# hold get delay cells, in a second session (flow/macro_clock_top.tcl), which
+# writes the stage's database again
 top-cts: top-place
 	$(call run_stage,atu_top,cts,$(top_cts_key),$(BUILD)/atu_top/cts/atu_top.odb,\
 	  ( $(call backend_stage,atu_top,$(TOP_SDC),flow/cts.tcl) && \

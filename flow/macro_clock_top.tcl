@@ -123,4 +123,96 @@ puts "macro clock: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# RAM INPUT HOLD
+# The RAMs want 50 ps of hold at every corner, and their clock comes after a
+# leaf's delays and a buffer of its own. The NoC's handshake inputs (input
+# delay 0 from the mean fclk arrival) reach their address and enable pins
+# through four gates: on the global route of trial top_place_10,
+# u_noc0.u_ping_low.u_macro/addr_in[2] read -31.2 ps of hold at the fast
+# corner (placement estimates) with 124.5 ps of setup slack at the slow one.
+# repair_timing -hold left every such pin as it was (RSZ-0064), both in that
+# stage and in a session of its own on its database, where it inserted 26
+# buffers elsewhere. Here each RAM input pin short of the hold margin gets
+# delay cells ahead of it, one a round, placed at the pin (the legalizer
+# takes them out of the pin channel), so that the pin's driver keeps its
+# load, while the pin keeps at least macro_hold_setup_keep ps of setup
+# slack; a cell that takes it below that comes out again.
+proc macro_input_pins {} {
+  global block black_boxes
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch -exact $black_boxes [$master getName]] >= 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+set macro_hold_added 0
+for {set round 0} {$round < $macro_hold_rounds} {incr round} {
+  set padded {}
+  foreach pin [macro_input_pins] {
+    lassign $pin inst_name pin_name
+    set sta_pin [get_pins "$inst_name/$pin_name"]
+    set hold [get_property $sta_pin slack_min]
+    set setup [get_property $sta_pin slack_max]
+    if {$hold >= $hold_margin || $setup < $macro_hold_setup_keep} {
+      continue
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    pin_delay $inst_name $pin_name 1 macro_hold $macro_hold_cell
+    lassign [pin_centre $iterm] x y
+    [[[$iterm getNet] getFirstOutput] getInst] setLocation $x $y
+    lappend padded [list $inst_name $pin_name $hold $setup]
+  }
+  if {[llength $padded] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach entry $padded {
+    lassign $entry inst_name pin_name hold setup
+    set sta_pin [get_pins "$inst_name/$pin_name"]
+    set new_hold [get_property $sta_pin slack_min]
+    set new_setup [get_property $sta_pin slack_max]
+    if {$new_setup < $macro_hold_setup_keep} {
+      pin_delay $inst_name $pin_name -1 macro_hold $macro_hold_cell
+      puts [format "macro hold %s/%s: hold %.1f ps, a delay cell would leave %.1f ps of setup; taken out" \
+        $inst_name $pin_name $hold $new_setup]
+    } else {
+      incr kept
+      puts [format "macro hold %s/%s: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+        $inst_name $pin_name $hold $new_hold $setup $new_setup]
+    }
+  }
+  incr macro_hold_added $kept
+  estimate_parasitics -placement
+  if {$kept == 0} {
+    break
+  }
+}
+puts "macro hold: $macro_hold_added delay cells ahead of RAM inputs"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "macro hold: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set ram_slacks {}
+foreach pin [macro_input_pins] {
+  set name [join $pin /]
+  lappend ram_slacks [list $name [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+}
+foreach entry [lrange [lsort -real -index 1 $ram_slacks] 0 9] {
+  puts [format "macro hold: %s hold %.1f ps, setup %.1f ps" {*}$entry]
+}
 write_db $build_dir/cts/$top.odb

@@ -41,6 +41,14 @@ set spine_lead 50.0
 # which made their inputs the worst hold endpoints (-131.8 ps before repair).
 set macro_clock_reach 20.0
 
+# RAM inputs short of the hold margin after the tree stage's repairs get
+# delay cells ahead of them in the stage's second session
+# (flow/macro_clock_top.tcl), one a round, while they keep this much setup
+# slack (ps).
+set macro_hold_cell BUFx2_ASAP7_75t_L
+set macro_hold_rounds 6
+set macro_hold_setup_keep 30.0
+
 # Branch balancing after the tree. The builder left the top's fclk branches
 # (250 clock gates and the free registers' leaves) with mean arrivals 185 ps
 # apart, and its leaves up to 168 um tall. In a trial on run top_route_02's

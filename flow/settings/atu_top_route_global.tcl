@@ -8,3 +8,9 @@
 # -52.0 ps (TNS -3,108 ps) with it, with no overflow either way (trial, 4
 # threads).
 set global_route_args {-resistance_aware -critical_nets_percentage 10}
+
+# Setup is repaired here up to this margin (ps), over the tree stage's 10: on
+# run top_route_06 setup read -43.6 ps on this stage's estimate and -93.6 ps on
+# the detailed route's extraction, so the detailed route lost 50 ps that the
+# touch-up (up to 15 ps on the extraction) could not win back.
+set setup_margin 30
