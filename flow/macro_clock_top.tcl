@@ -67,53 +67,65 @@ proc net_tree {net trees} {
   return $tree
 }
 
+# Input pins of the macros (not of a hardened partition) with a net: the
+# clock pins when clock is 1, the others when it is 0
+proc macro_input_iterms {clock} {
+  global block black_boxes
+  set iterms {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch -exact $black_boxes [$master getName]] >= 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ([$net getSigType] eq "CLOCK") == $clock} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+
 # Every clock pin of a macro (not a hardened partition): on a leaf, on a
 # buffer of its own fed at a leaf's depth, or moved here
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set moved 0
 set kept 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [lsearch -exact $black_boxes [$master getName]] >= 0} {
+foreach iterm [macro_input_iterms 1] {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set driver [[$net getFirstOutput] getInst]
+  set driver_name [$driver getName]
+  if {[string match clkbuf_leaf_* $driver_name]} {
+    incr kept
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set driver [[$net getFirstOutput] getInst]
-    set driver_name [$driver getName]
-    if {[string match clkbuf_leaf_* $driver_name]} {
+  if {[string match clkbuf_macro_* $driver_name]} {
+    # A buffer of its own: its feed moves to the input net of the nearest leaf
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    if {[feeds_leaf $feed]} {
       incr kept
       continue
     }
-    if {[string match clkbuf_macro_* $driver_name]} {
-      # A buffer of its own: its feed moves to the input net of the nearest leaf
-      set input [$driver findITerm A]
-      set feed [$input getNet]
-      if {[feeds_leaf $feed]} {
-        incr kept
-        continue
-      }
-      lassign [$driver getLocation] x y
-      lassign [nearest_leaf [dict get $trees [net_tree $feed $trees]] $x $y] leaf distance
-      set new_feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-      $input disconnect
-      $input connect $new_feed
-      set what "its buffer's feed [$feed getName] to [$new_feed getName]"
-    } else {
-      # On a trunk net: the pin moves to the nearest leaf
-      lassign [pin_centre $iterm] x y
-      lassign [nearest_leaf [dict get $trees [net_tree $net $trees]] $x $y] leaf distance
-      $iterm disconnect
-      $iterm connect $leaf
-      set what "from [$net getName] to [$leaf getName]"
-    }
-    incr moved
-    puts [format "macro clock %s: %s, %.1f um away" $pin_name $what [expr {$distance / $dbu}]]
+    lassign [$driver getLocation] x y
+    lassign [nearest_leaf [dict get $trees [net_tree $feed $trees]] $x $y] leaf distance
+    set new_feed [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $new_feed
+    set what "its buffer's feed [$feed getName] to [$new_feed getName]"
+  } else {
+    # On a trunk net: the pin moves to the nearest leaf
+    lassign [pin_centre $iterm] x y
+    lassign [nearest_leaf [dict get $trees [net_tree $net $trees]] $x $y] leaf distance
+    $iterm disconnect
+    $iterm connect $leaf
+    set what "from [$net getName] to [$leaf getName]"
   }
+  incr moved
+  puts [format "macro clock %s: %s, %.1f um away" $pin_name $what [expr {$distance / $dbu}]]
 }
 puts "macro clock pins at a leaf's depth already: $kept"
 puts "macro clock pins moved to a leaf's depth: $moved"
@@ -139,22 +151,9 @@ report_tns -digits 1
 # load, while the pin keeps at least macro_hold_setup_keep ps of setup
 # slack; a cell that takes it below that comes out again.
 proc macro_input_pins {} {
-  global block black_boxes
-  set pins {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [lsearch -exact $black_boxes [$master getName]] >= 0} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
+  return [lmap iterm [macro_input_iterms 0] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
 }
 set macro_hold_added 0
 for {set round 0} {$round < $macro_hold_rounds} {incr round} {
