@@ -268,7 +268,27 @@ before routing. Area is cell area without macros.
      - not run
      - not read
 
+   * - top_place_11, trials on the tree-stage views (read-data floorplans, RAM input hold)
+     - 5e882a7
+     - placement (floorplans); tree stage's second session (hold)
+     - +8.5 (tree stage, after the RAM input hold mend)
+     - 0.0
+     - -6.8 (tree stage, after the mend); -34.8 before it
+     - not run
+     - not run
+     - not read
+
+   * - top_place_12, on the rebuilt partition's final views
+     - 5e882a7
+     - global route
+     - -35.8 (global route, after repair and the incremental route); -1.6 at the tree stage
+     - -469.3
+     - -23.6 (global route); -21.8 at the tree stage
+     - 0 (global route)
+     - not run
+     - not read
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

@@ -14,3 +14,6 @@ set global_route_args {-resistance_aware -critical_nets_percentage 10}
 # the detailed route's extraction, so the detailed route lost 50 ps that the
 # touch-up (up to 15 ps on the extraction) could not win back.
 set setup_margin 30
+# On run top_place_12 the repair with this margin reached +8.3 ps and then
+# ended at -35.9 ps (runs/top_place_12.rst), against -1.1 ps with a 10 ps
+# margin in trial top_place_10; the cause is not read yet.

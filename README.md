@@ -20,7 +20,10 @@ The design is **not signed off**. The partition (RTL frozen at commit e4e708a an
 taken through scan, clock trees, routing, a repair stage, a touch-up stage on the routed database and GDS,
 and `signoff run` in full with its record reads **SIGNOFF PASS atu_port** (run port_route_07, on a strip widened
 to hold 53% and with a VT swap stage on the routed database; our own lclk insertion figure still misses by
-4.3 ps, see below). The top
+4.3 ps, see below). On a machine that started with an empty build folder, `make NUM_THREADS=8 port` built
+the partition again from synthesis to views with the same figures in every stage's report (final report:
+setup 9.4 ps, hold 7.1 ps, 46,227 cells), and `signoff run signoff/atu_port.toml` on that build (without
+`--record`) read SIGNOFF PASS atu_port again, 28 checks passing. The top
 (RTL frozen at e4e708a, with one change since for review finding X14 at commit 394b65c) was routed without
 violations and streamed to GDS on the earlier partition (run top_route_02), and `signoff run` has judged it
 but for DRC and the four checks that rest on a timing audit which timed out; its timing is not repaired yet.
@@ -28,9 +31,11 @@ On the current partition the top (run top_route_06, on run top_place_09's placem
 by clock gate and a placement density of 0.50) is routed without router violations, through its touch-up,
 final and view stages and streamed to GDS; `signoff run --only placement,macros,grid,routing,antenna` passes
 on it but for a stale pending row, and the rest of sign-off has not been run on it, since its flow report
-reads setup -136.2 ps and hold -28.9 ps (runs/top_route_06.rst). The flow's changes since (tie cells, RAM
-clock feeds, a narrower touch-up) were tried to global route on the partition's tree-stage views only (trial
-top_place_10); no top has been built on them with the partition's final views yet.
+reads setup -136.2 ps and hold -28.9 ps (runs/top_route_06.rst). On the rebuilt partition's final views
+the top is built again through its tree stage (run top_place_12, runs/top_place_12.rst) with the flow's
+changes since: a tie cell for each constant load, a RAM clock buffer fed at a leaf's depth (the session's
+setup from -47.0 to -3.5 ps) and delay cells ahead of the RAM inputs that hold repair leaves short (725
+cells, hold from -40.3 to -21.8 ps, trial top_place_11). Its global route, which now repairs setup to a 30 ps margin, has no overflow but ended at setup -35.8 ps and hold -23.6 ps: the setup repair reached +8.3 ps and then gave up 44 ps in its last phase, which has not been read yet. No detailed route has run on it.
 Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
@@ -152,11 +157,22 @@ Open, with the reason in `signoff/pending` and in the run records:
   of its own (44 where one drove every constant NoC address bit), and the tree stage's second session
   (`flow/macro_clock_top.tcl`) feeds a RAM clock buffer that the tree left on a trunk net from the nearest
   leaf (one RAM, `u_noc1.u_pong_high`; the session's setup went from -10.7 to +8.2 ps). Global route read
-  -7.0 ps of setup and -28.7 ps of hold without that session, -1.1 ps and -28.9 ps with it with it. The NoC's read-data input
+  -7.0 ps of setup and -28.7 ps of hold without that session, -1.1 ps and -28.9 ps with it. The NoC's read-data input
   registers sit east of the RAM column beside the NoC's pins, so the select of the first quarter crosses that
   column twice on the path that ended run top_route_06; this is not changed yet. The touch-up stage now
   routes again only the nets of changed cells at the top (its neighbour rule is a setting, off at the top),
   which has not run yet. No detailed route ran on the trial.
+- Trials top_place_11 (runs/top_place_11.rst): the worst hold endpoints at the top's global route are the
+  write-combining RAMs' address and enable pins, reached from the NoC's handshake inputs (input delay 0 from
+  the mean fclk arrival) through four gates, with the RAM clocked about 70 ps after that mean at the fast
+  corner and a hold time of 50 ps. `repair_timing -hold` leaves them (RSZ-0064) although they have over 100
+  ps of setup slack; the tree stage's second session now puts delay cells ahead of them while 30 ps of setup
+  stays. Pins with less setup room than that stay short (-21.8 ps on run top_place_12), and only a change of
+  the RAM's clock arrival or of the logic ahead of the pin can serve them. Three floorplans that would keep
+  the NoC's read-data registers west of the RAM column were tried and none adopted: a blockage stops the
+  placement (cells outside rows), cut rows beside the strip moved the registers into the gaps between the
+  RAMs and made u_noc1's return path worse (-29.2 ps with ideal clocks), and cut rows over the whole column
+  leave the port buffers out of the legalizer's reach.
 - The partition's touch-up, VT swap, final and view stages, due again after the touch-up script changed,
   were run again in a folder of their own: the views, netlist, DEF and database came out byte for byte those
   of run port_route_07, and the GDS, SPEF and SDF differ only in their dates.
