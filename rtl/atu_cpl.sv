@@ -4,7 +4,7 @@ module atu_cpl
 (
   input  logic         lclk,
   input  logic         lrst_n,
-  input  logic [15:0]  completer_id,    // quasi-static, from the register clock
+  input  logic [15:0]  completer_id,
   output logic         busy,
 
   // TRACKER
@@ -70,12 +70,14 @@ module atu_cpl
   logic         out_busy;
   logic [3:0]   out_beat;
   logic         out_discarding;
+  logic         head_follows;           // the head continues a request already sending
   logic         head_ready;
   logic         head_passed;
   logic         head_failed;
   logic [3:0]   data_beats_m1;
   logic         extra_line;
   logic         second_needed;
+  logic [2:0]   lines_ready;            // in the buffer by the next beat
   logic         lines_here;
   logic         slot;
   logic         beat_final;
@@ -183,13 +185,20 @@ module atu_cpl
   // An entry without data is taken only once the line reads have passed it,
   // so that both walks see the same entries. The header of a data completion
   // waits until its first data beat's lines are here, and the lines are read
-  // far enough ahead that the beats follow without a gap.
+  // far enough ahead that the beats follow without a gap. A beat needs a
+  // second line only when the piece starts off a line's first dword. A later
+  // piece of a request sends its header as soon as its first line arrives,
+  // which gives a late landing two more cycles before it leaves a gap after
+  // the previous completion; the first piece keeps the full wait, because an
+  // earlier first header would only move that gap.
   assign head_ready = (free_ptr != alloc_ptr) & head_landed;
   assign head_passed = free_ptr != seq_ptr;
   assign head_failed = head_unsupported | head_abort;
   assign extra_line = head_beats_m1 != data_beats_m1;
-  assign second_needed = out_busy ? (out_beat != head_beats_m1) : (head_beats_m1 != 4'd0);
-  assign lines_here = second_needed ? (line_count >= 3'd2) : (line_count != 3'd0);
+  assign second_needed = out_busy ? (head_lane != 2'd0) & (out_beat != head_beats_m1)
+                                  : (head_lane != 2'd0 | ~head_follows) & (head_beats_m1 != 4'd0);
+  assign lines_ready = line_count + ((out_busy | ~head_follows) ? 3'd0 : {2'd0, line_arrives});
+  assign lines_here = second_needed ? (lines_ready >= 3'd2) : (lines_ready != 3'd0);
   assign slot = ~skid_valid;
 
   always_comb begin
@@ -227,6 +236,7 @@ module atu_cpl
       out_busy <= 1'b0;
       out_beat <= '0;
       out_discarding <= 1'b0;
+      head_follows <= 1'b0;
     end else begin
       if (out_busy) begin
         if (gen_valid) begin
@@ -239,6 +249,7 @@ module atu_cpl
       end
       if (free) begin
         out_discarding <= (out_discarding | head_failed) & ~head_last;
+        head_follows <= ~head_last;
       end
     end
   end

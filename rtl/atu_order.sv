@@ -29,19 +29,22 @@ module atu_order
 
   rcmd_t                store [QUEUE];
   logic [ORDER_W-1:0]   mark [QUEUE];
+  logic [QUEUE-1:0]     released;       // the entry's count was seen done
+  logic [QUEUE-1:0]     reached;
   logic [QUEUE_LOG2:0]  write_slot;
   logic [QUEUE_LOG2:0]  read_slot;
   logic                 queue_full;
   logic                 push;
   logic                 in_request;     // the last piece taken was not the last of its request
   logic [ORDER_W-1:0]   request_mark;
+  logic                 request_released;
+  logic                 request_reached;
+  logic                 push_released;
   logic [ORDER_W-1:0]   push_mark;
   logic [ORDER_W-1:0]   issued;
   logic [ORDER_W-1:0]   issued_next;
   logic [ORDER_W-1:0]   done_gray_sync;
   logic [ORDER_W-1:0]   done_seen;
-  logic [ORDER_W-1:0]   head_mark;
-  logic [ORDER_W-1:0]   head_distance;
 
   logic [ORDER_W-1:0]   done;
   logic [ORDER_W-1:0]   done_next;
@@ -106,6 +109,27 @@ module atu_order
 
   assign push_mark = in_request ? request_mark : issued_next;
 
+  // RELEASE FLAGS
+  // The distance to a count is read as signed only to find when it reaches
+  // zero: a read may wait while any number of later writes complete, and the
+  // distance then wraps. Each count is watched every cycle, so its flag is set
+  // before the distance can wrap, and a later piece of a released read takes
+  // the flag over.
+  function automatic logic count_reached(input logic [ORDER_W-1:0] count);
+    logic [ORDER_W-1:0] distance;
+    distance = done_seen - count;
+    return ~distance[ORDER_W-1];
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      reached[i] = count_reached(mark[i]);
+    end
+  end
+
+  assign request_reached = count_reached(request_mark);
+  assign push_released = in_request & (request_released | request_reached);
+
   always_ff @(posedge lclk) begin
     if (push) begin
       store[write_slot[QUEUE_LOG2-1:0]] <= read_cmd;
@@ -119,10 +143,22 @@ module atu_order
       write_slot <= '0;
       read_slot <= '0;
       in_request <= 1'b0;
+      released <= '0;
+      request_released <= 1'b0;
     end else begin
+      for (int i = 0; i < QUEUE; i++) begin
+        if (push && write_slot[QUEUE_LOG2-1:0] == QUEUE_LOG2'(i)) begin
+          released[i] <= push_released;
+        end else if (reached[i]) begin
+          released[i] <= 1'b1;
+        end
+      end
       if (push) begin
         write_slot <= write_slot + 1'b1;
         in_request <= ~read_cmd.last;
+        request_released <= push_released;
+      end else if (request_reached) begin
+        request_released <= 1'b1;
       end
       if (head_take) begin
         read_slot <= read_slot + 1'b1;
@@ -132,8 +168,6 @@ module atu_order
 
   // FENCE
   assign head_cmd = store[read_slot[QUEUE_LOG2-1:0]];
-  assign head_mark = mark[read_slot[QUEUE_LOG2-1:0]];
-  assign head_distance = done_seen - head_mark;
-  assign head_valid = ~queue_empty & (~head_distance[ORDER_W-1] | flush);
+  assign head_valid = ~queue_empty & (released[read_slot[QUEUE_LOG2-1:0]] | reached[read_slot[QUEUE_LOG2-1:0]] | flush);
 
 endmodule

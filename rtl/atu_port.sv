@@ -111,7 +111,7 @@ module atu_port
   logic [WINDOWS-1:0][47:8]       win_base;
   logic [WINDOWS-1:0][47:8]       win_limit;
   logic [WINDOWS-1:0][48:8]       win_offset;
-  logic [15:0]                    cpl_id;
+  logic [15:0]                    link_cpl_id;
 
   // RECEIVE AND CUT
   logic         rx_busy;
@@ -355,7 +355,7 @@ module atu_port
     .win_base        (win_base),
     .win_limit       (win_limit),
     .win_offset      (win_offset),
-    .cpl_id          (cpl_id)
+    .link_cpl_id     (link_cpl_id)
   );
 
   // RECEIVE
@@ -604,7 +604,7 @@ module atu_port
   atu_cpl u_cpl (
     .lclk              (link_clk),
     .lrst_n            (link_rst_n),
-    .completer_id      (cpl_id),
+    .completer_id      (link_cpl_id),
     .busy              (cpl_busy),
     .alloc_ptr         (alloc_ptr),
     .free_ptr          (free_ptr),

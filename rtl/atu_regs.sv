@@ -37,7 +37,7 @@ module atu_regs
   output logic [WINDOWS-1:0][47:8]  win_base,
   output logic [WINDOWS-1:0][47:8]  win_limit,
   output logic [WINDOWS-1:0][48:8]  win_offset,
-  output logic [15:0]               cpl_id
+  output logic [15:0]               link_cpl_id     // lclk
 );
 
   localparam logic [23:0] ID_VALUE = 24'h415455;
@@ -199,7 +199,8 @@ module atu_regs
   assign win_open = ~({WINDOWS{clearing}} | win_en | win_reported);
 
   // COMPLETER ID
-  logic cpl_clk;
+  logic        cpl_clk;
+  logic [15:0] cpl_id;
 
   atu_clock_gate u_cpl_gate (
     .clk     (cclk),
@@ -211,6 +212,64 @@ module atu_regs
   always_ff @(posedge cpl_clk) begin
     cpl_id <= field_data[15:0];
   end
+
+  // COMPLETER ID IN THE LINK CLOCK
+  // The link side takes the ID over from a copy that changes only while no
+  // request is open, by a toggle handshake that runs without pause. A
+  // completion therefore carries the old or the new ID, and the link side
+  // needs no new write after a link reset. The returned toggle has no reset,
+  // so a register reset cannot hide a take-over still under way.
+  logic [15:0] cpl_send;
+  logic        cpl_request;
+  logic        cpl_request_seen;            // lclk
+  logic        cpl_taken;                   // lclk
+  logic        cpl_taken_seen;
+
+  always_ff @(posedge cclk) begin
+    if (!crst_n) begin
+      cpl_request <= 1'b0;
+    end else if (cpl_taken_seen == cpl_request) begin
+      cpl_request <= ~cpl_request;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (crst_n && cpl_taken_seen == cpl_request) begin
+      cpl_send <= cpl_id;
+    end
+  end
+
+  atu_sync #(
+    .WIDTH (1)
+  ) u_cpl_request_sync (
+    .clk   (lclk),
+    .rst_n (lrst_n),
+    .d     (cpl_request),
+    .q     (cpl_request_seen)
+  );
+
+  always_ff @(posedge lclk) begin
+    if (!lrst_n) begin
+      cpl_taken <= 1'b0;
+    end else begin
+      cpl_taken <= cpl_request_seen;
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (cpl_request_seen != cpl_taken) begin
+      link_cpl_id <= cpl_send;
+    end
+  end
+
+  atu_sync #(
+    .WIDTH (1)
+  ) u_cpl_taken_sync (
+    .clk   (cclk),
+    .rst_n (1'b1),
+    .d     (cpl_taken),
+    .q     (cpl_taken_seen)
+  );
 
   // BAR FIELDS
   for (genvar b = 0; b < BARS; b++) begin : g_bar

@@ -107,9 +107,14 @@ from = ["u_regs.g_bar*", "u_regs.g_win*"]
 reason = "BAR and window fields change only while their enables are low on both sides, and the link side uses them only behind the synchronized enables"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cpl_request_reg", "u_regs.cpl_taken_reg"]
+reason = "the request and return toggles of the completer ID handshake each pass a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_regs.cpl_id[*]_reg"]
-reason = "the completer ID changes only while every BAR is disabled on both sides, so no completion is being built from it"
+from = ["u_regs.cpl_send[*]_reg"]
+reason = "the link side loads the completer ID from the register clock's copy only when the synchronized request toggle changes, and the copy changes only once the returned toggle shows that load done"
 
 # STRUCTURE
 [[allow]]
