@@ -279,10 +279,15 @@ package atu_tb_pkg;
     int         write_latency;
     int         write_jitter;
     bit         out_of_order;
+    bit         when_due;                        // responses in the order they fall due, whatever the AR order
+    bit         aw_after_w;                      // awready low from an AW until its last W beat
     bit         b_hold;                          // B responses held back
+    bit         r_hold;                          // R beats held back
+    int         line_extra [bit [41:0]];         // per line, read jitter in place of a random one
     bit [47:0]  slow_page [4];                   // per partition, a 4 KB target that answers writes late
     int         slow_extra;
     int         open_bursts[4];                  // per partition, NoC bursts without B
+    int         w_idle_cycles;                   // cycles with an AW waiting for W and no W beat taken
 
     noc_burst   addresses[$];
     bit [511:0] w_data[$];
@@ -316,7 +321,10 @@ package atu_tb_pkg;
       write_latency = 50;
       write_jitter = 8;
       out_of_order = 1;
+      when_due = $test$plusargs("noc_when_due");
+      aw_after_w = $test$plusargs("noc_aw_after_w");
       b_hold = 0;
+      r_hold = 0;
       foreach (slow_page[i]) slow_page[i] = 0;
       slow_extra = 0;
       in_reset = 0;
@@ -343,6 +351,8 @@ package atu_tb_pkg;
       b_valid_driven = 0;
       r_valid_driven = 0;
       foreach (open_bursts[i]) open_bursts[i] = 0;
+      w_idle_cycles = 0;
+      line_extra.delete();
     endfunction
 
     function bit idle();
@@ -821,7 +831,7 @@ package atu_tb_pkg;
         fail($sformatf("noc%0d %s ID %h for address %h of port %0d", k, channel, id, address, owner));
     endfunction
 
-    // An ID's responses stay in order; among IDs any ready one may go first.
+    // An ID's responses stay in order; among IDs any ready one may go first, or the one due first.
     function int noc_pick(noc_state n, bit [5:0] ids[$], longint ready[$]);
       int eligible[$];
       foreach (ids[i]) begin
@@ -831,15 +841,23 @@ package atu_tb_pkg;
         if (!older && ready[i] <= n.cycle) eligible.push_back(i);
       end
       if (eligible.size() == 0) return -1;
+      if (n.when_due) begin
+        int first;
+        first = eligible[0];
+        foreach (eligible[e]) if (ready[eligible[e]] < ready[first]) first = eligible[e];
+        return first;
+      end
       return n.out_of_order ? eligible[n.random.below(eligible.size())] : eligible[0];
     endfunction
 
     function void noc_step(int k, noc_pins pins);
       noc_state n;
       noc_pins seen;
+      bit w_fire;
       n = noc[k];
       seen = n.seen;
       n.cycle++;
+      w_fire = seen.wvalid && n.w_ready_driven;
 
       // transfers at the edge just passed
       if (seen.awvalid && n.aw_ready_driven) begin
@@ -862,7 +880,7 @@ package atu_tb_pkg;
         n.addresses.push_back(b);
         n.bursts++;
       end
-      if (seen.wvalid && n.w_ready_driven) begin
+      if (w_fire) begin
         n.w_data.push_back(seen.wdata);
         n.w_strobe.push_back(seen.wstrb);
         n.w_last.push_back(seen.wlast);
@@ -872,6 +890,7 @@ package atu_tb_pkg;
       if (seen.arvalid && n.ar_ready_driven) begin
         noc_read r;
         bit [41:0] line;
+        int jitter;
         r = new();
         r.id = seen.arid;
         r.address = seen.araddr;
@@ -879,7 +898,12 @@ package atu_tb_pkg;
         r.data = noc_line(line);
         r.resp = axi_error(seen.araddr) ? 2'b10 : 2'b00;
         if (r.resp != 0) r.data = {8{n.random.next()}};
-        r.ready_cycle = n.cycle + n.read_latency + n.random.below(n.read_jitter + 1);
+        jitter = n.random.below(n.read_jitter + 1);
+        if (n.line_extra.exists(line)) begin
+          jitter = n.line_extra[line];
+          n.line_extra.delete(line);
+        end
+        r.ready_cycle = n.cycle + n.read_latency + jitter;
         noc_check_owner(k, seen.arid, seen.araddr, "read");
         if (seen.araddr[5:0] != 0) fail($sformatf("noc%0d read address %h not line aligned", k, seen.araddr));
         if (verbose) $display("%0.3f noc%0d AR id %h addr %h", $realtime, k, seen.arid, seen.araddr);
@@ -945,6 +969,13 @@ package atu_tb_pkg;
       seen.bready = pins.bready;
       seen.rready = pins.rready;
 
+      // W data of an accepted AW, whatever awready does
+      if (n.addresses.size() > 0 && !w_fire) n.w_idle_cycles++;
+      else n.w_idle_cycles = 0;
+      if (n.w_idle_cycles == 1000)
+        fail($sformatf("noc%0d: no W beat for 1000 cycles while the AW at %h waits for its data (%0d AW accepted without their W)",
+                       k, n.addresses[0].address, n.addresses.size()));
+
       // write data joins its burst
       while (n.addresses.size() > 0 && n.w_data.size() > 0) begin
         noc_burst b;
@@ -979,7 +1010,7 @@ package atu_tb_pkg;
           noc_apply(n.b_current);
         end
       end
-      if (n.r_current == null) begin
+      if (n.r_current == null && !n.r_hold) begin
         bit [5:0] ids[$];
         longint ready[$];
         int i;
@@ -996,6 +1027,7 @@ package atu_tb_pkg;
 
       // drive
       pins.awready = n.random.chance(n.aw_ready_pct);
+      if (n.aw_after_w && n.addresses.size() > 0) pins.awready = 0;
       pins.wready = n.random.chance(n.w_ready_pct);
       pins.arready = n.random.chance(n.ar_ready_pct);
       pins.bvalid = n.b_current != null;
