@@ -1704,6 +1704,19 @@ module atu_tb;
     for (int p = 0; p < PORTS; p++) wait_answers(p, limit_ns);
   endtask
 
+  // A port's writes are taken as done once none of its NoC bursts has been open for 200 ns.
+  task automatic wait_writes_done(int p, real limit_ns);
+    real start;
+    real quiet;
+    start = $realtime;
+    quiet = 0.0;
+    while (quiet < 200.0 && $realtime - start < limit_ns) begin
+      #10;
+      quiet = env.noc[p / 4].open_bursts[p % 4] > 0 ? 0.0 : quiet + 10.0;
+    end
+    if (quiet < 200.0) env.fail($sformatf("port %0d writes still open at the NoC after %0.0f ns", p, limit_ns));
+  endtask
+
   task automatic at_link_edge(int p);
     if (link_gen5[p]) @(posedge lclk5[p]);
     else @(posedge lclk4[p]);
@@ -1969,7 +1982,8 @@ module atu_tb;
 
   // Posted writes ahead of reads to the same bytes over a slow B path, rx_np_ready with the transmit side
   // stopped, AXI error responses, full write paths behind a NoC that holds awready low, more than 16 short
-  // writes waiting for their B, and reads cut while the write before them waits for room.
+  // writes waiting for their B, reads cut while the write before them waits for room, and reads that wait while
+  // 200 later write pieces are done.
   task automatic test_ordering();
     reset_all();
     for (int p = 0; p < PORTS; p++) begin
@@ -2091,6 +2105,26 @@ module atu_tb;
       wait_all_answers(3000.0);
     end
     for (int k = 0; k < 2; k++) env.noc[k].slow_extra = 0;
+
+    // reads that wait at the fence while 200 later write pieces are done, more than the 8-bit counts tell apart.
+    // Port 1, tx_ready low: 24 one-DW reads take all 16 tracker entries and fill the read queue, then 200 one-DW
+    // writes. Port 6, R held at the NoC: the second piece of a read waits at the cutter behind 100 writes of two DW
+    // across 256-byte blocks, one piece a cycle.
+    env.link[1].tx_stall = 1;
+    for (int i = 0; i < 24; i++) void'(env.read_at(1, window_base(1, 0) + 64'h6_8000 + 64'(4 * i), 1));
+    for (int i = 0; i < 200; i++) void'(env.write_at(1, window_base(1, 0) + 64'h6_C000 + 64'(4 * i), 1));
+    env.noc[1].r_hold = 1;
+    void'(env.read_at(6, window_base(6, 0) + 64'h7_0080, 64));
+    for (int i = 0; i < 100; i++)
+      void'(env.write_at(6, window_base(6, 0) + 64'h7_8000 + 64'(4096 * (i / 15) + 256 * (1 + i % 15) - 4), 2));
+    wait_link_idle(1, 3000.0);
+    wait_link_idle(6, 3000.0);
+    wait_writes_done(1, 3000.0);
+    wait_writes_done(6, 3000.0);
+    env.link[1].tx_stall = 0;
+    env.noc[1].r_hold = 0;
+    wait_answers(1, 3000.0);
+    wait_answers(6, 3000.0);
   endtask
 
   // RESET STEPS
