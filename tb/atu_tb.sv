@@ -1745,7 +1745,9 @@ module atu_tb;
 
   // TESTS
 
-  // Mixed reads, writes and foreign TLPs on every port, with uneven pacing on both sides.
+  // Mixed reads, writes and foreign TLPs on every port, with uneven pacing on both sides. NoC port 1 takes no AW
+  // while an accepted one still waits for its last W beat, as AXI allows, and NoC port 0 does the same for the
+  // second half.
   task automatic test_traffic();
     reset_all();
     for (int p = 0; p < PORTS; p++) begin
@@ -1765,9 +1767,14 @@ module atu_tb;
     env.noc[1].read_latency = 60;
     env.noc[1].write_latency = 20;
     env.noc[1].write_jitter = 80;
+    env.noc[1].aw_after_w = 1;
     start_ports();
     wait_ports_ready();
-    #2000;
+    #1000;
+    env.noc[0].aw_ready_pct = 100;
+    env.noc[0].w_ready_pct = 100;
+    env.noc[0].aw_after_w = 1;
+    #1000;
   endtask
 
   // Aligned 512-byte writes and reads in turn on all eight ports; the lowest of the sixteen beat rates over 2,000 ns
