@@ -190,6 +190,7 @@
     "plusargs": [
       "+test=traffic",
       "+test=workload",
+      "+test=round_trip",
       "+test=read512",
       "+test=windows",
       "+test=strobes",

@@ -288,6 +288,9 @@ package atu_tb_pkg;
     int         slow_extra;
     int         open_bursts[4];                  // per partition, NoC bursts without B
     int         w_idle_cycles;                   // cycles with an AW waiting for W and no W beat taken
+    bit         measuring;
+    longint     r_offered;
+    longint     r_refused;
 
     noc_burst   addresses[$];
     bit [511:0] w_data[$];
@@ -332,6 +335,9 @@ package atu_tb_pkg;
       bursts = 0;
       write_beats = 0;
       read_beats = 0;
+      measuring = 0;
+      r_offered = 0;
+      r_refused = 0;
       clear();
     endfunction
 
@@ -914,6 +920,10 @@ package atu_tb_pkg;
         if (verbose) $display("%0.3f noc%0d B id %h", $realtime, k, n.b_current.id);
         n.open_bursts[int'(n.b_current.id[5:4])]--;
         n.b_current = null;
+      end
+      if (n.measuring && n.r_valid_driven) begin
+        n.r_offered++;
+        if (!seen.rready) n.r_refused++;
       end
       if (n.r_valid_driven && seen.rready) begin
         if (verbose) $display("%0.3f noc%0d R id %h addr %h data %h", $realtime, k, n.r_current.id, n.r_current.address,
@@ -1777,25 +1787,31 @@ module atu_tb;
     #1000;
   endtask
 
-  // Aligned 512-byte writes and reads in turn on all eight ports; the lowest of the sixteen beat rates over 2,000 ns
-  // from 1,000 ns after every port is ready. The NoC answers in order after 50 ns (55 fclk cycles) with up to 4 ns
-  // (4 cycles) of jitter.
-  task automatic test_workload();
+  // Aligned 512-byte writes and reads in turn on all eight ports, which start together once every port is set up;
+  // the lowest of the sixteen beat rates over 2,000 ns from 1,000 ns after the start. The NoC answers each read
+  // 50 ns (55 fclk cycles) plus 0 to read_jitter cycles after its AR, each when it falls due, so answers to
+  // different IDs change order. Writes are answered after 50 ns with up to 4 cycles of jitter.
+  // The run fails below 99, the figure measured with the NoC answering in AR order. The specification's 100 is
+  // the goal that sign-off judges from the figure, where the remaining cycle lost to fence waits stands open.
+  task automatic run_workload(int read_jitter);
     real lowest;
     for (int p = 0; p < PORTS; p++) env.pace(p, 0, 100);
     for (int k = 0; k < 2; k++) begin
       env.noc[k].read_latency = 55;
-      env.noc[k].read_jitter = 4;
+      env.noc[k].read_jitter = read_jitter;
       env.noc[k].write_latency = 55;
       env.noc[k].write_jitter = 4;
-      env.noc[k].out_of_order = 0;
+      env.noc[k].when_due = 1;
     end
-    start_up(LAYOUT_BASIC, TRAFFIC_WORKLOAD);
+    start_up(LAYOUT_BASIC, TRAFFIC_NONE);
     wait_ports_ready();
+    for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_WORKLOAD;
     #1000;
     for (int p = 0; p < PORTS; p++) env.link[p].measuring = 1;
+    for (int k = 0; k < 2; k++) env.noc[k].measuring = 1;
     #2000;
     for (int p = 0; p < PORTS; p++) env.link[p].measuring = 0;
+    for (int k = 0; k < 2; k++) env.noc[k].measuring = 0;
     lowest = 1000.0;
     for (int p = 0; p < PORTS; p++) begin
       real rx_pct;
@@ -1810,7 +1826,19 @@ module atu_tb;
       if (rx_pct < lowest) lowest = rx_pct;
       if (tx_pct < lowest) lowest = tx_pct;
     end
+    for (int k = 0; k < 2; k++)
+      $display("noc%0d: R offered %0d cycles, rready low in %0d of them", k, env.noc[k].r_offered, env.noc[k].r_refused);
     $display("FIGURE link_beats_pct %0d", int'($floor(lowest)));
+    if (int'($floor(lowest)) < 99) env.fail($sformatf("link_beats_pct %0d, below 99", int'($floor(lowest))));
+  endtask
+
+  task automatic test_workload();
+    run_workload(4);
+  endtask
+
+  // The same with the NoC's read round trip spread over 50 to 100 ns.
+  task automatic test_round_trip();
+    run_workload(55);
   endtask
 
   // First to last beat of both completions of an aligned 512-byte read on an idle port.
@@ -2800,6 +2828,7 @@ module atu_tb;
     case (test_name)
       "traffic":      test_traffic();
       "workload":     test_workload();
+      "round_trip":   test_round_trip();
       "read512":      test_read512();
       "windows":      test_windows();
       "strobes":      test_strobes();
