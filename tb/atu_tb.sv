@@ -1841,30 +1841,60 @@ module atu_tb;
     run_workload(55);
   endtask
 
-  // First to last beat of both completions of an aligned 512-byte read on an idle port.
+  // One aligned 512-byte read on an idle port, counted from the first beat of its first completion to the last beat
+  // of its second. The NoC answers the lines given in late after their AR plus that many cycles of jitter.
+  task automatic time_read512(int p, bit [63:0] offset, int late[$], ref int worst, ref int slow);
+    tlp t;
+    int cycles;
+    bit [47:0] axi;
+    axi = window_axi(p, 0) + 48'(offset);
+    foreach (late[j]) env.noc[p / 4].line_extra[axi[47:6] + 42'(j)] = late[j];
+    env.link[p].tx_mark = 1;
+    env.link[p].tx_first_cycle = -1;
+    t = env.read_at(p, window_base(p, 0) + offset, 128);
+    wait_answers(p, 3000.0);
+    env.link[p].tx_mark = 0;
+    cycles = int'(env.link[p].tx_last_cycle - env.link[p].tx_first_cycle + 1);
+    if (env.link[p].tx_first_cycle < 0) cycles = 9999;
+    env.note($sformatf("port %0d read512 at %h: %0d cycles from first to last beat", p, t.address, cycles));
+    if (cycles > 34) begin
+      env.fail($sformatf("port %0d read512 at %h took %0d link cycles from first to last beat, at most 34", p, t.address, cycles));
+      slow++;
+    end
+    if (cycles > worst) worst = cycles;
+  endtask
+
+  // Aligned 512-byte reads, one at a time on each port, over all ports and many addresses; ports p and p + 4 read
+  // together, since they share no NoC port. The NoC answers each line 50 ns (55 fclk cycles) plus 0 to 4 cycles
+  // after its AR, when due. Every fourth read has its first piece answered at once and the first line of its
+  // second piece, or the whole second piece, 4 cycles late; the others draw their jitter at random.
   task automatic test_read512();
-    int ports [5];
     int worst;
-    ports = '{0, 3, 4, 7, 0};
+    int slow;
+    int late [4][$];
+    late[0] = {};
+    late[1] = '{0, 0, 0, 0, 4, 0, 0, 0};
+    late[2] = {};
+    late[3] = '{0, 0, 0, 0, 4, 4, 4, 4};
+    for (int k = 0; k < 2; k++) begin
+      env.noc[k].read_latency = 55;
+      env.noc[k].read_jitter = 4;
+      env.noc[k].when_due = 1;
+    end
     start_up(LAYOUT_BASIC, TRAFFIC_NONE);
     wait_ports_ready();
     worst = 0;
-    foreach (ports[i]) begin
-      int p;
-      tlp t;
-      int cycles;
-      p = ports[i];
-      env.link[p].tx_mark = 1;
-      env.link[p].tx_first_cycle = -1;
-      t = env.read_at(p, window_base(p, 0) + 64'h4000 + 64'(i * 512), 128);
-      wait_answers(p, 3000.0);
-      env.link[p].tx_mark = 0;
-      cycles = int'(env.link[p].tx_last_cycle - env.link[p].tx_first_cycle + 1);
-      if (env.link[p].tx_first_cycle < 0) cycles = 9999;
-      $display("port %0d read512 at %h: %0d cycles from first to last beat", p, t.address, cycles);
-      if (cycles > worst) worst = cycles;
-      #50;
+    slow = 0;
+    for (int i = 0; i < 160; i++) begin
+      fork
+        automatic int q = i % 4;
+        automatic bit [63:0] offset = 64'h4000 + 64'(512 * (i * 37 % 1024));
+        automatic int pattern = i / 4 % 4;
+        time_read512(q, offset, late[pattern], worst, slow);
+        time_read512(q + 4, offset, late[pattern], worst, slow);
+      join
     end
+    $display("read512: 320 reads, %0d over 34 link cycles", slow);
     $display("FIGURE read512_cycles %0d", worst);
   endtask
 
