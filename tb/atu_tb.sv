@@ -188,6 +188,14 @@ package atu_tb_pkg;
     real        read_latency_ns;                 // header accepted to first completion beat, summed
     int         reads_timed;
 
+    // completer ID change
+    bit         id_change;
+    bit [15:0]  id_old;
+    bit [15:0]  id_new;
+    real        id_settled_ns;                   // from then on only the new ID
+    int         id_old_count;
+    int         id_new_count;
+
     function new(int p, bit [63:0] seed);
       port = p;
       random = new(seed + 64'(p) * 64'h1000_0001);
@@ -243,6 +251,12 @@ package atu_tb_pkg;
       tx_empty = 0;
       read_latency_ns = 0.0;
       reads_timed = 0;
+      id_change = 0;
+      id_old = 0;
+      id_new = 0;
+      id_settled_ns = 0.0;
+      id_old_count = 0;
+      id_new_count = 0;
     endfunction
 
     function bit idle();
@@ -374,6 +388,7 @@ package atu_tb_pkg;
     bit [31:0]  wdata;
     bit [31:0]  rdata;
     bit         done;
+    real        done_ns;                         // the requester saw the acknowledge
   endclass
 
   // BENCH
@@ -684,6 +699,16 @@ package atu_tb_pkg;
           s.assembly.push_back(s.tx_data_seen);
           beats = s.assembly[0][30] ? 1 + (int'(s.assembly[0][9:0]) + 3) / 4 : 1;
           if (s.assembly[0][30] && s.assembly[0][9:0] == 0) beats = 257;
+          if (s.id_change && s.assembly.size() == 1) begin
+            bit [15:0] id;
+            id = s.assembly[0][63:48];
+            if (id == s.id_new) s.id_new_count++;
+            else if (id == s.id_old) s.id_old_count++;
+            else fail($sformatf("port %0d completer ID %h, neither the old %h nor the new %h", p, id, s.id_old, s.id_new));
+            if (id != s.id_new && now > s.id_settled_ns)
+              fail($sformatf("port %0d completer ID %h %0.1f ns after CPL_ID %h was acknowledged", p, id,
+                             now - s.id_settled_ns + 120.0, s.id_new));
+          end
           if (s.measuring && s.assembly.size() == 1 && model.outstanding(p) > 0 && model.expected[p][0].next_piece == 0) begin
             s.read_latency_ns += now - model.expected[p][0].request.accept_ns;
             s.reads_timed++;
@@ -1081,6 +1106,7 @@ package atu_tb_pkg;
           if (register_current.write && pins.rdata != 0)
             fail($sformatf("reg_rdata %h on a write acknowledge (address %h)", pins.rdata, register_current.address));
           register_current.done = 1;
+          register_current.done_ns = $realtime;
           register_current = null;
           register_accesses++;
         end
@@ -2775,7 +2801,45 @@ module atu_tb;
     env.link[0].traffic = TRAFFIC_RANDOM;
     env.link[3].traffic = TRAFFIC_RANDOM;
     #600;
+
+    // a new completer ID under reads: all six BARs disabled, 8 cclk cycles, then CPL_ID. Reads matched before
+    // complete, later ones get UR, every completion carries the old or the new ID, and the new one once the
+    // header leaves 120 ns (12 cclk cycles) after the acknowledge
+    change_completer_id(5, 16'hA55A);
     test_mode_at_end = 1;
+  endtask
+
+  task automatic change_completer_id(int p, bit [15:0] id);
+    register_item last;
+    env.link[p].read_pct = 100;
+    env.link[p].tx_ready_pct = 25;
+    env.link[p].id_old = env.model.config_view[p].cpl_id;
+    env.link[p].id_new = id;
+    env.link[p].id_settled_ns = 1.0e12;
+    env.link[p].id_change = 1;
+    #300;
+    for (int b = 0; b < BARS; b++) begin
+      bit [11:0] control;
+      control = REG_BAR + 12'(16 * b) + BAR_CTRL;
+      last = env.queue_port_write(p, control, env.model.config_view[p].read(control) & ~32'h1);
+    end
+    wait_access(last);
+    settle_port(p);
+    last = env.queue_port_write(p, REG_CPL_ID, {16'h0, id});
+    wait_access(last);
+    env.link[p].id_settled_ns = last.done_ns + 120.0;
+    #600;
+    env.link[p].traffic = TRAFFIC_NONE;
+    wait_answers(p, 5000.0);
+    env.link[p].id_change = 0;
+    $display("port %0d: completer ID %h to %h under reads, %0d completions with the old ID, %0d with the new", p,
+             env.link[p].id_old, id, env.link[p].id_old_count, env.link[p].id_new_count);
+    if (env.link[p].id_old_count == 0 || env.link[p].id_new_count == 0)
+      env.fail($sformatf("port %0d: the completer ID change met no completion of each ID", p));
+    env.link[p].read_pct = 50;
+    env.pace(p, 20, 80);
+    restore_port(p);
+    env.link[p].traffic = TRAFFIC_RANDOM;
   endtask
 
   // Gen5 to Gen4 and back on every port under traffic; the transaction layer stops both streams around it.
