@@ -86,6 +86,7 @@
     "plusargs": [
       "+test=traffic",
       "+test=workload",
+      "+test=round_trip",
       "+test=read512",
       "+test=windows",
       "+test=strobes",
