@@ -1868,7 +1868,7 @@ module atu_tb;
   endtask
 
   // One aligned 512-byte read on an idle port, counted from the first beat of its first completion to the last beat
-  // of its second. The NoC answers the lines given in late after their AR plus that many cycles of jitter.
+  // of its second. Line j of the read takes late[j] cycles of jitter in place of a random draw.
   task automatic time_read512(int p, bit [63:0] offset, int late[$], ref int worst, ref int slow);
     tlp t;
     int cycles;
@@ -1892,16 +1892,14 @@ module atu_tb;
 
   // Aligned 512-byte reads, one at a time on each port, over all ports and many addresses; ports p and p + 4 read
   // together, since they share no NoC port. The NoC answers each line 50 ns (55 fclk cycles) plus 0 to 4 cycles
-  // after its AR, when due. Every fourth read has its first piece answered at once and the first line of its
-  // second piece, or the whole second piece, 4 cycles late; the others draw their jitter at random.
+  // after its AR, when due. A quarter of the reads have their first piece answered at once and the first line of
+  // their second piece, or the whole second piece, 4 cycles late; the others draw their jitter at random.
   task automatic test_read512();
     int worst;
     int slow;
-    int late [4][$];
-    late[0] = {};
-    late[1] = '{0, 0, 0, 0, 4, 0, 0, 0};
-    late[2] = {};
-    late[3] = '{0, 0, 0, 0, 4, 4, 4, 4};
+    int late [8][$];
+    late[3] = '{0, 0, 0, 0, 4, 0, 0, 0};
+    late[7] = '{0, 0, 0, 0, 4, 4, 4, 4};
     for (int k = 0; k < 2; k++) begin
       env.noc[k].read_latency = 55;
       env.noc[k].read_jitter = 4;
@@ -1915,7 +1913,7 @@ module atu_tb;
       fork
         automatic int q = i % 4;
         automatic bit [63:0] offset = 64'h4000 + 64'(512 * (i * 37 % 1024));
-        automatic int pattern = i / 4 % 4;
+        automatic int pattern = i / 4 % 8;
         time_read512(q, offset, late[pattern], worst, slow);
         time_read512(q + 4, offset, late[pattern], worst, slow);
       join
