@@ -2833,7 +2833,7 @@ module atu_tb;
     $display("port %0d: completer ID %h to %h under reads, %0d completions with the old ID, %0d with the new", p,
              env.link[p].id_old, id, env.link[p].id_old_count, env.link[p].id_new_count);
     if (env.link[p].id_old_count == 0 || env.link[p].id_new_count == 0)
-      env.fail($sformatf("port %0d: the completer ID change met no completion of each ID", p));
+      env.fail($sformatf("port %0d: the completer ID change needs completions with the old ID and with the new", p));
     env.link[p].read_pct = 50;
     env.pace(p, 20, 80);
     restore_port(p);
