@@ -79,16 +79,31 @@ reason = "each partition brings rate_sel into its link clocks through the glitch
 
 [[crossing]]
 scheme = "other"
-from = ["u_port*.axi_*", "u_port*.reg_rdata", "u_port*.reg_ack"]
+from = ["u_port*.axi_*"]
+to = ["u_noc0.*", "u_noc1.*"]
 modes = ["gen5", "gen4"]
-reason = "fclk and cclk paths from a partition's output pins into the top's registers, which sclk does not clock while test_mode is 0; they are timed as fclk and cclk paths"
+reason = "fclk paths from a partition's AXI output pins into the NoC ports' registers, which sclk does not clock while test_mode is 0; they are timed as fclk paths"
 
 [[crossing]]
 scheme = "other"
-from = ["u_noc0.*", "u_noc1.*", "u_reg_port.*"]
-to = ["u_port*.axi_*", "u_port*.reg_we", "u_port*.reg_wdata", "u_port*.reg_req", "u_port*.reg_addr"]
+from = ["u_port*.reg_rdata", "u_port*.reg_ack"]
+to = ["u_reg_port.*"]
 modes = ["gen5", "gen4"]
-reason = "fclk and cclk paths from the top's registers into a partition's input pins, behind which sclk clocks no register while test_mode is 0; they are timed as fclk and cclk paths"
+reason = "cclk paths from a partition's register port output pins into the top's register port, which sclk does not clock while test_mode is 0; they are timed as cclk paths"
+
+[[crossing]]
+scheme = "other"
+from = ["u_noc0.*", "u_noc1.*"]
+to = ["u_port*.axi_*"]
+modes = ["gen5", "gen4"]
+reason = "fclk paths from the NoC ports' registers into a partition's AXI input pins, behind which sclk clocks no register while test_mode is 0; they are timed as fclk paths"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["u_port*.reg_*"]
+modes = ["gen5", "gen4"]
+reason = "cclk paths from the top's register port into a partition's register input pins, behind which sclk clocks no register while test_mode is 0; they are timed as cclk paths"
 
 [[crossing]]
 scheme = "reset"
