@@ -581,7 +581,7 @@ Receive stream
 ==============
 
 - A TLP is one beat with ``rx_sop`` high, then its payload beats, the last with ``rx_eop`` high. A read is a
-  single beat with both high. The format and the TLP subset are in the Silchar-ATU specification, section Stream
+  single beat with both high, or two beats when a 4 DW header carries a digest, which is dropped. The format and the TLP subset are in the Silchar-ATU specification, section Stream
   format and TLP subset.
 - ``rx_valid`` may be low between beats, inside a TLP too.
 - A write's payload ends after the DWs that its Length gives or at ``rx_eop``. An ECRC digest after the data is
@@ -590,7 +590,8 @@ Receive stream
 - The transaction layer may offer a MRd header (any non-posted header) only in a cycle in which ``rx_np_ready``
   is high. ``rx_np_ready`` is high in a cycle when at least 4 of the 8 read header queue entries were free in the
   cycle before. Each of the up to three headers that can arrive after the queue is sampled still finds room. Posted
-  writes never wait on ``rx_np_ready``.
+  writes never wait on ``rx_np_ready``. A non-posted header offered while ``rx_np_ready``
+  is high stays offered until ``rx_ready`` takes it, even if ``rx_np_ready`` falls meanwhile.
 - ``rx_ready`` falls only while the write header queue or the posted write buffer is short of room, and during a
   reset or a crossing handshake. When a fabric reset starts a handshake in the middle of a TLP, ``rx_ready`` stays
   high until that TLP's ``rx_eop``, its beats are dropped, and ``rx_ready`` is low from the next cycle. It never
@@ -659,6 +660,7 @@ Register port
   cycle, and a write returns 0 there.
 - The requester may keep ``reg_req`` high after the acknowledge cycle, and the next access then starts in the
   following cycle.
+- The partition raises ``reg_ack`` in the cclk cycle after ``reg_req`` rises.
 - At the top, ``reg_ack`` follows ``reg_req`` within 16 cclk cycles whenever ``crst_n`` is high, and the delay
   never depends on a link or fabric clock. While ``crst_n`` is low no access is acknowledged.
 - Addresses are byte addresses and bits 1:0 are ignored. An unmapped address reads 0, ignores a write and is still
@@ -692,7 +694,7 @@ Each register is 32 bits in cclk and is reset by ``crst_n``. Bits not listed rea
      - STATUS
      - RO
      - 0
-     - [0] link side ready (out of reset, handshake done, ``lrst_n`` high), [1] ``rate_ack``, [2] fabric side ready
+     - [0] link side ready (out of reset, handshake done, ``lrst_n`` high), [1] ``rate_ack``, [2] fabric side ready (F in RUN, so low during every crossing handshake)
    * - 0x040 + 0x10 b
      - BAR_CTRL (b = 0 to 5)
      - RW
@@ -762,6 +764,10 @@ The EN bit is always writable. A write to BAR_CTRL or WIN_CTRL always sets EN, a
 while the lock is open, judged before the write. Once EN has been cleared, the lock opens within 8 cclk cycles
 of the acknowledge while the link clock runs. ``lrst_n`` must be low while the link clocks are stopped and while
 they start (Silchar-ATU specification, section Resets).
+
+The link side takes CPL_ID over through a handshake that runs all the time, within 6 cclk cycles of the write's
+``reg_ack`` while the link clock runs. A completion whose header is built before then carries the old completer ID,
+one built after carries the new one, and none carries a mix of the two.
 
 A register reset clears all EN bits at once. During the reset the locked fields and CPL_ID are cleared once the
 link side reports every entry disabled, a report being trusted after four reset cycles. After a register reset of
@@ -851,4 +857,4 @@ Requests that meet
      - ``rx_np_ready`` falls and posted writes continue.
    * - ID reuse
      - A tracker entry, and so its AXI ID and NoC ID, is reused only after its data has landed and its completion
-       has been sent or discarded.
+       has been read out for sending (up to two of its beats may still wait on the transmit stream) or discarded.

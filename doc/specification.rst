@@ -127,8 +127,10 @@ Ordering
   dropped piece counted early would release a read ahead of an earlier write. ``wr_done`` moves at most one step
   a fclk cycle and crosses to lclk as a Gray count.
 - A read records ``wr_issued``, with any write piece issued in the same cycle, when its first piece enters the
-  read queue, and every piece of the read keeps that count. A piece leaves the head of the queue once the
-  synchronized ``wr_done`` minus the recorded count, taken as an 8-bit signed value, is zero or more. Writes cut
+  read queue, and every piece of the read keeps that count. Each queue entry has a release flag, set in the
+  first cycle in which the synchronized ``wr_done`` minus the entry's count, taken as an 8-bit signed value, is
+  zero or more. A later piece of a read whose count has been seen done enters with its flag set. A piece leaves
+  the head of the queue once its flag is set or the comparison holds in that cycle. Writes cut
   between the pieces of a read were received after it and do not hold its later pieces. Every write received
   before the read is counted, because write priority at the cutter cuts it ahead of the read's first piece. No
   read therefore passes a posted write received before it.
@@ -141,8 +143,10 @@ Ordering
   acknowledged every NoC burst of that burst. A read that leaves the fence therefore reaches the NoC after the
   writes it waited for are complete there.
 
-The signed comparison is exact only while fewer than 128 write pieces are issued and not done. B responses can
-lag far behind the AW when writes are short. ``atu_axi`` therefore keeps at most 16 write pieces taken from the
+The signed comparison finds the release only while fewer than 128 write pieces are issued and not done, since
+``wr_done`` then reaches each count from below, and it moves at most three steps a link cycle, so no count is
+passed unseen. Once set, a flag holds however many later writes complete while its read waits, for example
+behind a full tracker or while ``tx_ready`` is low. B responses can lag far behind the AW when writes are short. ``atu_axi`` therefore keeps at most 16 write pieces taken from the
 command FIFO and not done, and takes the next one only when one is done. With the command FIFOs in front of it,
 fewer than 32 are ever counted and not done. At 256 bytes a piece, 16 pieces are 4 KB, the same amount that the
 tracker covers for reads, and full rate then needs a write round trip (AW to B at the NoC port) below about 200
@@ -165,7 +169,11 @@ is two ``fakeregfile_128x64`` side by side (128 lines of 128 bits). The last bea
 RRESP other than OKAY, passes to lclk through a small Gray-pointer ID FIFO.
 
 ``atu_cpl`` sends the completion of the oldest entry as soon as its data has landed. A completion is a header
-beat followed by its data beats, with data realigned so that its first DW is in lane 0. The header beat holds
+beat followed by its data beats, with data realigned so that its first DW is in lane 0. The header of a request's
+first piece waits until the lines of its first data beat are in the line buffer, three link cycles after landing.
+A later piece's header goes as its first line arrives, one cycle after landing (two when the piece does not start
+at a line's first DW), so it follows the previous completion directly when it lands by that completion's last
+data beat. The header beat holds
 these fields:
 
 .. list-table::
@@ -187,7 +195,7 @@ these fields:
 
 Byte Count is the number of bytes from this completion's first byte to the end of the request (4,096 encodes as
 0), and Lower Address is address 6:0 of the completion's first enabled byte. Unused lanes of the last data beat
-are zero. Completions leave back to back. A completion is sent from its first beat to its last without an idle
+are zero. Bytes that the byte enables leave out carry what the fabric returned for them. Completions leave back to back. A completion is sent from its first beat to its last without an idle
 cycle other than those where ``tx_ready`` is low, and the next one may start in the following cycle. An
 aligned 512-byte read thus returns 34 beats in 34 link cycles. Pieces end on 256-byte boundaries, which are multiples
 of both read completion boundaries (64 and 128 bytes).
@@ -238,7 +246,8 @@ buffer. One buffer fills while the other drains.
   the line before it still waits at the macro outputs and ``wready`` is low, the read is held back in a retry
   register and issued again before any other. This makes ``wready`` the one NoC pin with a path to the macros
   (the enable and address pins, through 4 to 6 gates).
-- Strobes. Each NoC burst records the WSTRB of its own first and last beat (all set when a swap closes it). Line
+- Strobes. Each NoC burst records the WSTRB of its own first and last beat (the last all set when a swap closes it
+  without a beat), and a beat that is both first and last takes both. Line
   quarters before the first beat and after the last are off, the first and last beats use their strobes and all
   quarters in between are on. No strobe is ever derived from a start and a length.
 - IDs and B. Each NoC write of partition ``p`` carries AWID {p, 0000}, and the NoC keeps a partition's writes in
@@ -435,9 +444,10 @@ Outcome of each reset
    * - ``lrst_n`` of port N
      - Port N's link side. ``rx_ready``, ``rx_np_ready`` and ``tx_valid`` are low, and a completion being sent
        stops where it is. Registers, the fabric side and other ports keep working.
-     - All requests of port N held in the link side are dropped, with their pending completions. A write piece
-       already in the write command FIFO with its whole payload may be issued only in the few fclk cycles before
-       F sees L in reset. Writes issued on AXI complete in memory, and reads issued are taken and discarded.
+     - All requests of port N held in the link side are dropped, with their pending completions. F sees L in
+       reset, and issues no further AW or AR, at most two link cycles and three fclk cycles after ``lrst_n``
+       falls. Until then it may still issue write pieces and reads already in its command FIFOs. Writes issued on
+       AXI complete in memory, and reads issued are taken and discarded.
      - ``rx_ready`` rises once both controllers are in RUN. A beat offered in the first cycle after
        ``lrst_n`` rises waits for it and is then served normally.
    * - ``frst_n``
@@ -474,8 +484,9 @@ Link and fabric resets may overlap in any order. Reads accepted before the link 
 after a link reset alone, and writes see the fabric reset's effect. A fabric reset in the handshake of a link reset
 makes the handshake run again, and L does not enter RUN while it sees F in reset.
 
-A completion sent while a register reset clears CPL_ID may carry the old or the cleared completer ID. No fix is
-made because the completer ID does not route a completion. The bench does not check it across a register reset.
+A completion sent while a register reset clears CPL_ID carries the old or the cleared completer ID, provided the
+reset lasts at least 4 cclk cycles, which lets a take-over under way end before the copy is reloaded. The bench
+does not check it across a register reset.
 
 Rate switch
 ===========
@@ -493,7 +504,7 @@ The transaction layer changes the link rate as follows:
 The link side only pauses while its clock is off, and the crossings keep their state. Requests in flight complete
 after the switch without loss, duplication or reordering. The fabric side and AXI traffic continue throughout, and
 R beats land in the reorder buffer while the link clock is off. The switch takes two periods of each clock plus
-the synchronization, under 15 ns from Gen5 to Gen4. Because each enable changes only while its clock is low, the
+the synchronization, under 15 ns in either direction. Because each enable changes only while its clock is low, the
 mux output has no high or low pulse shorter than half a lclk5 period (500 ps, against the specification's 450 ps).
 At Gen4 the partition moves one beat per lclk4 cycle, 8 GB/s each way.
 
@@ -563,6 +574,8 @@ At the top the link clocks are ``p<N>_lclk5`` and ``p<N>_lclk4``. No other clock
 
 Crossings use four schemes. Data crosses in Gray-pointer FIFOs or the two-clock macros, single
 bits, hold signals and ``rate_sel`` pass two-flop synchronizers, and each domain has a reset synchronizer.
+CPL_ID reaches lclk by a toggle handshake: cclk loads a copy and toggles a request, lclk loads the copy when the
+synchronized request changes and returns the toggle, and cclk reloads the copy only once it sees that return.
 
 Scan
 ----
@@ -770,18 +783,21 @@ Both figures come from the top-level bench, which drives all eight ports and bot
 
 - ``FIGURE link_beats_pct``, run ``test=workload``. Each port's transaction layer keeps ``rx_valid`` high,
   offering aligned 512-byte writes and 512-byte reads in turn to its windows (a read waits while
-  ``rx_np_ready`` is low), and keeps ``tx_ready`` high. The bench's NoC answers after 50 ns with 4 ns of jitter.
-  The bench counts, for each port and each direction, the beats transferred in a window of 2,000 ns that starts
-  1,000 ns after every port is ready. The figure is the lowest of the sixteen counts divided by the window's link
-  cycles, in percent rounded down. The specification requires 100. The run also gives the activity for power.
-- ``FIGURE read512_cycles``, run ``test=read512``. Aligned 512-byte reads, one at a time on an idle port with
-  ``tx_ready`` high, on ports 0, 3, 4, 7 and 0 again. For each read the bench counts link cycles from the first
-  beat of the first completion to the last beat of the second, both included, and the figure is the largest
-  count. The specification requires at most 34.
-
-Run ``test=workload`` at commit a86a887 gives ``FIGURE link_beats_pct 37`` against the required 100, and the
-shortfall is open. Reads wait at the fence for the round trip of the earlier writes through the top's write
-combining.
+  ``rx_np_ready`` is low), and keeps ``tx_ready`` high. The bench's NoC answers after 50 ns with 4 ns of jitter
+  (55 to 59 fclk cycles after the AR or the last W beat). The bench's NoC answers each read when its own delay is
+  up, so answers to different IDs come in any order. The bench counts, for each port and each direction, the beats
+  transferred in a window of 2,000 ns that starts 1,000 ns after the traffic starts, every port having been
+  programmed before. The figure is the lowest of the sixteen counts divided by the window's link cycles, in
+  percent rounded down. The specification requires 100. The run fails below 99, and sign-off's goal holds the
+  figure to 100. The run also gives the activity for power. Run ``test=round_trip`` repeats the workload with
+  the read round trip spread over 50 to 100 ns (55 to 110 fclk cycles) and fails below 99 as well.
+- ``FIGURE read512_cycles``, run ``test=read512``. 320 aligned 512-byte reads at 160 addresses, one at a time on
+  each port with ``tx_ready`` high, ports N and N + 4 side by side since they share no NoC port. The NoC answers
+  each 64-byte read 55 to 59 fclk cycles after its AR, when due. A quarter of the reads get the latest answers
+  allowed to their second piece (its first line, or all its lines, 4 cycles late, the first piece's at once).
+  For each read the bench counts link cycles from the first beat of the first completion to the last beat of the
+  second, both included. The figure is the largest count, and the run fails on any read over 34, which the
+  specification requires.
 
 Floorplan
 =========
