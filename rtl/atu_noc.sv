@@ -169,8 +169,11 @@ module atu_noc (
   logic [3:0][47:6]      stage_addr_d;
   logic [3:0]            stage_tail;    // last NoC burst of its partition burst
   logic [3:0]            stage_tail_d;
+  logic [3:0]            stage_load;
+  logic [3:0]            spare_valid;   // second staging register, behind the first
+  logic [3:0]            spare_valid_d;
+  logic [3:0]            spare_load;
   logic [3:0]            pushed;
-  logic                  swap_blocked;
 
   // Burst queue, in NoC AW order
   logic [QUEUE-1:0][1:0] queue_part;
@@ -431,11 +434,12 @@ module atu_noc (
   end
 
   // SWAP
-  // A swap closes every open NoC burst into its staging register, so it waits
-  // while a partition that may still take beats has one staged.
+  // A swap closes every open NoC burst into a staging register. A NoC burst
+  // starts only while one of its two staging registers is free, so the swap
+  // never waits for a push, which could wait for awready while the NoC waits
+  // for W data that only the swap releases.
   always_comb begin
-    swap_blocked = |(stage_valid & (job_open | cur_valid));
-    swap = jobs[drain] == 6'd0 && !retry_valid && has_closed && !swap_blocked;
+    swap = jobs[drain] == 6'd0 && !retry_valid && has_closed;
     fill_d = swap ? drain : fill;
   end
 
@@ -486,7 +490,10 @@ module atu_noc (
       stage_burst_d[p].last_strb = beat[p] ? part_wstrb[p] : 16'hffff;
       stage_addr_d[p] = {cur_block[p], first_line};
       stage_tail_d[p] = beat[p] & beat_last[p];
-      stage_valid_d[p] = job_close[p] | (stage_valid[p] & ~pushed[p]);
+      stage_valid_d[p] = job_close[p] | spare_valid[p] | (stage_valid[p] & ~pushed[p]);
+      spare_load[p] = job_close[p] & stage_valid[p] & (~pushed[p] | spare_valid[p]);
+      spare_valid_d[p] = spare_load[p] | (spare_valid[p] & ~pushed[p]);
+      stage_load[p] = (job_close[p] & ~spare_load[p]) | (pushed[p] & spare_valid[p]);
     end
 
     if (swap)
@@ -519,13 +526,12 @@ module atu_noc (
   end
 
   // Registered ready: the next beat needs its assembly half free or being
-  // written, a line to go to and, if it ends the burst, a staging register.
-  // A new NoC burst waits while the filling buffer holds its share of bursts,
-  // so the partitions pause between bursts rather than within them.
+  // written and a line to go to. A new NoC burst waits for a free staging
+  // register and while the filling buffer holds its share of bursts, so the
+  // partitions pause between bursts rather than within them.
   always_comb begin
     logic       slot_ok;
     logic       line_ok;
-    logic       close_ok;
     logic       start_ok;
     logic [5:0] started;
     started = jobs_d[fill_d];
@@ -534,9 +540,8 @@ module atu_noc (
     for (int p = 0; p < 4; p++) begin
       slot_ok = ~pend_valid_d[p] | granted_next[p];
       line_ok = line_open_d[p] | ~lines_used_d[p][4];
-      close_ok = cur_left_d[p] != 4'd0 || !stage_valid_d[p];
-      start_ok = job_open_d[p] || started < 6'(BURST_LIMIT);
-      wready_d[p] = cur_valid_d[p] & slot_ok & line_ok & close_ok & start_ok;
+      start_ok = job_open_d[p] || (started < 6'(BURST_LIMIT) && !spare_valid_d[p]);
+      wready_d[p] = cur_valid_d[p] & slot_ok & line_ok & start_ok;
     end
   end
 
@@ -563,6 +568,7 @@ module atu_noc (
       grant_part <= '0;
       grant_select <= '0;
       stage_valid <= '0;
+      spare_valid <= '0;
       jobs <= '0;
     end else begin
       cur_valid <= cur_valid_d;
@@ -580,6 +586,7 @@ module atu_noc (
       grant_part <= grant_part_d;
       grant_select <= grant_select_d;
       stage_valid <= stage_valid_d;
+      spare_valid <= spare_valid_d;
       jobs <= jobs_d;
     end
   end
@@ -604,23 +611,48 @@ module atu_noc (
   assign part_wready = wready_q;
 
   // STAGING REGISTERS
+  // A burst that closes while the first register stays full waits in the
+  // spare, which moves up when the first is pushed.
   for (genvar p = 0; p < 4; p++) begin : g_stage
     logic        gated_clk;
+    logic        spare_clk;
     burst_t      burst;
     logic [47:6] addr;
     logic        tail;
+    burst_t      spare_burst;
+    logic [47:6] spare_addr;
+    logic        spare_tail;
 
     atu_clock_gate u_gate (
       .clk     (clk),
-      .enable  (job_close[p]),
+      .enable  (stage_load[p]),
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      burst <= stage_burst_d[p];
-      addr <= stage_addr_d[p];
-      tail <= stage_tail_d[p];
+      if (spare_valid[p]) begin
+        burst <= spare_burst;
+        addr <= spare_addr;
+        tail <= spare_tail;
+      end else begin
+        burst <= stage_burst_d[p];
+        addr <= stage_addr_d[p];
+        tail <= stage_tail_d[p];
+      end
+    end
+
+    atu_clock_gate u_spare_gate (
+      .clk     (clk),
+      .enable  (spare_load[p]),
+      .scan_en (scan_en),
+      .gclk    (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_burst <= stage_burst_d[p];
+      spare_addr <= stage_addr_d[p];
+      spare_tail <= stage_tail_d[p];
     end
 
     assign stage_burst[p] = burst;
