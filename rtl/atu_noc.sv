@@ -60,6 +60,7 @@ module atu_noc (
   localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int BURST_LIMIT = QUEUE - 4;   // NoC bursts started in the filling buffer; three more may start at once
   localparam int FLAGS = 16;                // NoC write bursts in flight per partition
+  localparam int HOLD = 3;                  // lines held per partition for its R channel
 
   // One NoC write burst
   typedef struct packed {
@@ -305,34 +306,31 @@ module atu_noc (
 
   // Move into a hold register
   logic                  transfer;
-  logic                  xfer_direct;   // the first quarter goes straight to the R register
   logic [1:0]            xfer_low;
   logic [3:0]            xfer_left;
   logic [1:0]            xfer_room;
   logic [1:0]            xfer_count_m1;
   logic                  xfer_last;
-  logic [3:0]            xfer_select;   // quarter of the input register, one-hot
   logic [15:0]           read_entry;    // read table entry of the input register, one-hot
   logic [3:0][1:0]       part_low;
   logic [3:0][3:0]       part_left;
-  logic [127:0]          first_quarter; // shared source of the R registers
 
-  // Hold registers, the shared quarter-0 register and the partition R registers
-  logic [3:0][2:0]       hold_count;    // quarters still to send
-  logic [3:0][2:0]       hold_count_d;
-  logic [3:0][3:0]       hold_select;   // quarter to send next, one-hot; 0 is the shared register
-  logic [3:0]            hold_last;
-  logic [3:0][3:0]       hold_id;
-  logic [3:0][1:0]       hold_resp;
-  logic                  zero_valid;    // quarter 0 of a line whose partition was not ready
-  logic                  zero_valid_d;
-  logic                  zero_read;
-  logic [127:0]          zero_data_n;
+  // Hold registers, HOLD lines per partition in a ring, and the partition R registers
+  logic [3:0][HOLD-1:0]  hold_valid;
+  logic [3:0][HOLD-1:0]  hold_head;     // one-hot, line to send from
+  logic [3:0][HOLD-1:0]  hold_tail;     // one-hot, line to load next
+  logic [3:0][HOLD-1:0]  hold_load;
+  logic [3:0][HOLD-1:0]  hold_done;     // last quarter of the line goes to the R register
+  logic [3:0][HOLD-1:0][3:0] hold_select; // quarter to send next, one-hot
+  logic [3:0][HOLD-1:0][1:0] hold_left;   // quarters left, less one
+  logic [3:0][HOLD-1:0]  hold_last;
+  logic [3:0][HOLD-1:0][3:0] hold_id;
+  logic [3:0][HOLD-1:0][1:0] hold_resp;
+  logic [3:0][HOLD-1:0][3:0][127:0] hold_line;
+  logic [3:0]            hold_room;     // a line can move in, a flop
+  logic [3:0]            hold_room_d;
   logic [3:0]            r_free;        // R register free for a new beat, a flop
-  logic [3:0]            hold_busy;
   logic [3:0]            r_load;
-  logic [3:0]            r_from_rin;
-  logic [3:0]            r_first;       // the R register loads from the shared source
   logic [3:0]            rvalid_q;
   logic [3:0][127:0]     r_data;
   logic [3:0]            r_last;
@@ -1070,9 +1068,10 @@ module atu_noc (
   // READ REQUESTS
   // A read issues while the AR skid register is empty, so arready reaches no
   // more than the AR registers. A partition issues at most one line every 4
-  // cycles, the time its R register takes to send a line. Lines of one partition
-  // returned back to back would hold the shared R input register and stall the
-  // data of every other partition.
+  // cycles, the time its R register takes to send a line. A NoC that answers
+  // within a few cycles of a fixed delay then returns at most three lines of
+  // one partition close together, in whatever order, and its hold lines take
+  // them without holding up the R input register.
   always_comb begin
     for (int p = 0; p < 4; p++)
       ar_eligible[p] = ar_valid[p] && ar_wait[p] == 2'd0;
@@ -1229,9 +1228,9 @@ module atu_noc (
   // READ RETURNS
 
   // The R input register is ready only when its next content is sure to move
-  // into its partition's hold register in the next cycle, so rready stays a
-  // flop. Quarter 0 of a line whose partition is not ready waits in a shared
-  // register, so a move never depends on the partition's rready.
+  // into a hold register in the next cycle, so rready stays a flop. Each
+  // partition holds HOLD lines, so lines of one partition that arrive back to
+  // back pass the input register while the partition takes a beat a cycle.
   //
   // A partition's rready reaches only flops. An R register counts as free when
   // it is empty or its partition was ready in the previous cycle, since a
@@ -1257,41 +1256,25 @@ module atu_noc (
     xfer_last = xfer_left <= {2'd0, xfer_room};
     xfer_count_m1 = xfer_last ? xfer_left[1:0] : xfer_room;
 
-    for (int p = 0; p < 4; p++)
-      hold_busy[p] = hold_count[p] != 3'd0;
-    zero_read = 1'b0;
-    for (int p = 0; p < 4; p++)
-      zero_read = zero_read | (hold_count[p] != 3'd0 && r_free[p] && hold_select[p][0]);
-
-    // The shared quarter-0 register and a direct move use the same source,
-    // so no line moves in the cycle that empties the register.
-    xfer_direct = |(r_free & rin_part);
-    transfer = rin_valid && !(|(hold_busy & rin_part)) && !zero_read && (xfer_direct || xfer_low != 2'd0 || !zero_valid);
+    transfer = rin_valid && |(hold_room & rin_part);
     rin_valid_d = r_take | (rin_valid & ~transfer);
 
-    for (int k = 0; k < 4; k++)
-      xfer_select[k] = !zero_read && xfer_low == 2'(k);
-    first_quarter = {128{zero_read}} & ~zero_data_n;
-    for (int k = 0; k < 4; k++)
-      first_quarter = first_quarter | ({128{xfer_select[k]}} & rin_data[128*k +: 128]);
-
-    zero_valid_d = (zero_valid & ~zero_read) | (transfer && !xfer_direct && xfer_low == 2'd0);
-
     for (int p = 0; p < 4; p++) begin
-      r_from_rin[p] = transfer && rin_part[p] && xfer_direct;
-      r_load[p] = r_from_rin[p] || (hold_count[p] != 3'd0 && r_free[p]);
-      r_first[p] = !hold_busy[p] || hold_select[p][0];
-      hold_count_d[p] = hold_count[p];
-      if (transfer && rin_part[p])
-        hold_count_d[p] = {1'b0, xfer_count_m1} + {2'd0, ~xfer_direct};
-      else if (r_load[p])
-        hold_count_d[p] = hold_count[p] - 3'd1;
+      r_load[p] = |hold_valid[p] & r_free[p];
+      for (int s = 0; s < HOLD; s++) begin
+        hold_load[p][s] = transfer & rin_part[p] & hold_tail[p][s];
+        hold_done[p][s] = r_load[p] & hold_head[p][s] & hold_left[p][s] == 2'd0;
+      end
     end
 
-    // rready for either case comes from registers, and the pins make only the
-    // final choice.
-    for (int p = 0; p < 4; p++)
-      rready_for[p] = hold_count_d[p] == 3'd0 && !zero_valid_d;
+    // A line moves in only while a hold line is free before the move, and the
+    // ring then has room in the next cycle unless the move fills its last line.
+    for (int p = 0; p < 4; p++) begin
+      logic [HOLD-1:0] valid_next;
+      valid_next = (hold_valid[p] & ~hold_done[p]) | hold_load[p];
+      hold_room_d[p] = ~&valid_next;
+      rready_for[p] = hold_room_d[p];
+    end
     rready_keep = ~(rin_valid & ~transfer) | |(rready_for & rin_part);
   end
 
@@ -1299,17 +1282,27 @@ module atu_noc (
     if (!rst_n) begin
       rin_valid <= 1'b0;
       rready_q <= 1'b0;
-      hold_count <= '0;
-      zero_valid <= 1'b0;
+      hold_valid <= '0;
+      hold_room <= '1;
       rvalid_q <= '0;
       r_free <= '1;
+      for (int p = 0; p < 4; p++) begin
+        hold_head[p] <= HOLD'(1);
+        hold_tail[p] <= HOLD'(1);
+      end
     end else begin
       rin_valid <= rin_valid_d;
       rready_q <= r_take ? rready_for[noc_rid[5:4]] : rready_keep;
-      hold_count <= hold_count_d;
-      zero_valid <= zero_valid_d;
+      hold_room <= hold_room_d;
       rvalid_q <= r_load | (rvalid_q & ~part_rready);
       r_free <= part_rready | ~(r_load | rvalid_q);
+      for (int p = 0; p < 4; p++) begin
+        hold_valid[p] <= (hold_valid[p] & ~hold_done[p]) | hold_load[p];
+        if (transfer && rin_part[p])
+          hold_tail[p] <= {hold_tail[p][HOLD-2:0], hold_tail[p][HOLD-1]};
+        if (|hold_done[p])
+          hold_head[p] <= {hold_head[p][HOLD-2:0], hold_head[p][HOLD-1]};
+      end
     end
   end
 
@@ -1335,54 +1328,66 @@ module atu_noc (
     end
   end
 
-  begin : g_zero
-    logic gated_clk;
-
-    atu_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (transfer && !xfer_direct && xfer_low == 2'd0),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      zero_data_n <= ~rin_data[127:0];
-    end
-  end
-
-  // The quarter after the one sent is the next, and a direct move has sent the first.
+  // Hold lines: the quarter after the one sent is the next.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (transfer && rin_part[p]) begin
-        for (int k = 0; k < 4; k++)
-          hold_select[p][k] <= xfer_low == 2'(xfer_direct ? k - 1 : k);
-        hold_last[p] <= xfer_last;
-        hold_id[p] <= rin_id;
-        hold_resp[p] <= rin_resp;
-      end else if (r_load[p]) begin
-        hold_select[p] <= {hold_select[p][2:0], 1'b0};
+      for (int s = 0; s < HOLD; s++) begin
+        if (hold_load[p][s]) begin
+          for (int k = 0; k < 4; k++)
+            hold_select[p][s][k] <= xfer_low == 2'(k);
+          hold_left[p][s] <= xfer_count_m1;
+          hold_last[p][s] <= xfer_last;
+          hold_id[p][s] <= rin_id;
+          hold_resp[p][s] <= rin_resp;
+        end else if (r_load[p] && hold_head[p][s]) begin
+          hold_select[p][s] <= {hold_select[p][s][2:0], 1'b0};
+          hold_left[p][s] <= hold_left[p][s] - 2'd1;
+        end
       end
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_return
-    logic         hold_clk;
     logic         out_clk;
-    logic [3:1][127:0] line_n;
     logic [127:0] data_n;
     logic         last_n;
     logic [3:0]   id_n;
     logic [1:0]   resp_n;
+    logic [127:0] next_data;
+    logic         next_last;
+    logic [3:0]   next_id;
+    logic [1:0]   next_resp;
 
-    atu_clock_gate u_hold_gate (
-      .clk     (clk),
-      .enable  (transfer && rin_part[p]),
-      .scan_en (scan_en),
-      .gclk    (hold_clk)
-    );
+    for (genvar s = 0; s < HOLD; s++) begin : g_line
+      logic       gated_clk;
+      logic [3:0][127:0] line;
 
-    always_ff @(posedge hold_clk) begin
-      line_n <= ~rin_data[511:128];
+      atu_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (hold_load[p][s]),
+        .scan_en (scan_en),
+        .gclk    (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        line <= rin_data;
+      end
+
+      assign hold_line[p][s] = line;
+    end
+
+    always_comb begin
+      next_data = '0;
+      next_last = 1'b0;
+      next_id = '0;
+      next_resp = '0;
+      for (int s = 0; s < HOLD; s++) begin
+        for (int k = 0; k < 4; k++)
+          next_data = next_data | ({128{hold_head[p][s] & hold_select[p][s][k]}} & hold_line[p][s][k]);
+        next_last = next_last | (hold_head[p][s] & hold_last[p][s] & hold_left[p][s] == 2'd0);
+        next_id = next_id | ({4{hold_head[p][s]}} & hold_id[p][s]);
+        next_resp = next_resp | ({2{hold_head[p][s]}} & hold_resp[p][s]);
+      end
     end
 
     atu_clock_gate u_out_gate (
@@ -1392,23 +1397,11 @@ module atu_noc (
       .gclk    (out_clk)
     );
 
-    // The first quarter a read needs goes straight from the input register.
-    // An R register loads from the input register exactly when its hold
-    // register is empty, so the selects wait for no transfer decision.
     always_ff @(posedge out_clk) begin
-      data_n <= ~(({128{r_first[p]}} & first_quarter)
-                | ({128{~r_first[p] & hold_select[p][1]}} & ~line_n[1])
-                | ({128{~r_first[p] & hold_select[p][2]}} & ~line_n[2])
-                | ({128{~r_first[p] & hold_select[p][3]}} & ~line_n[3]));
-      if (!hold_busy[p]) begin
-        last_n <= !(xfer_last && xfer_count_m1 == 2'd0);
-        id_n <= ~rin_id;
-        resp_n <= ~rin_resp;
-      end else begin
-        last_n <= !(hold_last[p] && hold_count[p] == 3'd1);
-        id_n <= ~hold_id[p];
-        resp_n <= ~hold_resp[p];
-      end
+      data_n <= ~next_data;
+      last_n <= ~next_last;
+      id_n <= ~next_id;
+      resp_n <= ~next_resp;
     end
 
     assign r_data[p] = ~data_n;
