@@ -60,7 +60,7 @@ module atu_noc (
   localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int BURST_LIMIT = QUEUE - 4;   // NoC bursts started in the filling buffer; three more may start at once
   localparam int FLAGS = 16;                // NoC write bursts in flight per partition
-  localparam int HOLD = 3;                  // lines held per partition for its R channel
+  localparam int HOLD = 6;                  // lines held per partition for its R channel
 
   // One NoC write burst
   typedef struct packed {
@@ -1231,6 +1231,10 @@ module atu_noc (
   // into a hold register in the next cycle, so rready stays a flop. Each
   // partition holds HOLD lines, so lines of one partition that arrive back to
   // back pass the input register while the partition takes a beat a cycle.
+  // A partition's R channel is 86% busy at the full link rate, and with the
+  // NoC's answers spread over 50 to 100 ns in any order across IDs, six lines
+  // keep the input register moving (four and five lost 12 and 4 points of link
+  // rate in the bench's round-trip run).
   //
   // A partition's rready reaches only flops. An R register counts as free when
   // it is empty or its partition was ready in the previous cycle, since a
