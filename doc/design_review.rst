@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed twice. The first review gave R1 to R11 and the second gave S1 to S6. M1 to M5 are faults
 that the ordering model found in the settled design, and X1 to X9 are cases found while the specification and the
-RTL were written and simulated, and X10 to X15 cases found by the passes through layout. Each fix is in the Silchar-ATU specification. Bench runs are runs of the top-level
+RTL were written and simulated, X10 to X17 cases found by the passes through layout, and X18 to X22 traffic cases at the ports found after both levels had been laid out. Each fix is in the Silchar-ATU specification. Bench runs are runs of the top-level
 bench, named by their plusargs. The status is fixed when the RTL or the constraints as built contain the fix,
 allowed when the case is accepted behaviour, and open while the case still stands.
 
@@ -353,3 +353,63 @@ allowed when the case is accepted behaviour, and open while the case still stand
      - None yet: the next pass of the top reads the LEF written after the repair stage.
      - run top_route_02 (sign-off ``macros``)
      - open
+   * - X18
+     - A read waits in the read queue (tracker full, ``tx_ready`` low, or its later piece behind a stream of
+       writes at the cutter) while more than 127 write pieces received after it are done. The 8-bit distance
+       from its recorded count then reads negative, and the read and every later read of the port never leave.
+     - high
+     - Each read queue entry has a release flag, set in the first cycle in which its count is seen done and
+       taken over by later pieces of a released read (section Ordering). An RTL change after the freeze.
+     - bench run test=ordering (24 reads behind 200 writes with ``tx_ready`` low; a two-piece read behind 200
+       write pieces with R held)
+     - fixed
+   * - X19
+     - A NoC that holds ``awready`` low from an accepted AW until that burst's last W beat deadlocks the top.
+       The W data of an accepted AW can wait in the filling buffer for a swap, the swap waited for staged bursts
+       to enter the queue, and they entered only once the AW skid register emptied, on a later ``awready``.
+     - high
+     - Each partition has a spare staging register, a NoC burst starts only while it is free, and the swap no
+       longer waits for a push (section Write combining in the top). The other waits of W and R handshakes in
+       ``atu_noc`` and ``atu_top`` were read in the RTL: each waits on its own transfer's ready or on earlier
+       transfers. A partition's first W beat of a new NoC burst waits for the push of an earlier burst, whose W
+       data is already queued. An RTL change after the freeze.
+     - bench run test=traffic (one NoC port so for the whole run, the other for its second half)
+     - fixed
+   * - X20
+     - With a NoC that answers different IDs out of AR order, two lines of one partition that arrive back to
+       back hold the shared R input register, ``rready`` and every other partition's data for up to four
+       cycles. The workload fell to 67% of the link rate with answers 50 ns plus up to 4 ns after the AR, and to
+       40% with 50 to 100 ns.
+     - high
+     - Architecture change of the read return: six hold lines per partition in a ring in place of the hold
+       register of three quarters and the shared quarter-0 register (section Read return in the top). AR issue
+       is unchanged. Three lines met the 4 ns spread but gave 73% with 50 to 100 ns, four and five lines 87%
+       and 96%. The six lines cost about 22,000 flops over the two NoC ports, measured by the flow's synthesis
+       of ``atu_noc`` alone, and take the top's own logic further past its cell estimate. An RTL change after
+       the freeze.
+     - bench runs test=workload and test=round_trip
+     - fixed
+   * - X21
+     - A 512-byte read whose second piece lands late by the NoC's jitter leaves one idle link cycle between its
+       two completions (35 link cycles in about one read of 80 to 150). A partition's lines come back at one R
+       beat a fclk cycle, so the second piece lands at least 16 fclk cycles after the first, and the completion
+       builder needed the same time from landing to header for both pieces, leaving about 2.5 ns against 4 ns of
+       jitter.
+     - medium
+     - A later piece of a request sends its header as its first line arrives, two link cycles sooner than a
+       first piece, and a beat needs a second line only when its piece starts off a line's first DW (section
+       Tracker, reorder buffer and completions). The first piece keeps its wait. An RTL change after the freeze.
+     - bench run test=read512 (320 reads, a quarter with the latest answers allowed to the second piece)
+     - fixed
+   * - X22
+     - The completer ID, a cclk register, reached the completion header in the link clock without a
+       synchronizer. A CPL_ID write near a link clock edge could give a completion bits of the old and the new ID,
+       or a metastable ``tx_data`` flop, and the partition's crossing entry claimed that no completion was built
+       while the ID changed, which UR completions contradict.
+     - medium
+     - CPL_ID reaches lclk by a toggle handshake that runs all the time, from a copy that changes only between
+       take-overs (section Clocks and test). The crossing entries name the handshake. An RTL change after the
+       freeze.
+     - sign-off ``crossings`` of the partition (without the old entry, the RTL before the change shows 32 unlisted
+       crossings into ``u_cpl.tx_data`` and ``skid_data``), bench run test=regs (old or new ID only)
+     - fixed

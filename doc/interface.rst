@@ -648,8 +648,8 @@ Each NoC port is an AXI4 manager with 512-bit data and this subset:
 - The NoC must keep the AXI ordering rules for one ID and answer each AR with exactly one R beat.
 - ``noc<K>_bready`` is a register. It is low while the two-entry B input buffer may be full in the next cycle.
 - ``noc<K>_rready`` is a register. It is low while the R input register holds a beat that cannot move on in the
-  next cycle, because its partition's hold register or the shared quarter-0 register is still busy. Such a beat
-  holds up its NoC port for up to four cycles while the partitions take a beat a cycle.
+  next cycle, because all six hold lines of its partition are full. Such a beat holds up its NoC port until the
+  partition has sent the oldest line's last quarter, at most four cycles.
 
 Register port
 =============

@@ -226,17 +226,20 @@ buffer. One buffer fills while the other drains.
   when it is full or at its burst's last beat. The part of a partition burst in one buffer is one NoC burst of one
   to four lines. A partition burst lies inside one 256-byte block, so no NoC burst crosses 4 KB and the top has no
   logic to split one there.
-- Burst queue. A NoC burst that closes waits in a staging register of its partition. The staging registers feed one
-  burst queue of 20 entries, bursts of the draining buffer first and the partitions round-robin. The NoC AW is
+- Burst queue. Each partition has two staging registers, a first and a spare behind it. A NoC burst that closes
+  waits in the first, or in the spare while the first is still full, and the spare moves up when the first is
+  pushed. The staging registers feed one burst queue of 20 entries, bursts of the draining buffer first and the partitions round-robin. The NoC AW is
   loaded into the AW output register as the burst enters the queue, with AWADDR the 64-byte aligned address of its
   first line and AWLEN its line count less one. A one-entry skid register takes the next AW while the output
   register waits for ``awready``, and a burst is queued only while the skid register is empty. The AW can therefore
-  lead its W data by up to a buffer period, and while ``awready`` is low the W data can also go out first. A
-  burst's last beat waits while its partition's staging register is occupied, a new NoC burst waits while 16 are
-  started in the filling buffer, and a partition has at most 16 NoC bursts without B.
+  lead its W data by up to a buffer period, and while ``awready`` is low the W data can also go out first. A new
+  NoC burst starts only while its partition's spare staging register is free and fewer than 16 are started in the
+  filling buffer, and a partition has at most 16 NoC bursts without B.
 - Swap. The buffers swap when the draining buffer has no closed burst left to read and the filling buffer holds a
-  closed line. The swap also waits while a line read is held back (see Drain) and while a partition that may
-  still take beats holds a staged burst. A word write into a buffer waits while a line of that buffer is still
+  closed line. The swap also waits while a line read is held back (see Drain). It never waits for a burst to
+  enter the queue, since every open NoC burst has a free staging register to close into. Bursts of the draining
+  buffer enter the queue before any of the filling buffer, so an accepted AW whose data is still in the filling
+  buffer needs only the next swap, and its W beats are offered whatever ``awready`` does, as AXI requires. A word write into a buffer waits while a line of that buffer is still
   at the macro outputs, because the write would change them. At a swap every open line of the filling
   buffer closes and drains with the bytes it holds, and the rest of each interrupted burst continues in a fresh
   line of the other buffer as a new NoC burst.
@@ -272,16 +275,17 @@ issues only while the skid register is empty.
 - Every NoC R beat is taken into an R input register. ``rready`` is a flop, high only while that register will
   be empty or its beat is sure to move on in the next cycle. Its next value is worked out from registers for each
   partition, and ``rvalid`` and RID make only the final choice.
-- Each partition has a hold register of three 128-bit quarters and a 128-bit R register that drives its R
-  channel. A line moves out of the input register once its partition's hold register is empty. The first quarter
-  that the partition burst needs goes straight to the R register if it is free, and the quarters after it follow
-  from the hold register one a cycle.
+- Each partition has six hold lines in a ring and a 128-bit R register that drives its R channel. A hold line
+  keeps a 512-bit line with its next quarter, the quarters left, RLAST, RID and RRESP. A line moves out of the
+  input register as soon as its partition has a free hold line, and the R register takes one quarter a cycle
+  from the oldest line.
+- A partition's R channel is 86% busy at the link rate. Lines of one partition that the NoC returns close
+  together, in any order across IDs, wait in its hold lines and do not hold up the input register and the other
+  partitions. With the NoC's answers spread over 50 to 100 ns, six lines keep the workload at 99% of the link
+  rate, where four and five lines lost 12 and 4 points (run ``test=round_trip``).
 - A partition's ``rready`` reaches only registers. An R register counts as free when it is empty or its
   partition was ready in the previous cycle, which is exact because a partition lowers ``rready`` only while its
   fabric side is in reset.
-- If the R register is still full as the line moves and the burst needs quarter 0, that quarter waits in a
-  128-bit quarter-0 register shared by the four partitions, and such a line moves only while that register is
-  free.
 - RID is the partition ARID, RRESP is that of the NoC beat, and RLAST is set on the burst's last beat. A table per
   partition and ARID holds the first quarter of the next line and the beats left.
 - R beats of different ARIDs of one partition can interleave at 64-byte granularity, which the partition accepts.
@@ -763,7 +767,8 @@ Throughput
    * - NoC reads
      - 64 GB/s in 64-byte reads = 0.91 AR and R beats a fclk cycle
    * - Read return, per partition
-     - one line through the hold register every 4 fclk cycles = 1.0 R beat a cycle, against 0.91 at the link rate
+     - one line through the hold lines every 4 fclk cycles = 1.0 R beat a cycle, against 0.86 of read data at the
+       link rate
    * - Completions
      - 17 beats for 256 bytes, 15.1 GB/s of read data at 100% of the beats
 
@@ -896,8 +901,8 @@ specification's 30,000 cells for the top's own logic, and within the sign-off si
 that. Eight partitions with the top come to about 309,000 cells.
 
 Most of the top's flops sit at the NoC boundary: the half-line assembly registers (8 x 256 bits), the hold
-registers (8 x 384), the R registers (8 x 128), the R input and W output registers (2 x 512 each), the staging
-registers, the two 20-entry burst queues, the AW and AR output and skid registers and the read tables. The
+lines (8 x 6 x 512), the R registers (8 x 128), the R input and W output registers (2 x 512 each), the two
+staging registers of each partition, the two 20-entry burst queues, the AW and AR output and skid registers and the read tables. The
 multiplexers around them are wide, among them a four-way 256-bit select into each macro column, the 512-bit
 select of the W data, the head of each burst queue and the quarter and ARID selects of the read return. Later
 runs of the flow are recorded in ``runs/`` with their counts.

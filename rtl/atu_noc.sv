@@ -1068,10 +1068,9 @@ module atu_noc (
   // READ REQUESTS
   // A read issues while the AR skid register is empty, so arready reaches no
   // more than the AR registers. A partition issues at most one line every 4
-  // cycles, the time its R register takes to send a line. A NoC that answers
-  // within a few cycles of a fixed delay then returns at most three lines of
-  // one partition close together, in whatever order, and its hold lines take
-  // them without holding up the R input register.
+  // cycles, the time its R register takes to send a line. Lines that the NoC
+  // returns close together, in whatever order, wait in their partition's hold
+  // lines (see READ RETURNS).
   always_comb begin
     for (int p = 0; p < 4; p++)
       ar_eligible[p] = ar_valid[p] && ar_wait[p] == 2'd0;

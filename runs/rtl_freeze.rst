@@ -78,8 +78,39 @@ survive and why.
 Changes after the freeze
 ------------------------
 
-Commit 394b65c changes ``rtl/atu_noc.sv`` for review finding X14, raised by run top_route_02: each R register's
-free flag is a register, so the partitions' ``rready`` reaches only flops. The partition's RTL is unchanged.
-At that commit the top's bench passes all 11 runs, coverage is 98.97% of lines (1,348 of 1,362) and 98.27% of
-branches (510 of 519), and mutants are 26 of 30 and 19 of 20, with the same survivors as before (``signoff run
---only lock,design,bench,coverage`` and ``--only mutants`` at the top).
+Each change after the freeze, with its reason. Review findings are in the design review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Commit
+     - Files
+     - Change and reason
+   * - 394b65c
+     - ``rtl/atu_noc.sv``
+     - Each R register's free flag is a register, so the partitions' ``rready`` reaches only flops (review
+       X14, raised by run top_route_02). At that commit the top's bench passed all 11 runs, coverage was
+       98.97% of lines (1,348 of 1,362) and 98.27% of branches (510 of 519), and mutants 26 of 30 and 19 of 20,
+       with the same survivors as before.
+   * - 5e8823d
+     - ``rtl/atu_order.sv``
+     - A release flag per read queue entry, so a waiting read leaves however many later writes complete
+       (review X18, bench run test=ordering).
+   * - 5e8823d
+     - ``rtl/atu_regs.sv``, ``rtl/atu_port.sv``
+     - CPL_ID reaches the link clock by a toggle handshake, so a completion carries the old or the new completer
+       ID (review X22, sign-off ``crossings``).
+   * - 5e8823d
+     - ``rtl/atu_cpl.sv``
+     - A later piece of a request sends its header as its first line arrives, so a late second piece leaves no
+       idle cycle (review X21, bench run test=read512).
+   * - 43f2711
+     - ``rtl/atu_noc.sv``
+     - A spare staging register per partition, and the swap no longer waits for a push, so the W data of an
+       accepted AW never waits for ``awready`` (review X19, bench run test=traffic).
+   * - db29eb2, c8abc0c
+     - ``rtl/atu_noc.sv``
+     - Six hold lines per partition in the read return, in place of the three-quarter hold register and the
+       shared quarter-0 register (review X20, architecture change, bench runs test=workload and
+       test=round_trip).
