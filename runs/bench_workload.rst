@@ -40,4 +40,36 @@ the window. A 3,000 ns warm-up gave 99 too. The fence queue of 8 pieces covers a
 so it hides a NoC write response of up to about 70 fclk cycles; a 16-piece queue held 99 up to 120 cycles but
 costs 3,387 cells a partition and was not taken. The figure stays open at 99 in ``signoff/pending``.
 
-Not run: seeds other than 1, the workload at Gen4, and a NoC that reorders reads.
+NoC that answers when due
+-------------------------
+
+The bench's NoC now answers each read when its own delay is up, so answers to different IDs come back in any
+order, and the window starts 1,000 ns after the traffic starts, every port having been programmed before. Run
+``test=round_trip`` repeats the workload with the read round trip spread over 55 to 110 fclk cycles. The bench
+of commit f3676cb, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - test=workload
+     - test=round_trip
+     - ``rready`` low while R offered (workload, round_trip)
+   * - 9d7c775 (one hold register per partition)
+     - 67
+     - 40
+     - 889 of 2,200 cycles, 1,410 of 2,200
+   * - db29eb2 (three hold lines)
+     - 99
+     - 73
+     -
+   * - c8abc0c (six hold lines)
+     - 99
+     - 99
+     - 0 of 1,882 cycles, 117 of 1,998 (noc0)
+
+Four and five hold lines gave 87 to 89 and 95 to 97 in run ``test=round_trip`` over seeds 1 to 3, six lines 99
+for each seed. Transmit still loses 0 to 6 of 2,000 cycles a port to the fence waits described above, and
+receive runs at 100%.
+
+Not run: seeds other than 1 for run ``test=workload``, and either run at Gen4.
