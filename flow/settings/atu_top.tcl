@@ -14,7 +14,7 @@ set strip_count 8
 set strip_west 5.4
 set strip_channel 5.4                   ;# between strips, at most 12
 set spine_gap 5.4                       ;# fclk spine between strips and logic column
-set logic_width 40.0
+set logic_width 90.0                      ;# half the top's cells are the NoC read return's hold lines
 set margin_y 2.7
 set margin_east 5.4
 set core_margin 1.08
