@@ -287,6 +287,15 @@ before routing. Area is cell area without macros.
      - 0 (global route)
      - not run
      - not read
+   * - port_route_08
+     - 5e8823d (RTL); flow of run port_route_07
+     - GDS, whole sign-off: SIGNOFF FAIL (slack, record)
+     - -8.2 (sign-off, 7 endpoints); -7.9 (fclk, flow report)
+     - -31.0 (sign-off)
+     - +12.3 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC items
+     - 6,925.0
    * - top_place_13, current RTL, on port_route_08's route-stage views
      - c8abc0c (RTL); flow of the commit that adds its record
      - placement
@@ -299,5 +308,5 @@ before routing. Area is cell area without macros.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: top_place_13.rst, top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: top_place_13.rst, port_route_08.rst, top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.
