@@ -9,7 +9,7 @@ export NUM_THREADS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-report port-cts port-views \
-	port-route-global port-route-detail port-eco port-touchup port-vt-swap port-final port-final-report \
+	port-route-global port-route-detail port-eco port-touchup port-vt-swap port-setup-eco port-final port-final-report \
 	top top-synth top-floorplan top-pdn top-scan top-place top-report \
 	top-cts top-route-global top-route-detail top-route-clean top-touchup top-final top-final-report top-views \
 	check check-floorplan early test docs model clean power-sources signoff own-checks handoff
@@ -49,7 +49,8 @@ port_route_detail_key := $(call key,$(port_route_global_key),flow/route_detail.t
 port_eco_key := $(call key,$(port_route_detail_key),flow/eco.tcl flow/eco_procs.tcl $(port_backend))
 port_touchup_key := $(call key,$(port_eco_key),flow/touchup_extract.tcl flow/touchup.tcl flow/drt_retry.tcl flow/eco_procs.tcl flow/settings/atu_port_touchup.tcl $(port_backend))
 port_vt_swap_key := $(call key,$(port_touchup_key),flow/vt_swap_extract.tcl flow/vt_swap.tcl flow/eco_procs.tcl flow/settings/atu_port_vt_swap.tcl $(port_backend))
-port_final_key := $(call key,$(port_vt_swap_key),flow/final.tcl flow/gds.sh $(port_backend))
+port_setup_eco_key := $(call key,$(port_vt_swap_key),flow/setup_eco_extract.tcl flow/setup_eco.tcl flow/drt_retry.tcl flow/eco_procs.tcl flow/settings/atu_port_setup_eco.tcl $(port_backend))
+port_final_key := $(call key,$(port_setup_eco_key),flow/final.tcl flow/gds.sh $(port_backend))
 port_final_report_key := $(call key,$(port_final_key),flow/report.tcl $(port_backend))
 port_views_key := $(call key,$(port_final_key),flow/views.tcl $(port_common))
 
@@ -190,9 +191,18 @@ port-vt-swap: port-touchup
 	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/vt_swap_extract.tcl) && \
 	    $(call backend_stage,atu_port,$(PORT_SDC),flow/vt_swap.tcl) ))
 
-port-final: port-vt-swap
+# Hold buffers that sit on the last setup misses are taken out where hold
+# allows (flow/setup_eco.tcl), on the VT swap stage's routed database, with
+# the extraction in a session of its own; only the nets that gain loads are
+# routed again
+port-setup-eco: port-vt-swap
+	$(call run_stage,atu_port,setup_eco,$(port_setup_eco_key),$(BUILD)/atu_port/setup_eco/atu_port.odb,\
+	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/setup_eco_extract.tcl) && \
+	    $(call backend_stage,atu_port,$(PORT_SDC),flow/setup_eco.tcl) ))
+
+port-final: port-setup-eco
 	$(call run_stage,atu_port,final,$(port_final_key),$(BUILD)/atu_port/final/atu_port.gds,\
-	  ( FINAL_INPUT=vt_swap $(call backend_stage,atu_port,$(PORT_SDC),flow/final.tcl) && LEVEL=atu_port sh flow/gds.sh ))
+	  ( FINAL_INPUT=setup_eco $(call backend_stage,atu_port,$(PORT_SDC),flow/final.tcl) && LEVEL=atu_port sh flow/gds.sh ))
 
 port-final-report: port-final
 	$(call run_stage,atu_port,report_final,$(port_final_report_key),$(BUILD)/atu_port/report_final/summary.rpt,\

@@ -305,8 +305,17 @@ before routing. Area is cell area without macros.
      - 0
      - not run
      - 19,405.2
+   * - port_route_09, a setup ECO stage on port_route_08
+     - 5e8823d (RTL); flow of the commit that adds its record
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +7.8 (sign-off); +8.0 (fclk, flow report)
+     - 0.0
+     - +12.3 (sign-off)
+     - 0
+     - 0 router violations; 0 judged DRC items
+     - 6,924.9
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: top_place_13.rst, port_route_08.rst, top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: port_route_09.rst, top_place_13.rst, port_route_08.rst, top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.
