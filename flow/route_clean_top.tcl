@@ -15,6 +15,7 @@
 source flow/open.tcl
 source flow/settings/${level}_backend.tcl
 source flow/drt_retry.tcl
+source flow/routed_procs.tcl
 set first_log $build_dir/route_detail/route_detail.log
 if {![file readable $first_log]} {
   error "route_clean: no log of the first stage at $first_log"
@@ -41,14 +42,7 @@ file mkdir $build_dir/route_clean
 # net here, so that this stage and the touch-up stage after it judge the wires
 # by the technology's own rules, which are those that sign-off checks.
 set block [ord::get_db_block]
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "route_clean: non-default rules taken off $ndr_nets nets"
+puts "route_clean: non-default rules taken off [drop_non_default_rules $block] nets"
 if {$first_left == 0} {
   puts "route_clean: the first stage ended clean; its database is written as it is"
 } else {

@@ -17,6 +17,7 @@ source flow/settings/${level}_backend.tcl
 source flow/settings/${level}_setup_eco.tcl
 source flow/eco_procs.tcl
 source flow/drt_retry.tcl
+source flow/routed_procs.tcl
 open_routed vt_swap
 file mkdir $build_dir/setup_eco
 
@@ -31,16 +32,9 @@ global_route -start_incremental
 set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $setup_eco_margin -sort_by_slack]
 set candidates {}
-foreach path_end $path_ends {
-  foreach pin [[$path_end path] pins] {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || $inst eq ""} {
-      continue
-    }
-    set name [get_full_name $inst]
-    if {[string match hold* $name] && [lsearch -exact $candidates $name] < 0} {
-      lappend candidates $name
-    }
+foreach entry [path_instances $path_ends] {
+  if {[string match hold* [lindex $entry 0]]} {
+    lappend candidates [lindex $entry 0]
   }
 }
 puts [format "setup eco: %d paths under %.1f ps, %d hold buffers on them" \
@@ -114,21 +108,12 @@ dict for {net_name net} $touched {
   }
 }
 puts "setup eco: [dict size $touched] nets routed again"
-# The clock trees' nets carry the tree builder's non-default rules (double
-# spacing), against which the router counts their kept pin-access wires on M1
-# and M2: a trial of this stage on run port_route_08 kept 446 such spacings
-# (rails against clock nets) through two passes of ten minutes each. The rules
-# are taken off every net, as in the top's route_clean stage, so that the
-# router judges the wires by the technology's own rules, which are those that
-# sign-off checks.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "setup eco: non-default rules taken off $ndr_nets nets"
+# The clock trees' non-default rules come off every net (drop_non_default_rules),
+# as in the top's route_clean stage, so that the router judges the kept wires
+# by the technology's own rules, which are those that sign-off checks: with
+# them on, a trial of this stage on run port_route_08 kept 446 M1 and M2
+# spacings between rails and clock nets through two passes of ten minutes each.
+puts "setup eco: non-default rules taken off [drop_non_default_rules $block] nets"
 global_route -end_incremental -congestion_report_file $build_dir/setup_eco/congestion.rpt
 detailed_route_retry $build_dir/setup_eco/setup_eco.log $setup_eco_route_calls -output_drc $build_dir/setup_eco/drc.rpt -verbose 1
 write_db $build_dir/setup_eco/$top.odb

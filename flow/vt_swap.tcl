@@ -21,6 +21,7 @@ source flow/open.tcl
 source flow/settings/${level}_backend.tcl
 source flow/settings/${level}_vt_swap.tcl
 source flow/eco_procs.tcl
+source flow/routed_procs.tcl
 open_routed touchup
 
 # The extraction comes from a session of its own (flow/vt_swap_extract.tcl).
@@ -53,29 +54,20 @@ for {set pass 0} {$pass < $vt_swap_passes} {incr pass} {
     break
   }
   set cells {}
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {$inst eq "NULL" || $inst eq ""} {
-        continue
+  foreach entry [path_instances $path_ends] {
+    lassign $entry name inst
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || $db_inst eq ""} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
       }
-      set name [get_full_name $inst]
-      if {$name eq ""} {
-        continue
-      }
-      set db_inst [sta::sta_to_db_inst $inst]
-      if {$db_inst eq "NULL" || $db_inst eq ""} {
-        continue
-      }
-      set clock_cell 0
-      foreach iterm [$db_inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock_cell 1
-        }
-      }
-      if {!$clock_cell && [lsearch -exact $cells $name] < 0} {
-        lappend cells $name
-      }
+    }
+    if {!$clock_cell} {
+      lappend cells $name
     }
   }
   set pass_swaps 0

@@ -104,3 +104,14 @@ its slow-corner SDF, 1,125 s), and both bad inputs fail as they must (a cut rese
 ``tx_sop`` and ``tx_eop`` unknown; a chain with a flop left out breaks after
 ``u_rx.g_rq[5].entry[21]_reg``). The tree check (lclk insertion from the mux) reads the top's final netlist
 too and was not run.
+
+Rebuilt after a refactor
+------------------------
+
+After the run above, the path walk and the removal of the non-default rules moved into procedures shared by
+the VT swap stage, this stage and the top's route_clean stage (``flow/routed_procs.tcl``), which changes the
+keys of the VT swap stage and every later one. ``make NUM_THREADS=8 port-final-report port-views`` ran them
+again: the VT swap stage's log and database, the setup ECO stage's database, the final DEF and netlist and all
+seven view files came out byte for byte as before; the SPEF and GDS carry the run's date, and were not
+compared otherwise. ``signoff run signoff/atu_port.toml -j 6`` on the rebuilt database: SIGNOFF PASS atu_port,
+28 passed, the same six not applicable.
