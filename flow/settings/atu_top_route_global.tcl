@@ -9,11 +9,13 @@
 # threads).
 set global_route_args {-resistance_aware -critical_nets_percentage 10}
 
-# Setup is repaired here up to this margin (ps), over the tree stage's 10: on
-# run top_route_06 setup read -43.6 ps on this stage's estimate and -93.6 ps on
-# the detailed route's extraction, so the detailed route lost 50 ps that the
-# touch-up (up to 15 ps on the extraction) could not win back.
-set setup_margin 30
-# On run top_place_12 the repair with this margin reached +8.3 ps and then
-# ended at -35.9 ps (runs/top_place_12.rst), against -1.1 ps with a 10 ps
-# margin in trial top_place_10; the cause is not read yet.
+# Setup is repaired here up to this margin (ps), the tree stage's. On the
+# tree-stage database of run top_place_14 (setup -68.5 ps, -43.2 ps on this
+# stage's first estimate) the repair to a 30 ps margin ended at -39.7 ps (TNS
+# -220.4 ps) after the incremental route, and to a 10 ps margin at -28.9 ps
+# (TNS -205.3 ps, a trial at 7 threads), with hold -28.5 and -28.4 ps; on
+# run top_place_12 the 30 ps margin had reached +8.3 ps and then ended at
+# -35.9 ps, against -1.1 ps with 10 ps in trial top_place_10. The wider
+# margin works on more endpoints (550 against 143 here) and its last phase
+# gives back more of the worst path than it gains.
+set setup_margin 10

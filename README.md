@@ -8,9 +8,9 @@ under the top, `atu_top`, which merges the partitions onto two 512-bit NoC ports
 buffers and serves the register port. The kit is ASAP7. The design runs in three modes on one layout: `gen5`
 (link clock 1,000 MHz), `gen4` (500 MHz) and `shift` (scan).
 
-![atu_top placed, trial top_place_13](runs/atu_top_place_13.png)
+![atu_top placed, run top_place_14](runs/atu_top_place_14.png)
 
-The picture is the placed top of trial top_place_13 (437.184 x 503.424 um), on the current RTL: the eight
+The picture is the placed top of run top_place_14 (437.184 x 503.424 um), on the current RTL: the eight
 partition strips on the west, with the link pins on the die's west edge, and the top's logic column with the
 write-combining RAMs on the east. The routed partition of run port_route_09 is in `runs/atu_port_route_09.png`,
 and the last routed top, on the RTL before the changes described below, in `runs/atu_top_route_06.png`.
@@ -34,14 +34,18 @@ that the touch-up stage had left on the last setup misses, where hold allows, an
 `runs/signoff.csv`.
 
 The top on that RTL has been synthesized (73,087 cells and 37,264 flops of its own, 35,629 and 14,682 before,
-24,576 of the flops in the hold lines), checked early (`signoff run --early` on its netlist passes), and placed
-in trial top_place_13 on views that the partition's detailed-route database gave (`runs/top_place_13.rst`): with
-the logic column widened from 40 to 90 um, fclk reads +0.2 ps at ideal clocks and the placement's global route
-has no overflow. Its tree stage, routing and sign-off have not run. Every earlier top run in `runs/`
-(top_place_01 to top_place_12, top_route_01 to top_route_06) was made on the RTL before these changes; they
-record the flow and its fixes, and their figures no longer describe the design. The top's crossing entries for
-the partitions' pins now name their destinations by domain, and the top's crossings check passes with them on
-the trial's placed netlist (11 of 11 items, no unlisted crossing).
+24,576 of the flops in the hold lines), checked early (`signoff run --early` on its netlist passes), placed in
+trial top_place_13 (`runs/top_place_13.rst`; with the logic column widened from 40 to 90 um, fclk +0.2 ps at
+ideal clocks and no overflow), and taken to global route on the partition's final views in run top_place_14
+(`runs/top_place_14.rst`): the tree stage reads setup -68.5 ps and hold -11.6 ps, and the global route, with no
+overflow, -28.9 ps and -28.4 ps (repair to a 10 ps margin, a trial; -39.7 ps with the earlier 30 ps). Every
+setup miss starts at a NoC handshake input and ends at a clock gate's enable or a write-combining RAM's input,
+whose clocks stand well ahead of the mean arrival from which those inputs' budget counts. The detailed route and
+the top's sign-off have not run. Every earlier top run in `runs/` (top_place_01 to top_place_12, top_route_01 to
+top_route_06) was made on the RTL before these changes; they record the flow and its fixes, and their figures no
+longer describe the design. The top's crossing entries for the partitions' pins now name their destinations by
+domain, and the top's crossings check passes with them on trial top_place_13's placed netlist (11 of 11 items,
+no unlisted crossing).
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -61,7 +65,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition SLVT share | at most 28% | 1.0% | flow report, port_route_09 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_09 |
 | Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_09 |
-| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | placed in a trial only (fclk +0.2 ps at ideal clocks, no overflow); the rest not run on the current RTL | top_place_13 |
+| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -28.9 ps, hold -28.4 ps, no overflow (open); not routed, the rest not run on the current RTL | top_place_14 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 30.5 s of simulation together at the top | `make test`, c8abc0c |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, c8abc0c |
 | `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; 99 with its round trip spread over 50 to 100 ns | bench runs test=workload and test=round_trip, c8abc0c |
@@ -77,13 +81,12 @@ setup ECO stage on the routed partition, the top's M8 and M9 mesh and its bump f
 checks, each shown failing on a bad input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
-- The top on the current RTL: clock trees, routing and its sign-off, on the partition's final views. Its last pass, on
-  the earlier RTL (run top_place_12), reached global route with no overflow at setup -35.8 ps and hold
-  -23.6 ps, and the flow's fixes from the top's passes stand: a tie cell for each constant load, the RAM clock
-  buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair leaves, scan chains ordered
+- The top on the current RTL: its timing from the NoC handshake inputs (global route -28.9 ps, hold -28.4 ps,
+  run top_place_14), the detailed route and its sign-off. The flow's fixes from the top's passes stand: a tie
+  cell for each constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair leaves, scan chains ordered
   by clock gate and a detailed route in two stages (`runs/top_place_07.rst` to `runs/top_place_12.rst`,
   `runs/top_route_05.rst` and `runs/top_route_06.rst`). The hold lines double the top's logic; the
-  90 um logic column holds them at placement, and after the tree's hold cells it has not been seen.
+  90 um logic column holds them through global route with no overflow (run top_place_14).
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
   and X20), and the whole design, with the top not laid out yet, is well above the requirements' 223,000 cells (419,464
   after routing on the earlier RTL, run top_route_02).
