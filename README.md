@@ -38,7 +38,7 @@ The top on that RTL has been synthesized (73,087 cells and 37,264 flops of its o
 trial top_place_13 (`runs/top_place_13.rst`; with the logic column widened from 40 to 90 um, fclk +0.2 ps at
 ideal clocks and no overflow), and taken to global route on the partition's final views in run top_place_14
 (`runs/top_place_14.rst`): the tree stage reads setup -68.5 ps and hold -11.6 ps, and the global route, with no
-overflow, -28.9 ps and -28.4 ps (repair to a 10 ps margin, a trial; -39.7 ps with the earlier 30 ps). Every
+overflow, -28.9 ps and -28.4 ps (repair to a 10 ps margin, now the flow's; -39.7 ps with the earlier 30 ps). Every
 setup miss starts at a NoC handshake input and ends at a clock gate's enable or a write-combining RAM's input,
 whose clocks stand well ahead of the mean arrival from which those inputs' budget counts. The detailed route and
 the top's sign-off have not run. Every earlier top run in `runs/` (top_place_01 to top_place_12, top_route_01 to
