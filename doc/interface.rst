@@ -660,7 +660,8 @@ Register port
   cycle, and a write returns 0 there.
 - The requester may keep ``reg_req`` high after the acknowledge cycle, and the next access then starts in the
   following cycle.
-- The partition raises ``reg_ack`` in the cclk cycle after ``reg_req`` rises.
+- The partition raises ``reg_ack`` in the cclk cycle after ``reg_req`` rises, and at the earliest at the third cclk
+  edge after ``crst_n`` rises.
 - At the top, ``reg_ack`` follows ``reg_req`` within 16 cclk cycles whenever ``crst_n`` is high, and the delay
   never depends on a link or fabric clock. While ``crst_n`` is low no access is acknowledged.
 - Addresses are byte addresses and bits 1:0 are ignored. An unmapped address reads 0, ignores a write and is still
@@ -767,7 +768,8 @@ they start (Silchar-ATU specification, section Resets).
 
 The link side takes CPL_ID over through a handshake that runs all the time, within 6 cclk cycles of the write's
 ``reg_ack`` while the link clock runs. A completion whose header is built before then carries the old completer ID,
-one built after carries the new one, and none carries a mix of the two.
+one built after carries the new one, and none carries a mix of the two. After a register reset the link side
+takes the cleared CPL_ID over within 6 cclk cycles of ``crst_n`` rising.
 
 A register reset clears all EN bits at once. During the reset the locked fields and CPL_ID are cleared once the
 link side reports every entry disabled, a report being trusted after four reset cycles. After a register reset of

@@ -488,8 +488,9 @@ Link and fabric resets may overlap in any order. Reads accepted before the link 
 after a link reset alone, and writes see the fabric reset's effect. A fabric reset in the handshake of a link reset
 makes the handshake run again, and L does not enter RUN while it sees F in reset.
 
-A completion sent while a register reset clears CPL_ID carries the old or the cleared completer ID, provided the
-reset lasts at least 4 cclk cycles, which lets a take-over under way end before the copy is reloaded. The bench
+A completion sent while a register reset clears CPL_ID carries the old or the cleared completer ID, and one built
+within 6 cclk cycles after ``crst_n`` rises may still carry the old one, provided the reset lasts at least 4 cclk
+cycles, which lets a take-over under way end before the copy is reloaded. The bench
 does not check it across a register reset.
 
 Rate switch
