@@ -146,11 +146,16 @@ Ordering
 The signed comparison finds the release only while fewer than 128 write pieces are issued and not done, since
 ``wr_done`` then reaches each count from below, and it moves at most three steps a link cycle, so no count is
 passed unseen. Once set, a flag holds however many later writes complete while its read waits, for example
-behind a full tracker or while ``tx_ready`` is low. B responses can lag far behind the AW when writes are short. ``atu_axi`` therefore keeps at most 16 write pieces taken from the
-command FIFO and not done, and takes the next one only when one is done. With the command FIFOs in front of it,
-fewer than 32 are ever counted and not done. At 256 bytes a piece, 16 pieces are 4 KB, the same amount that the
-tracker covers for reads, and full rate then needs a write round trip (AW to B at the NoC port) below about 200
-fclk cycles, as for reads.
+behind a full tracker or while ``tx_ready`` is low.
+
+B responses can lag far behind the AW when writes are short. ``atu_axi`` therefore keeps at most 16 write pieces
+taken from the command FIFO and not done, and takes the next one only when one is done. With the command FIFOs in
+front of it, fewer than 32 are ever counted and not done. At the top each partition has at most 16 NoC write
+bursts without their B, and a piece takes about 1.4 NoC bursts at full rate, since a buffer swap can split it.
+Full rate therefore needs a write round trip (AW to B at the NoC port) below about 200 fclk cycles. A read then
+waits at the fence for up to about that long after the write received before it, and the read queue holds 16
+pieces (eight 512-byte reads, 272 link cycles of transmit data), so later reads do not stop at the cutter
+meanwhile.
 
 Tracker, reorder buffer and completions
 =======================================
@@ -796,7 +801,9 @@ Both figures come from the top-level bench, which drives all eight ports and bot
   programmed before. The figure is the lowest of the sixteen counts divided by the window's link cycles, in
   percent rounded down. The specification requires 100. The run fails below 99, and sign-off's goal holds the
   figure to 100. The run also gives the activity for power. Run ``test=round_trip`` repeats the workload with
-  the read round trip spread over 50 to 100 ns (55 to 110 fclk cycles) and fails below 99 as well.
+  the read round trip spread over 50 to 100 ns (55 to 110 fclk cycles), and then, in a second window that opens
+  1,000 ns after the change, with reads answered as in the workload and each B 50 to 100 ns after its burst's
+  last W beat (``FIGURE write_round_trip_beats_pct``). Each window fails below 99.
 - ``FIGURE read512_cycles``, run ``test=read512``. 320 aligned 512-byte reads at 160 addresses, one at a time on
   each port with ``tx_ready`` high, ports N and N + 4 side by side since they share no NoC port. The NoC answers
   each 64-byte read 55 to 59 fclk cycles after its AR, when due. A quarter of the reads get the latest answers

@@ -2,7 +2,7 @@
 module atu_order
   import atu_pkg::*;
 #(
-  parameter int QUEUE_LOG2 = 3
+  parameter int QUEUE_LOG2 = 4           // 16 pieces: eight 512-byte reads wait at the fence
 ) (
   // LINK SIDE
   input  logic  lclk,

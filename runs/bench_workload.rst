@@ -73,3 +73,70 @@ for each seed. Transmit still loses 0 to 6 of 2,000 cycles a port to the fence w
 receive runs at 100%.
 
 Not run: seeds other than 1 for run ``test=workload``, and either run at Gen4.
+
+Write round trip
+----------------
+
+With the workload's reads as in the measurement and each B 55 to 110 fclk cycles after its burst's last W beat
+(in order within the ID, so up to 115 cycles), the read queue of 8 pieces gave 89 to 91 on seeds 1 to 4:
+``rx_ready`` never fell, but reads waited on ``rx_np_ready`` for 25 to 112 cycles a port. Each read waits at
+the fence for the B of the write received just before it, and 8 pieces (four 512-byte reads, 136 link cycles)
+were used up before that B came, so the cutter and then the stream stopped behind the queue. The read queue now
+holds 16 pieces (``QUEUE_LOG2`` = 4 in ``atu_order``). A first trial of the bench, run ``test=write_round_trip``
+with the write timing from the start, gave these figures (AW to B at the NoC port, fclk cycles, over the window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read queue
+     - Seeds
+     - link_beats_pct
+     - Lowest rx and tx beats
+     - AW to B, mean and max
+   * - 8 pieces
+     - 1 to 4
+     - 89 to 91
+     - 1,878 to 1,897 and 1,786 to 1,820
+     - 119 to 120, 151 to 153
+   * - 16 pieces
+     - 1 to 4
+     - 99
+     - 2,000 and 1,984 to 1,991
+     - 127, 154 to 157
+
+Sign-off's bench check allows twelve runs, so the case went into run ``test=round_trip`` as a second window,
+which opens 1,000 ns after the NoC's timing changes (``FIGURE write_round_trip_beats_pct``). On seeds 1 to 4 it
+gives 90 to 91 with 8 pieces and 100 with 16. It reads 100 where the first trial read 99: after 4 us of traffic
+the fence waits have set their maxima before the window opens, so the second window is kinder than a fresh start.
+The 8-piece figure still rose from 88 to 93 as that wait grew from 300 to 3,000 ns in a scratch copy of the
+bench.
+
+Longer write round trips, with 16 pieces, in a scratch copy of the bench (seeds 1 to 3, B the given fclk cycles
+after the last W beat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - B after last W
+     - link_beats_pct
+     - AW to B, mean and max
+   * - 100 to 110
+     - 99
+     - 144, 156 to 157
+   * - 130 to 140
+     - 99
+     - 174, 186
+   * - 160 to 170
+     - 99
+     - 199 to 203, 213 to 216
+   * - 180 to 200
+     - 82 to 85
+     - 203 to 207, 227 to 234
+
+At 180 to 200 cycles no read waits on ``rx_np_ready``; ``rx_ready`` falls for 157 to 297 cycles a port, because
+each partition's 16 NoC write bursts without their B are all open (15.6 on average). A buffer swap splits a
+piece, so 2,024 NoC bursts carried 1,424 pieces on seed 1, about 1.4 a piece. The specification's full-rate write
+round trip of about 200 fclk cycles is that limit.
+
+With 16 pieces, run ``test=workload`` gives 99 on seeds 1 to 6 (lowest transmit 1,993 to 1,996) and the first
+window of run ``test=round_trip`` 99 on seeds 1 to 6 (1,980 to 1,987). The bench runs seed 1 only.

@@ -1813,14 +1813,10 @@ module atu_tb;
     #1000;
   endtask
 
-  // Aligned 512-byte writes and reads in turn on all eight ports, which start together once every port is set up;
-  // the lowest of the sixteen beat rates over 2,000 ns from 1,000 ns after the start. The NoC answers each read
-  // 50 ns (55 fclk cycles) plus 0 to read_jitter cycles after its AR, each when it falls due, so answers to
-  // different IDs change order. Writes are answered after 50 ns with up to 4 cycles of jitter.
-  // The run fails below 99, the figure measured with the NoC answering in AR order. The specification's 100 is
-  // the goal that sign-off judges from the figure, where the remaining cycle lost to fence waits stands open.
-  task automatic run_workload(int read_jitter);
-    real lowest;
+  // Aligned 512-byte writes and reads in turn on all eight ports, which start together once every port is set up.
+  // The NoC answers each read 50 ns (55 fclk cycles) plus 0 to read_jitter cycles after its AR, each when it falls
+  // due, so answers to different IDs change order. Writes are answered after 50 ns with up to 4 cycles of jitter.
+  task automatic start_workload(int read_jitter);
     for (int p = 0; p < PORTS; p++) env.pace(p, 0, 100);
     for (int k = 0; k < 2; k++) begin
       env.noc[k].read_latency = 55;
@@ -1832,12 +1828,36 @@ module atu_tb;
     start_up(LAYOUT_BASIC, TRAFFIC_NONE);
     wait_ports_ready();
     for (int p = 0; p < PORTS; p++) env.link[p].traffic = TRAFFIC_WORKLOAD;
-    #1000;
+  endtask
+
+  // The lowest of the sixteen beat rates over the next 2,000 ns, in percent rounded down.
+  task automatic measure_link_beats(output int figure);
+    real lowest;
+
+    // counts from zero
+    for (int p = 0; p < PORTS; p++) begin
+      env.link[p].measured_cycles = 0;
+      env.link[p].rx_beats = 0;
+      env.link[p].tx_beats = 0;
+      env.link[p].rx_refused = 0;
+      env.link[p].np_waiting = 0;
+      env.link[p].tx_empty = 0;
+      env.link[p].read_latency_ns = 0.0;
+      env.link[p].reads_timed = 0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      env.noc[k].r_offered = 0;
+      env.noc[k].r_refused = 0;
+    end
+
+    // window
     for (int p = 0; p < PORTS; p++) env.link[p].measuring = 1;
     for (int k = 0; k < 2; k++) env.noc[k].measuring = 1;
     #2000;
     for (int p = 0; p < PORTS; p++) env.link[p].measuring = 0;
     for (int k = 0; k < 2; k++) env.noc[k].measuring = 0;
+
+    // rates
     lowest = 1000.0;
     for (int p = 0; p < PORTS; p++) begin
       real rx_pct;
@@ -1854,17 +1874,47 @@ module atu_tb;
     end
     for (int k = 0; k < 2; k++)
       $display("noc%0d: R offered %0d cycles, rready low in %0d of them", k, env.noc[k].r_offered, env.noc[k].r_refused);
-    $display("FIGURE link_beats_pct %0d", int'($floor(lowest)));
-    if (int'($floor(lowest)) < 99) env.fail($sformatf("link_beats_pct %0d, below 99", int'($floor(lowest))));
+    figure = int'($floor(lowest));
   endtask
 
+  // Measured from 1,000 ns after the start. The run fails below 99, the figure measured with the NoC answering
+  // each read when due. Sign-off's goal holds the figure to the specification's 100, which stays open for the
+  // cycle or so still lost to fence waits.
   task automatic test_workload();
-    run_workload(4);
+    int figure;
+    start_workload(4);
+    #1000;
+    measure_link_beats(figure);
+    $display("FIGURE link_beats_pct %0d", figure);
+    if (figure < 99) env.fail($sformatf("link_beats_pct %0d, below 99", figure));
   endtask
 
-  // The same with the NoC's read round trip spread over 50 to 100 ns.
+  // Two windows, each judged alone. The first has the read round trip spread over 50 to 100 ns. The second has
+  // reads answered as in the workload and each write's B 50 to 100 ns after its last W beat, and since all writes
+  // of a partition share one NoC ID, a B also waits for the one before it. The second window opens 1,000 ns after
+  // the timing changes, as the first does after the start, so the reads at the fence have settled to it.
   task automatic test_round_trip();
-    run_workload(55);
+    int read_figure;
+    int write_figure;
+
+    // read round trip
+    start_workload(55);
+    #1000;
+    measure_link_beats(read_figure);
+    $display("FIGURE link_beats_pct %0d", read_figure);
+    if (read_figure < 99)
+      env.fail($sformatf("read round trip spread: link_beats_pct %0d, below 99", read_figure));
+
+    // write round trip
+    for (int k = 0; k < 2; k++) begin
+      env.noc[k].read_jitter = 4;
+      env.noc[k].write_jitter = 55;
+    end
+    #1000;
+    measure_link_beats(write_figure);
+    $display("FIGURE write_round_trip_beats_pct %0d", write_figure);
+    if (write_figure < 99)
+      env.fail($sformatf("write round trip spread: write_round_trip_beats_pct %0d, below 99", write_figure));
   endtask
 
   // One aligned 512-byte read on an idle port, counted from the first beat of its first completion to the last beat
