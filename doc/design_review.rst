@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed twice. The first review gave R1 to R11 and the second gave S1 to S6. M1 to M5 are faults
 that the ordering model found in the settled design, and X1 to X9 are cases found while the specification and the
-RTL were written and simulated, X10 to X17 cases found by the passes through layout, and X18 to X22 traffic cases at the ports found after both levels had been laid out. Each fix is in the Silchar-ATU specification. Bench runs are runs of the top-level
+RTL were written and simulated, X10 to X17 cases found by the passes through layout, and X18 to X23 traffic cases at the ports found after both levels had been laid out. Each fix is in the Silchar-ATU specification. Bench runs are runs of the top-level
 bench, named by their plusargs. The status is fixed when the RTL or the constraints as built contain the fix,
 allowed when the case is accepted behaviour, and open while the case still stands.
 
@@ -412,4 +412,14 @@ allowed when the case is accepted behaviour, and open while the case still stand
        freeze.
      - sign-off ``crossings`` of the partition (without the old entry, the RTL before the change shows 32 unlisted
        crossings into ``u_cpl.tx_data`` and ``skid_data``), bench run test=regs (old or new ID only)
+     - fixed
+   * - X23
+     - With each B 50 to 100 ns after its burst's last W beat, well inside the full-rate write round trip, the
+       workload fell to 89 to 91% of the link rate. Each read waits at the fence for the B of the write received
+       before it, the read queue of 8 pieces (four 512-byte reads) filled first, and ``rx_np_ready`` then held
+       the stream.
+     - high
+     - A read queue of 16 pieces (section Ordering). Beyond about 200 fclk cycles of write round trip the top's
+       16 NoC write bursts without B per partition bind, with any queue depth. An RTL change after the freeze.
+     - bench run test=round_trip (second window)
      - fixed

@@ -114,3 +114,8 @@ Each change after the freeze, with its reason. Review findings are in the design
      - Six hold lines per partition in the read return, in place of the three-quarter hold register and the
        shared quarter-0 register (review X20, architecture change, bench runs test=workload and
        test=round_trip).
+   * - 3d43f6b
+     - ``rtl/atu_order.sv``
+     - A read queue of 16 pieces in place of 8, so that reads waiting at the fence for a write round trip of up
+       to about 200 fclk cycles keep the stream moving (review X23, bench run test=round_trip). The partition's
+       synthesis grew from 35,181 to 38,683 cells.
