@@ -69,7 +69,7 @@ top_common := $(FLOW_COMMON) flow/settings/atu_top.tcl $(TOP_SDC) constraints/at
 top_floorplan_base := $(call key,$(top_synth_key) $(NUM_THREADS) $(TOP_SDC),flow/floorplan_top.tcl flow/pins.tcl $(top_common))
 top_pdn_base := $(call key,$(top_floorplan_base),flow/pdn_top.tcl $(top_common))
 top_scan_base := $(call key,$(top_pdn_base),flow/scan.tcl $(top_common))
-top_place_base := $(call key,$(top_scan_base),flow/place.tcl flow/stitch.tcl flow/scan_order_top.tcl $(top_common))
+top_place_base := $(call key,$(top_scan_base),flow/place.tcl flow/stitch.tcl flow/scan_order_top.tcl flow/noc_gates_top.tcl $(top_common))
 top_report_base := $(call key,$(top_place_base),flow/report.tcl $(top_common))
 top_backend := $(top_common) flow/settings/atu_top_backend.tcl flow/clock_slew.tcl flow/clock_branches.tcl
 top_cts_base := $(call key,$(top_place_base) $(BACKEND_CORNERS),flow/cts.tcl flow/macro_clock_top.tcl $(top_backend))
@@ -235,19 +235,23 @@ top-scan: top-pdn
 	  $(call openroad_stage,atu_top,$(TOP_SDC),flow/scan.tcl))
 
 # The top's chains are ordered by clock gate in a second session
-# (flow/scan_order_top.tcl), which writes the stage's database again
+# (flow/scan_order_top.tcl), and the clock gates with enables from NoC inputs
+# move to their registers in a third (flow/noc_gates_top.tcl); each writes the
+# stage's database again
 top-place: top-scan
 	$(call run_stage,atu_top,place,$(top_place_key),$(BUILD)/atu_top/place/atu_top.odb,\
 	  ( $(call openroad_stage,atu_top,$(TOP_SDC),flow/place.tcl) && \
-	    $(call openroad_stage,atu_top,$(TOP_SDC),flow/scan_order_top.tcl) ))
+	    $(call openroad_stage,atu_top,$(TOP_SDC),flow/scan_order_top.tcl) && \
+	    $(call openroad_stage,atu_top,$(TOP_SDC),flow/noc_gates_top.tcl) ))
 
 top-report: top-place
 	$(call run_stage,atu_top,report,$(top_report_key),$(BUILD)/atu_top/report/summary.rpt,\
 	  $(call openroad_stage,atu_top,$(TOP_SDC),flow/report.tcl))
 	@cat $(BUILD)/atu_top/report/summary.rpt
 
-# The RAMs' clock buffers are fed at a leaf's depth, and RAM inputs short of
-# hold get delay cells, in a second session (flow/macro_clock_top.tcl), which
+# The RAMs' clock buffers are fed at a leaf's depth, RAM clocks get delay
+# cells where their inputs are short of setup, and RAM inputs short of hold
+# get delay cells, in a second session (flow/macro_clock_top.tcl), which
 # writes the stage's database again
 top-cts: top-place
 	$(call run_stage,atu_top,cts,$(top_cts_key),$(BUILD)/atu_top/cts/atu_top.odb,\

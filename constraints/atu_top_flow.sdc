@@ -46,6 +46,16 @@ set_input_delay {*}$fabric -min 0 $noc_inputs
 set_output_delay {*}$fabric -max 454.5 $noc_outputs
 set_output_delay {*}$fabric -min 0 $noc_outputs
 
+# Until the tree is built, the NoC's handshake, ID and response inputs get
+# 200 ps more outside. They end at clock gate enables and RAM inputs, whose
+# clock pins the tree puts 140 to 260 ps ahead of the mean register arrival
+# that the budget counts from (run top_place_14), and with ideal clocks the
+# placer drew their logic 130 um west, to the hold lines' controls.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set noc_controls [get_ports {noc*_awready noc*_wready noc*_bvalid noc*_bid* noc*_bresp* noc*_arready noc*_rvalid noc*_rid* noc*_rresp*}]
+  set_input_delay {*}$fabric -max 654.5 $noc_controls
+}
+
 # REGISTER INTERFACE (cclk)
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]

@@ -136,6 +136,94 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# RAM CLOCK SKEW
+# The NoC's wready reaches the RAMs' address and enable pins through five or
+# six gates, and a RAM clocked at a leaf's depth stands ahead of the branch
+# delays that its registers get: on the global route of run top_place_14,
+# u_noc0.u_pong_high's address pins read -49.1 ps of setup with the RAM
+# clocked 173 ps ahead of the mean register arrival, and its outputs had
+# 390 ps to spare. Each RAM whose inputs are short of macro_skew_target gets
+# delay cells ahead of its clock pin, a few a round, while its outputs keep
+# macro_skew_output_keep ps of setup and its inputs the hold margin; a round
+# that breaks either is taken back.
+proc macro_slacks {inst_name} {
+  set input_setup 1e9
+  set input_hold 1e9
+  set output_setup 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set direction [get_property $pin direction]
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
+      set input_hold [expr {min($input_hold, [get_property $pin slack_min])}]
+    } elseif {$direction eq "output"} {
+      set output_setup [expr {min($output_setup, [get_property $pin slack_max])}]
+    }
+  }
+  return [list $input_setup $input_hold $output_setup]
+}
+
+proc macro_skew {inst_name count} {
+  global block macro_skew_cell
+  set clock_pin [[$block findInst $inst_name] findITerm clk]
+  pin_delay $inst_name clk $count macro_skew $macro_skew_cell
+  lassign [pin_centre $clock_pin] x y
+  set net [$clock_pin getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    $net setSigType CLOCK
+    set buffer [[$net getFirstOutput] getInst]
+    $buffer setLocation $x $y
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+
+set macro_skew_added 0
+for {set round 0} {$round < $macro_skew_rounds} {incr round} {
+  set moved {}
+  foreach iterm [macro_input_iterms 1] {
+    set inst_name [[$iterm getInst] getName]
+    lassign [macro_slacks $inst_name] input_setup input_hold output_setup
+    if {$input_setup >= $macro_skew_target || $input_hold < $hold_margin} {
+      continue
+    }
+    set room [expr {min($macro_skew_target - $input_setup, $output_setup - $macro_skew_output_keep)}]
+    set count [expr {min($macro_skew_per_round, int($room / $macro_skew_step))}]
+    if {$count < 1} {
+      continue
+    }
+    macro_skew $inst_name $count
+    lappend moved [list $inst_name $count $input_setup $input_hold $output_setup]
+  }
+  if {[llength $moved] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach entry $moved {
+    lassign $entry inst_name count input_setup input_hold output_setup
+    lassign [macro_slacks $inst_name] new_setup new_hold new_output
+    if {$new_hold < $hold_margin || $new_output < $macro_skew_output_keep} {
+      pin_delay $inst_name clk -$count macro_skew $macro_skew_cell
+      puts [format "macro skew %s: %d cells would leave hold %.1f ps, outputs %.1f ps; taken out" \
+        $inst_name $count $new_hold $new_output]
+    } else {
+      incr kept
+      incr macro_skew_added $count
+      puts [format "macro skew %s: %d cells, input setup %.1f to %.1f ps, hold %.1f to %.1f ps, outputs %.1f to %.1f ps" \
+        $inst_name $count $input_setup $new_setup $input_hold $new_hold $output_setup $new_output]
+    }
+  }
+  estimate_parasitics -placement
+  if {$kept == 0} {
+    break
+  }
+}
+puts "macro skew: $macro_skew_added delay cells ahead of RAM clock pins"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # RAM INPUT HOLD
 # The RAMs want 50 ps of hold at every corner, and their clock comes after a
 # leaf's delays and a buffer of its own. The NoC's handshake inputs (input

@@ -49,6 +49,16 @@ set macro_hold_cell BUFx2_ASAP7_75t_L
 set macro_hold_rounds 6
 set macro_hold_setup_keep 30.0
 
+# Ahead of those, in the same session, RAM clock pins get delay cells while
+# the RAM's inputs are short of the target and its outputs keep this much
+# setup (ps); each cell gives about the step at the slow corner.
+set macro_skew_cell BUFx4_ASAP7_75t_L
+set macro_skew_target 40.0
+set macro_skew_output_keep 100.0
+set macro_skew_step 20.0
+set macro_skew_per_round 3
+set macro_skew_rounds 6
+
 # Branch balancing after the tree. The builder left the top's fclk branches
 # (250 clock gates and the free registers' leaves) with mean arrivals 185 ps
 # apart, and its leaves up to 168 um tall. In a trial on run top_route_02's
