@@ -92,9 +92,9 @@ reason = "link and fabric readiness reach the STATUS register through two-flop s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_wbuf.write_gray[*]_reg", "u_wbuf.read_gray[*]_reg", "u_rob.u_landed_fifo.write_gray[*]_reg", "u_rob.u_landed_fifo.read_gray[*]_reg", "u_cmd_cdc.u_write_fifo.write_gray[*]_reg", "u_cmd_cdc.u_write_fifo.read_gray[*]_reg", "u_cmd_cdc.u_read_fifo.write_gray[*]_reg", "u_cmd_cdc.u_read_fifo.read_gray[*]_reg", "u_order.done_gray[*]_reg", "u_cmd_cdc.u_write_fifo.write_bin[3]_reg", "u_cmd_cdc.u_write_fifo.read_bin[3]_reg"]
+from = ["u_wbuf.write_gray[*]_reg", "u_wbuf.read_gray[*]_reg", "u_rob.u_landed_fifo.write_gray[*]_reg", "u_rob.u_landed_fifo.read_gray[*]_reg", "u_cmd_cdc.u_write_fifo.write_gray[*]_reg", "u_cmd_cdc.u_write_fifo.read_gray[*]_reg", "u_cmd_cdc.u_read_fifo.write_gray[*]_reg", "u_cmd_cdc.u_read_fifo.read_gray[*]_reg", "u_order.done_gray[*]_reg"]
 gated_by = ["u_link_xreset.clear_n_reg", "u_fabric_xreset.clear_n_reg"]
-reason = "Gray-coded FIFO pointers and the write-done count pass two-flop synchronizers, which the crossing handshake clears together with both ends. A Gray pointer's top bit equals its binary pointer's, and synthesis keeps one register for both (the write command FIFO's write_bin[3] and read_bin[3])"
+reason = "Gray-coded FIFO pointers and the write-done count pass two-flop synchronizers, which the crossing handshake clears together with both ends."
 
 [[crossing]]
 scheme = "qualified"
