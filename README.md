@@ -10,95 +10,101 @@ buffers and serves the register port. The kit is ASAP7. The design runs in three
 
 ![atu_top placed, run top_place_14](runs/atu_top_place_14.png)
 
-The picture is the placed top of run top_place_14 (437.184 x 503.424 um), on the current RTL: the eight
-partition strips on the west, with the link pins on the die's west edge, and the top's logic column with the
-write-combining RAMs on the east. The routed partition of run port_route_09 is in `runs/atu_port_route_09.png`,
+The picture is the placed top of run top_place_14 (437.184 x 503.424 um), on the top's current RTL and the
+views of the partition before its read queue change: the eight partition strips on the west, with the link pins
+on the die's west edge, and the top's logic column with the write-combining RAMs on the east. The routed partition of run port_route_10 is in `runs/atu_port_route_10.png`,
 and the last routed top, on the RTL before the changes described below, in `runs/atu_top_route_06.png`.
 
 ## Status
 
-The design is **not signed off**. After both levels had been laid out, the RTL changed for five faults at the
-ports (review cases X18 to X22 in the design review, every change listed in `runs/rtl_freeze.rst`): a release
+The design is **not signed off**. After both levels had been laid out, the RTL changed for six faults at the
+ports (review cases X18 to X23 in the design review, every change listed in `runs/rtl_freeze.rst`): a release
 flag for each read queue entry, so that a waiting read leaves however many later writes complete; the
 completer ID's handshake into the link clock; a header sent as the first line of a request's later piece
 arrives; a spare staging register for each partition in the top's write combining, so that the W data of an
-accepted AW never waits for `awready`; and six hold lines for each partition in the top's read return, so that
-a NoC answering different IDs in any order keeps the link rate. On that RTL both levels' benches pass all
-twelve runs, and coverage and the partition's mutants pass; the top's mutants catch 25 of 30, one short.
+accepted AW never waits for `awready`; six hold lines for each partition in the top's read return, so that a
+NoC answering different IDs in any order keeps the link rate; and a read queue of 16 pieces, so that reads
+waiting at the fence for a write round trip of up to about 200 fclk cycles keep the stream moving. On that RTL
+both levels' benches pass all twelve runs, and coverage and mutants pass at both levels.
 
-The partition on that RTL is built again from synthesis to views (run port_route_08, `runs/port_route_08.rst`)
-and routed without violations; a setup ECO stage on its routed database then takes out the one hold buffer
-that the touch-up stage had left on the last setup misses, where hold allows, and routes the one net again
-(run port_route_09, `runs/port_route_09.rst`). `signoff run signoff/atu_port.toml` on that database gives
-**SIGNOFF PASS atu_port**: setup +7.8 ps and hold +12.3 ps in every mode, with its figures recorded in
-`runs/signoff.csv`.
+The partition on that RTL is built again from synthesis to views (run port_route_10, `runs/port_route_10.rst`) and
+routed without violations, at 57.4% of its core against the planned 53%. `signoff run signoff/atu_port.toml
+--record` on it gives **SIGNOFF PASS atu_port**: setup +11.1 ps and hold +11.2 ps in every mode, with its figures
+recorded in `runs/signoff.csv`. The partition's own reset, scan flush and rate switch checks pass on its netlist.
 
-The top on that RTL has been synthesized (73,087 cells and 37,264 flops of its own, 35,629 and 14,682 before,
-24,576 of the flops in the hold lines), checked early (`signoff run --early` on its netlist passes), placed in
-trial top_place_13 (`runs/top_place_13.rst`; with the logic column widened from 40 to 90 um, fclk +0.2 ps at
-ideal clocks and no overflow), and taken to global route on the partition's final views in run top_place_14
-(`runs/top_place_14.rst`): the tree stage reads setup -68.5 ps and hold -11.6 ps, and the global route, with no
-overflow, -28.9 ps and -28.4 ps (repair to a 10 ps margin, now the flow's; -39.7 ps with the earlier 30 ps). Every
-setup miss starts at a NoC handshake input and ends at a clock gate's enable or a write-combining RAM's input,
-whose clocks stand well ahead of the mean arrival from which those inputs' budget counts. The detailed route and
-the top's sign-off have not run. Every earlier top run in `runs/` (top_place_01 to top_place_12, top_route_01 to
-top_route_06) was made on the RTL before these changes; they record the flow and its fixes, and their figures no
-longer describe the design. The top's crossing entries for the partitions' pins now name their destinations by
-domain, and the top's crossings check passes with them on trial top_place_13's placed netlist (11 of 11 items,
-no unlisted crossing).
+The top has not been laid out on the current RTL. Its own RTL is that of commit c8abc0c: synthesized at 73,087
+cells and 37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them), checked
+early (`signoff run --early` on its netlist passes), and taken to global route on the views of run port_route_09,
+the partition before the read queue change, in run top_place_14 (`runs/top_place_14.rst`): the tree stage reads
+setup -68.5 ps and hold -11.6 ps, and the global route, with no overflow, -28.9 ps and -28.4 ps. Every setup miss
+there starts at a NoC input and ends at a clock gate's enable or a write-combining RAM's input, whose clocks stand
+well ahead of the mean arrival from which those inputs' budget counts. Trials on the same views (run top_place_15,
+`runs/top_place_15.rst`) led to three changes in the top's flow: more input delay on those inputs until the tree
+is built, the clock gates with enables from NoC inputs moved to their registers with their enables' last gates,
+and delay cells ahead of RAM clock pins where the inputs need setup and the outputs have it to spare. With them
+the tree stage reads setup -20.7 ps on one endpoint and hold -12.4 ps, and the global route setup +8.9 ps, hold
+-38.5 ps and no overflow. The top's detailed route and its sign-off have not run. Every top run in `runs/` was
+made before the read queue change, and top_place_01 to top_place_12 and top_route_01 to top_route_06 before all
+six; they record the flow and its fixes, and their figures no longer describe the design. The top's crossing
+entries for the partitions' pins name their destinations by domain, and the top's crossings check passes with them
+on trial top_place_13's placed netlist (11 of 11 items, no unlisted crossing).
 
 Every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition cells (synthesis) | nearest 26,000 with `WINDOWS` in 4 to 16 | 35,181 at `WINDOWS` = 4 | port_route_08 |
+| Partition cells (synthesis) | nearest 26,000 with `WINDOWS` in 4 to 16 | 38,683 at `WINDOWS` = 4 | port_route_10 |
 | Top's own cells (synthesis) | 15,000 estimated, 30,000 in the limits | 73,087 (37,264 flops) | `make top-synth`, c8abc0c |
-| Macros | 6 per partition, 8 in the top, 56 | 6 and 8, 56 | port_route_08, top synthesis |
+| Macros | 6 per partition, 8 in the top, 56 | 6 and 8, 56 | port_route_10, top synthesis |
 | Header to crossing | at most 8 link cycles | 7 | specification, section Budgets |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable | `signoff run` atu_port, port_route_09 |
-| Partition setup and hold, every mode, SS and FF, extracted | no negative slack | setup +7.8 ps, hold +12.3 ps | same run |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, seven not applicable (`record` among them, since the run wrote the figures) | `signoff run --record` atu_port, port_route_10 |
+| Partition setup and hold, every mode, SS and FF, extracted | no negative slack | setup +11.1 ps, hold +11.2 ps | same run |
 | Partition clock pin slew at the typical corner | at most 60 ps | passes (27 of 27 clock items) | same run |
-| Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,644 markers in 15 rules that stock blocks break too, 36 of 174 windows), LVS clean | same run |
+| Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,424 markers in 15 rules that stock blocks break too, 36 of 174 windows), LVS clean | same run |
 | Partition static IR | 1.0% | 0.59% | same run |
-| Partition utilization | 53% | 53.3% of the 16,071 um2 core | flow report, port_route_09 |
-| Partition power (workload, typical corner) | measured | 61.7 mW (macros are estimates) | `signoff run` atu_port, port_route_09 |
-| Partition SLVT share | at most 28% | 1.0% | flow report, port_route_09 |
-| Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_09 |
-| Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_09 |
+| Partition utilization | 53% | 57.4% of the 16,071 um2 core (the 16-piece read queue) | flow report, port_route_10 |
+| Partition power (workload, typical corner) | measured | 63.4 mW (macros are estimates) | `signoff run` atu_port, port_route_10 |
+| Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
+| Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
+| Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_10 |
 | Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -28.9 ps, hold -28.4 ps, no overflow (open); not routed, the rest not run on the current RTL | top_place_14 |
-| Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 30.5 s of simulation together at the top | `make test`, c8abc0c |
-| `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, c8abc0c |
-| `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; 99 with its round trip spread over 50 to 100 ns | bench runs test=workload and test=round_trip, c8abc0c |
-| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (19 of 20 by the top's bench alone, which is what a release counts); top 25 of 30 (open) and 19 of 20 | `make test`, c8abc0c |
-| Coverage, lines and branches | 90% | partition 99.3% and 99.5%; top 99.1% and 98.3% | `make test`, c8abc0c |
+| Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
+| `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
+| `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 99 with the read round trip spread over 50 to 100 ns and 100 with each B 50 to 100 ns after its last W beat, both on seed 1, the only seed that the bench runs | bench runs test=workload and test=round_trip, 3d43f6b |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (19 of 20 by the top's bench alone, which is what a release counts); top 26 of 30 and 19 of 20 | `make test`, 3d43f6b |
+| Coverage, lines and branches | 90% | partition 99.3% and 99.5%; top 99.2% and 98.3% | `make test`, 3d43f6b |
 
-Closed: the specification, interface and review table; the Murphi models; the RTL of both levels, with the
-changes after the freeze listed in `runs/rtl_freeze.rst`; the bench and reference model; constraints by mode;
-the flow from synthesis to GDS at both levels, with scan stitching, clock trees (a buffer for the mux's enable
-flops, sclk balanced at the test muxes, macro clock pins on the register tree, a spine for the partitions' fclk
-pins at the top), hold repair at the fast corner, a repair stage, a touch-up stage, a VT swap stage and a
-setup ECO stage on the routed partition, the top's M8 and M9 mesh and its bump feed points, routing and hand-off views; our own
-checks, each shown failing on a bad input; coverage in CI.
+Closed: the specification, interface and review table; the Murphi models; the RTL of both levels, with the changes
+after the freeze listed in `runs/rtl_freeze.rst`; the bench and reference model; constraints by mode; the flow
+from synthesis to GDS at both levels, with scan stitching, clock trees (a buffer for the mux's enable flops, sclk
+balanced at the test muxes, macro clock pins on the register tree, a spine for the partitions' fclk pins at the
+top, the NoC inputs' clock gates at their registers and RAM clock skew at the top), hold repair at the fast
+corner, a repair stage, a touch-up stage, a VT swap stage and a setup ECO stage on the routed partition, the top's
+M8 and M9 mesh and its bump feed points, routing and hand-off views; our own checks, each shown failing on a bad
+input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
-- The top on the current RTL: its timing from the NoC handshake inputs (global route -28.9 ps, hold -28.4 ps,
-  run top_place_14), the detailed route and its sign-off. The flow's fixes from the top's passes stand: a tie
-  cell for each constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair leaves, scan chains ordered
-  by clock gate and a detailed route in two stages (`runs/top_place_07.rst` to `runs/top_place_12.rst`,
-  `runs/top_route_05.rst` and `runs/top_route_06.rst`). The hold lines double the top's logic; the
-  90 um logic column holds them through global route with no overflow (run top_place_14).
+- The top on the current RTL: its layout from synthesis on the partition's views of run port_route_10, the
+  detailed route and its sign-off. On the views of run port_route_09, trial top_place_15 with the flow's changes
+  for the NoC inputs reached global route at setup +8.9 ps and hold -38.5 ps with no overflow (run top_place_14
+  without them: -28.9 and -28.4 ps). The flow's fixes from the top's passes stand: a tie cell for each constant
+  load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair leaves,
+  scan chains ordered by clock gate and a detailed route in two stages (`runs/top_place_07.rst` to
+  `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`). The hold lines double the top's
+  logic; the 90 um logic column holds them through global route with no overflow (runs top_place_14 and
+  top_place_15).
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
   and X20), and the whole design, with the top not laid out yet, is well above the requirements' 223,000 cells (419,464
   after routing on the earlier RTL, run top_route_02).
-- `link_beats_pct` is 99 against 100: transmit loses 0 to 6 cycles in 2,000 whenever a read's fence wait sets
-  a new maximum (`runs/bench_workload.rst`).
+- `link_beats_pct` is 99 against 100: transmit loses 6 of 2,000 cycles in run test=workload and 16 in the
+  read-spread window of run test=round_trip whenever a read's fence wait sets a new maximum. Both runs use seed
+  1, the only seed that the bench runs; seeds 2 to 6 also gave 99 in both, in a trial (`runs/bench_workload.rst`).
 - The partition's lclk insertion from the mux, 354.3 ps against 350 on run port_route_07, not measured on runs
-  port_route_08 and port_route_09 (the own tree check reads the top's final netlist too).
-- Mutants that survive at the top, each with no legal stimulus that exposes it: a register-reset
-  synchronizer stage (shows only in STATUS in the first access after a register reset, which the
-  specification leaves free), the link side's cleared flag in FLUSH (needs a fabric reset shorter than the
-  required 8 cycles), the fabric side's write-done Gray count missing only the clear cycle (recomputed a cycle
-  later, long before the link side reads it), a write-buffer read address while its read is off (the macro
+  port_route_08 to port_route_10 (the own tree check reads the top's final netlist too).
+- Mutants that survive at the top (26 of 30 are caught, which meets the target), each with no legal stimulus
+  that exposes it: a register-reset synchronizer stage (shows only in STATUS in the first access after a
+  register reset, which the specification leaves free), the link side's cleared flag in FLUSH (needs a fabric
+  reset shorter than the required 8 cycles), a write-buffer read address while its read is off (the macro
   ignores it), and the link side's check of an empty write command FIFO (the other side's reset is always seen
   first). The bench writes a new CPL_ID only on port 5 under traffic; the lock's use of the link side's report
   is not exposed by a legal access either, since the report clears before the top can deliver the next one.
