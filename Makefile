@@ -71,7 +71,7 @@ top_pdn_base := $(call key,$(top_floorplan_base),flow/pdn_top.tcl $(top_common))
 top_scan_base := $(call key,$(top_pdn_base),flow/scan.tcl $(top_common))
 top_place_base := $(call key,$(top_scan_base),flow/place.tcl flow/stitch.tcl flow/scan_order_top.tcl flow/noc_gates_top.tcl $(top_common))
 top_report_base := $(call key,$(top_place_base),flow/report.tcl $(top_common))
-top_backend := $(top_common) flow/settings/atu_top_backend.tcl flow/clock_slew.tcl flow/clock_branches.tcl
+top_backend := $(top_common) flow/settings/atu_top_backend.tcl flow/clock_roots_top.tcl flow/clock_slew.tcl flow/clock_branches.tcl
 top_cts_base := $(call key,$(top_place_base) $(BACKEND_CORNERS),flow/cts.tcl flow/macro_clock_top.tcl $(top_backend))
 top_route_global_base := $(call key,$(top_cts_base),flow/route_global.tcl flow/settings/atu_top_route_global.tcl $(top_backend))
 # The top's detailed route needs 30 to 42 GB (run top_route_04 at 14 threads:

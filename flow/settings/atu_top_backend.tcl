@@ -120,3 +120,7 @@ set filler_cells {
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
+
+# The test muxes at the trees' roots are fixed for the tree builder, which
+# would otherwise clone them (flow/clock_roots_top.tcl).
+source flow/clock_roots_top.tcl
