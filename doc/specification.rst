@@ -619,7 +619,9 @@ Clock trees
 - Hold is repaired at the fast corner and setup at the slow one, with 10 ps of setup margin at both levels
   and 15 ps of hold margin in the partition (10 at the top). Repair keeps slews 20% under Liberty's limit.
 - The top's test muxes for fclk and cclk are moved to the centroid of the top's flops before the trees are
-  built, so that each tree starts in the middle of the logic column.
+  built, so that each tree starts in the middle of the logic column. They are then fixed, so that the tree
+  builder does not clone a root for loads far from the rest. A cloned root gives each copy a tree of its own
+  from the port, and every branch is then balanced to the latest one.
 - Register-file and RAM clock pins are taken off their nets while the trees are built and then hung on the
   nearest leaf of the register tree of the same net, so that a macro is clocked with the registers around it.
 - The partition's flow constraints time every data port against sclk as well, as the shift mode does, so that

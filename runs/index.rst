@@ -341,8 +341,17 @@ before routing. Area is cell area without macros.
      - 0
      - 0 router violations; 0 judged DRC items
      - 7,598.0
+   * - top_route_07, the top on the current RTL
+     - 3d43f6b (RTL); flow of commit 6f4d21b, detailed route at 12 threads
+     - global route; detailed route running when written
+     - -7.2 (fclk, global route); -35.5 at the tree stage
+     - -15.2
+     - -16.3 (global route); -21.9 at the tree stage
+     - 0 (global route)
+     - not run
+     - not read
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 
-Records: port_route_10.rst, top_place_15.rst, top_place_14.rst, port_route_09.rst, top_place_13.rst, port_route_08.rst, top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
+Records: top_route_07.rst, port_route_10.rst, top_place_15.rst, top_place_14.rst, port_route_09.rst, top_place_13.rst, port_route_08.rst, top_place_12.rst, top_place_11.rst, top_place_10.rst, top_route_06.rst, top_place_09.rst, top_place_08.rst, top_route_05.rst, rate_switch_01.rst, top_route_04.rst, top_place_07.rst, top_place_06.rst, port_route_07.rst, port_route_06.rst, top_place_05.rst, port_route_05.rst, top_place_04.rst, top_ir_01.rst (the own IR check on top_route_02), top_route_03.rst, port_route_04.rst, top_place_03.rst, port_route_03.rst, top_route_02.rst, port_route_01.rst, top_route_01.rst, rtl_freeze.rst, port_place_01.rst, port_place_02.rst, port_place_03.rst, top_place_01.rst, top_place_02.rst,
 sizing.rst, bench_workload.rst.

@@ -32,20 +32,24 @@ routed without violations, at 57.4% of its core against the planned 53%. `signof
 --record` on it gives **SIGNOFF PASS atu_port**: setup +11.1 ps and hold +11.2 ps in every mode, with its figures
 recorded in `runs/signoff.csv`. The partition's own reset, scan flush and rate switch checks pass on its netlist.
 
-The top has not been laid out on the current RTL. Its own RTL is that of commit c8abc0c: synthesized at 73,087
-cells and 37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them), checked
-early (`signoff run --early` on its netlist passes), and taken to global route on the views of run port_route_09,
-the partition before the read queue change, in run top_place_14 (`runs/top_place_14.rst`): the tree stage reads
-setup -68.5 ps and hold -11.6 ps, and the global route, with no overflow, -28.9 ps and -28.4 ps. Every setup miss
-there starts at a NoC input and ends at a clock gate's enable or a write-combining RAM's input, whose clocks stand
-well ahead of the mean arrival from which those inputs' budget counts. Trials on the same views (run top_place_15,
-`runs/top_place_15.rst`) led to three changes in the top's flow: more input delay on those inputs until the tree
-is built, the clock gates with enables from NoC inputs moved to their registers with their enables' last gates,
-and delay cells ahead of RAM clock pins where the inputs need setup and the outputs have it to spare. With them
-the tree stage reads setup -20.7 ps on one endpoint and hold -12.4 ps, and the global route setup +8.9 ps, hold
--38.5 ps and no overflow. The top's detailed route and its sign-off have not run. Every top run in `runs/` was
-made before the read queue change, and top_place_01 to top_place_12 and top_route_01 to top_route_06 before all
-six; they record the flow and its fixes, and their figures no longer describe the design. The top's crossing
+The top is being laid out on the current RTL in run top_route_07 (`runs/top_route_07.rst`), from synthesis on
+the final views of run port_route_10. Its own RTL is that of commit c8abc0c: synthesized at 73,087 cells and
+37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them), and checked early
+(`signoff run --early` on its netlist passes). The run's global route has no overflow and reads setup -7.2 ps
+(TNS -15.2 ps, three endpoints at NoC clock gate enables) and hold -16.3 ps. Its detailed route had not finished
+when this was written, and the touch-up, final and view stages, the sign-off and the own checks have not run on
+it. Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
+and `runs/top_place_15.rst`) led to three changes in the top's flow for the NoC inputs, whose setup misses end at
+clock gate enables and write-combining RAM inputs: more input delay on those inputs until the tree is built, the
+clock gates with enables from NoC inputs moved to their registers with their enables' last gates, and delay cells
+ahead of RAM clock pins where the inputs need setup and the outputs have it to spare. Run top_route_07 adds a
+fourth: the test muxes at the clock roots are fixed for the tree builder, which had cloned the fclk root and
+balanced every fclk branch to one 172 ps later. The hold misses left at global route lie at RAM address and
+enable pins behind the NoC's `wready`, where a RAM clock pin behind a long last wire arrives late at the fast
+corner and early at the slow one, so that a delay cell costs more setup than the 30 ps that the flow keeps. The
+other top runs in `runs/` were made before the read queue change, and top_place_01 to top_place_12 and
+top_route_01 to top_route_06 before all six RTL changes. They record the flow and its fixes, and their figures
+no longer describe the design. The top's crossing
 entries for the partitions' pins name their destinations by domain, and the top's crossings check passes with them
 on trial top_place_13's placed netlist (11 of 11 items, no unlisted crossing).
 
@@ -67,7 +71,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
 | Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_10 |
-| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -28.9 ps, hold -28.4 ps, no overflow (open); not routed, the rest not run on the current RTL | top_place_14 |
+| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -7.2 ps, hold -16.3 ps, no overflow (open); detailed route not finished when written, the rest not run on the current RTL | top_route_07 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
 | `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 99 with the read round trip spread over 50 to 100 ns and 100 with each B 50 to 100 ns after its last W beat, both on seed 1, the only seed that the bench runs | bench runs test=workload and test=round_trip, 3d43f6b |
@@ -84,15 +88,17 @@ M8 and M9 mesh and its bump feed points, routing and hand-off views; our own che
 input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
-- The top on the current RTL: its layout from synthesis on the partition's views of run port_route_10, the
-  detailed route and its sign-off. On the views of run port_route_09, trial top_place_15 with the flow's changes
-  for the NoC inputs reached global route at setup +8.9 ps and hold -38.5 ps with no overflow (run top_place_14
-  without them: -28.9 and -28.4 ps). The flow's fixes from the top's passes stand: a tie cell for each constant
-  load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair leaves,
-  scan chains ordered by clock gate and a detailed route in two stages (`runs/top_place_07.rst` to
-  `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`). The hold lines double the top's
-  logic; the 90 um logic column holds them through global route with no overflow (runs top_place_14 and
-  top_place_15).
+- The top on the current RTL: run top_route_07 from synthesis on the views of run port_route_10 reached global
+  route at setup -7.2 ps and hold -16.3 ps with no overflow. Its detailed route and the stages after it, its
+  sign-off and the own checks on it are open. The flow's fixes from the top's passes stand: a tie cell for each
+  constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair
+  leaves, scan chains ordered by clock gate, a detailed route in two stages (`runs/top_place_07.rst` to
+  `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`), the NoC inputs' changes of
+  run top_place_15 and the fixed clock roots of run top_route_07. The hold lines double the top's logic. The
+  90 um logic column holds them through global route with no overflow (runs top_place_14, top_place_15 and
+  top_route_07). The top's detailed route at 14 threads needed more than the machine's 48 GB and was stopped by
+  the kernel. It runs at 12 threads, and on this machine it ran with 24 GB of swap added: its process held up
+  to 52.8 GiB in memory and swap together, 8.2 GiB of it in swap, while this was written.
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
   and X20), and the whole design, with the top not laid out yet, is well above the requirements' 223,000 cells (419,464
   after routing on the earlier RTL, run top_route_02).
@@ -153,7 +159,9 @@ the hand-off views
 (LEF and one Liberty file a corner). The top's stages read the partition only through its views, so their
 keys end in a digest of the views' content: a partition run again to the same views leaves the top as it is.
 `make all` runs both levels. `NUM_THREADS` (default 8) is pinned because
-the tools repeat exactly only at a fixed count. `make signoff` rebuilds every level to GDS and runs `signoff`
+the tools repeat exactly only at a fixed count, and so is `TOP_ROUTE_THREADS` (default 12), the top's detailed
+route. That route runs alone, and in run top_route_07 its process held up to 52.8 GiB in memory and swap together,
+so a machine of 48 GB needs swap for it. `make signoff` rebuilds every level to GDS and runs `signoff`
 and our own checks (`make own-checks`: utilization and channels, SLVT share, tree skew and insertion, flat
 timing across the hierarchy, a four-state reset simulation, a scan flush of every chain, the rate switch on
 the routed netlist, and the top's static IR drop with each partition's current spread over its supply pins,
