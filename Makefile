@@ -77,9 +77,9 @@ top_route_global_base := $(call key,$(top_cts_base),flow/route_global.tcl flow/s
 # The top's detailed route needs 30 to 42 GB (run top_route_04 at 14 threads:
 # 42.0 GB at its peak), so it runs alone and takes the machine's cores; their
 # count is part of its key, since the router's result follows it. With the
-# top's hold lines (run top_route_07) the router at 14 threads passed 49 GB of
-# the machine's 48 in its first pass and was stopped by the kernel; it runs
-# at 12.
+# top's hold lines (run top_route_07) the router at 14 threads held 46.7 GiB
+# in its first pass on a machine of 48 GiB without swap and was stopped by the
+# kernel; it runs at 12, and at 12 it held up to 53.6 GiB in memory and swap.
 TOP_ROUTE_THREADS ?= 12
 top_route_detail_base := $(call key,$(top_route_global_base) $(TOP_ROUTE_THREADS),flow/route_detail_top.tcl flow/settings/atu_top_route_detail.tcl $(top_backend))
 top_route_clean_base := $(call key,$(top_route_detail_base) $(TOP_ROUTE_THREADS),flow/route_clean_top.tcl flow/drt_retry.tcl flow/routed_procs.tcl $(top_backend))

@@ -343,12 +343,12 @@ before routing. Area is cell area without macros.
      - 7,598.0
    * - top_route_07, the top on the current RTL
      - 3d43f6b (RTL); flow of commit 6f4d21b, detailed route at 12 threads
-     - global route; detailed route running when written
+     - first detailed-route stage (0 router violations); second route stage running when written
      - -7.2 (fclk, global route); -35.5 at the tree stage
      - -15.2
      - -16.3 (global route); -21.9 at the tree stage
      - 0 (global route)
-     - not run
+     - 0 router violations; DRC not run
      - not read
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).

@@ -12,7 +12,7 @@ at ``NUM_THREADS=8``, alone on a machine of 15 cores:
 - The same command at commit 6f4d21b, with the clock roots fixed for the tree builder: the tree stage again
   (synthesis to placement unchanged) and global route.
 - ``make NUM_THREADS=8 top-final-report top-views`` at commit 6f4d21b (detailed route at 14 threads), stopped
-  by the kernel, then again with the detailed route at 12 threads.
+  by the kernel, then at commit 61f5122 with the detailed route at 12 threads.
 
 Figures are the flow's, in ps: setup at the slow corner and hold over both corners, on placement estimates up to
 the tree stage, on global-route estimates at global route, and on the stage's own extraction after routing.
@@ -108,14 +108,42 @@ Detailed route
 --------------
 
 The first call, at the 14 threads that the top's detailed route had until now, was stopped by the kernel's
-out-of-memory killer 18 minutes into its first pass: the router's process held 49.0 GB of the machine's 48
-(the log's last figure, at 90% of the pass, read 45,095.6 MB). Run top_route_06 peaked at 41.3 GB with 58,883
+out-of-memory killer 18 minutes into its first pass. The kernel's log gives the process 49,008,392 kB resident
+(46.7 GiB) on a machine of 48 GiB with no swap, and the router's last figure, at 90% of the pass, read
+45,095.6 MB. Run top_route_06 peaked at 41.3 GB with 58,883
 cells after routing, and this top has 102,725 cells at global route, most of the growth in the hold lines.
 
 The stage now runs at 12 threads (``TOP_ROUTE_THREADS`` in the Makefile). The machine got 24 GB of swap
-(a swap file, set up by hand outside the repository) before the second call. The second call's first pass took
-29.5 minutes and ended at 55,571 violations (run top_route_06: 29,262), with the router's own peak figure at
-47,843.5 MB. A sampler of the process's status every 30 s read up to 52.8 GiB in memory and swap together
-(44.6 GiB resident and 8.2 GiB in swap, at 20:14 UTC in the second pass). The stage was still running when
-this record was written. Its later passes, the second detailed-route stage, the touch-up, final and view
-stages, sign-off and the own checks are not in this record.
+(a swap file, set up by hand outside the repository) before the second call. The second call ran six passes in 2 h 7 min and left no violation (its ``drc.rpt`` is empty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations after it
+     - 55,571
+     - 9,466
+     - 6,511
+     - 138
+     - 2
+     - 0
+   * - Elapsed (min)
+     - 29.5
+     - 47.4
+     - 29.8
+     - 17.1
+     - 2.9
+     - 0.5
+
+The router's own peak figure is 47,843.5 MB. A sampler read the process's status every 30 s. It found up to
+53.6 GiB in memory and swap together, and up to 14.8 GiB in swap, in the second pass. A CI dry run was running
+beside it then.
+
+Not in this record: the second detailed-route stage, which was running when this was written, and the
+touch-up, final and view stages, sign-off and the own checks. Timing on the routed database has not been read.

@@ -36,9 +36,10 @@ The top is being laid out on the current RTL in run top_route_07 (`runs/top_rout
 the final views of run port_route_10. Its own RTL is that of commit c8abc0c: synthesized at 73,087 cells and
 37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them), and checked early
 (`signoff run --early` on its netlist passes). The run's global route has no overflow and reads setup -7.2 ps
-(TNS -15.2 ps, three endpoints at NoC clock gate enables) and hold -16.3 ps. Its detailed route had not finished
-when this was written, and the touch-up, final and view stages, the sign-off and the own checks have not run on
-it. Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
+(TNS -15.2 ps, three endpoints at NoC clock gate enables) and hold -16.3 ps. Its first detailed-route stage
+left no router violation after six passes. The second route stage was running when this was written. The
+touch-up, final and view stages, the sign-off and the own checks have not run on it, and its timing on the
+routed database has not been read. Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
 and `runs/top_place_15.rst`) led to three changes in the top's flow for the NoC inputs, whose setup misses end at
 clock gate enables and write-combining RAM inputs: more input delay on those inputs until the tree is built, the
 clock gates with enables from NoC inputs moved to their registers with their enables' last gates, and delay cells
@@ -71,7 +72,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
 | Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_10 |
-| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -7.2 ps, hold -16.3 ps, no overflow (open); detailed route not finished when written, the rest not run on the current RTL | top_route_07 |
+| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -7.2 ps, hold -16.3 ps, no overflow (open); first detailed-route stage 0 router violations; the rest not run on the current RTL | top_route_07 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
 | `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 99 with the read round trip spread over 50 to 100 ns and 100 with each B 50 to 100 ns after its last W beat, both on seed 1, the only seed that the bench runs | bench runs test=workload and test=round_trip, 3d43f6b |
@@ -89,16 +90,16 @@ input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
 - The top on the current RTL: run top_route_07 from synthesis on the views of run port_route_10 reached global
-  route at setup -7.2 ps and hold -16.3 ps with no overflow. Its detailed route and the stages after it, its
-  sign-off and the own checks on it are open. The flow's fixes from the top's passes stand: a tie cell for each
+  route at setup -7.2 ps and hold -16.3 ps with no overflow. Its first detailed-route stage left no router
+  violation. The stages after it, its sign-off and the own checks on it are open. The flow's fixes from the top's passes stand: a tie cell for each
   constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair
   leaves, scan chains ordered by clock gate, a detailed route in two stages (`runs/top_place_07.rst` to
   `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`), the NoC inputs' changes of
   run top_place_15 and the fixed clock roots of run top_route_07. The hold lines double the top's logic. The
   90 um logic column holds them through global route with no overflow (runs top_place_14, top_place_15 and
-  top_route_07). The top's detailed route at 14 threads needed more than the machine's 48 GB and was stopped by
-  the kernel. It runs at 12 threads, and on this machine it ran with 24 GB of swap added: its process held up
-  to 52.8 GiB in memory and swap together, 8.2 GiB of it in swap, while this was written.
+  top_route_07). The top's detailed route at 14 threads held 46.7 GiB on the machine's 48 GiB without swap and
+  was stopped by the kernel. It runs at 12 threads. On this machine it ran with 24 GB of swap added, and its process held up
+  to 53.6 GiB in memory and swap together, with up to 14.8 GiB in swap.
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
   and X20), and the whole design, with the top not laid out yet, is well above the requirements' 223,000 cells (419,464
   after routing on the earlier RTL, run top_route_02).
@@ -160,8 +161,8 @@ the hand-off views
 keys end in a digest of the views' content: a partition run again to the same views leaves the top as it is.
 `make all` runs both levels. `NUM_THREADS` (default 8) is pinned because
 the tools repeat exactly only at a fixed count, and so is `TOP_ROUTE_THREADS` (default 12), the top's detailed
-route. That route runs alone, and in run top_route_07 its process held up to 52.8 GiB in memory and swap together,
-so a machine of 48 GB needs swap for it. `make signoff` rebuilds every level to GDS and runs `signoff`
+route. That route runs alone. In run top_route_07 its process held up to 53.6 GiB in memory and swap together,
+so a machine of 48 GiB needs swap for it. `make signoff` rebuilds every level to GDS and runs `signoff`
 and our own checks (`make own-checks`: utilization and channels, SLVT share, tree skew and insertion, flat
 timing across the hierarchy, a four-state reset simulation, a scan flush of every chain, the rate switch on
 the routed netlist, and the top's static IR drop with each partition's current spread over its supply pins,
