@@ -820,13 +820,15 @@ Floorplan
 Partition
 ---------
 
-The partition is a 5:1 strip, set at RTL freeze so that the cells, taps and macros of the routed partition
-fill 53% of the core. Utilization counts the clock tree and the hold cells, because they take rows like any
+The partition is a 5:1 strip, sized so that the cells, taps and macros of the routed partition fill 53% of the
+core, the requirements' target. Utilization counts the clock tree and the hold cells, because they take rows like any
 other cell, and leaves out filler. The plan's first estimate was a strip of about 255 x 51 um for 26,000 cells.
 The outline at RTL freeze was 283.716 x 57.51 um (a core of 281.556 x 56.43 um, 15,888 um\ :sup:`2`), from the
 measured area at the freeze (see RTL freeze). The routed partition of run port_route_06, with its clock tree,
-hold cells and touch-up buffers, filled 53.5% of that core (8,500 um\ :sup:`2`), so the strip is now 60 sites
-wider: 286.956 x 57.51 um (a core of 284.796 x 56.43 um, 16,071 um\ :sup:`2`, which holds that area at 52.9%).
+hold cells and touch-up buffers, filled 53.5% of that core (8,500 um\ :sup:`2`), so the strip was made 60 sites
+wider: 286.956 x 57.51 um (a core of 284.796 x 56.43 um, 16,071 um\ :sup:`2`, which held that area at 52.9%). The
+routed partition of run port_route_10, with the read queue of 16 pieces, fills 57.4% of that core, so the 53%
+target is missed; the strip has not been sized again for it.
 
 - Link pins and lclk (270 pins) are on the west short edge. AXI, fclk, cclk, register and scan pins (502) are on
   the east short edge. Both fit the 51 um edge on M4 and M6 tracks (48 and 64 nm pitch).

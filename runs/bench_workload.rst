@@ -140,3 +140,38 @@ round trip of about 200 fclk cycles is that limit.
 
 With 16 pieces, run ``test=workload`` gives 99 on seeds 1 to 6 (lowest transmit 1,993 to 1,996) and the first
 window of run ``test=round_trip`` 99 on seeds 1 to 6 (1,980 to 1,987). The bench runs seed 1 only.
+
+Twenty seeds
+------------
+
+A scratch copy of the bench at commit b43e24e, built with Verilator as the bench's own build does, ran seeds 1
+to 20 of runs ``test=workload`` and ``test=round_trip``. A second variant of run ``test=round_trip`` also spread
+each B over 55 to 110 fclk cycles after its burst's last W beat in the first window (write jitter 55 in place
+of 4), and a probe in the copy kept each port's largest read latency (request header to the first completion
+beat) from the start of the traffic. Neither change is in the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - link_beats_pct by seed
+     - Lowest transmit count
+   * - ``test=workload``
+     - 99 on all 20
+     - 1,991
+   * - ``test=round_trip``, read round trip spread
+     - 99 on 14, 98 on 6 (seeds 8, 14, 15, 17, 18, 19)
+     - 1,965 (seed 8)
+   * - ``test=round_trip``, write round trip spread
+     - 100 on all 20
+     - 2,000
+   * - both round trips spread (variant)
+     - 99 on 4, 98 on 14, 97 on seed 8, 96 on seed 19
+     - 1,937 (seed 19)
+
+Every port received all 2,000 beats in every window. On seeds 1, 8 and 19, in both variants of the first window
+(48 port windows), a port's transmit shortfall equalled the growth of its largest read latency inside the window,
+in link cycles, in 47 of them; the other read 1 cycle short against 4 ns of growth. The reads arrive at the
+transmit stream's own rate, so the stream never makes up a longer wait. The seed-1 figure of the bench is
+therefore not the lowest that the design gives.
+

@@ -28,7 +28,7 @@ waiting at the fence for a write round trip of up to about 200 fclk cycles keep 
 both levels' benches pass all twelve runs, and coverage and mutants pass at both levels.
 
 The partition on that RTL is built again from synthesis to views (run port_route_10, `runs/port_route_10.rst`) and
-routed without violations, at 57.4% of its core against the planned 53%. `signoff run signoff/atu_port.toml
+routed without violations, at 57.4% of its core against the required 53%, a miss that stays open. `signoff run signoff/atu_port.toml
 --record` on it gives **SIGNOFF PASS atu_port**: setup +11.1 ps and hold +11.2 ps in every mode, with its figures
 recorded in `runs/signoff.csv`. The partition's own reset, scan flush and rate switch checks pass on its netlist.
 
@@ -67,7 +67,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition clock pin slew at the typical corner | at most 60 ps | passes (27 of 27 clock items) | same run |
 | Partition routing overflow, router violations, DRC, LVS | none | 0, 0, 0 judged (14,424 markers in 15 rules that stock blocks break too, 36 of 174 windows), LVS clean | same run |
 | Partition static IR | 1.0% | 0.59% | same run |
-| Partition utilization | 53% | 57.4% of the 16,071 um2 core (the 16-piece read queue) | flow report, port_route_10 |
+| Partition utilization | 53% | 57.4% of the 16,071 um2 core (open: the 16-piece read queue, in a strip sized for the 8-piece one) | flow report, port_route_10 |
 | Partition power (workload, typical corner) | measured | 63.4 mW (macros are estimates) | `signoff run` atu_port, port_route_10 |
 | Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
@@ -75,7 +75,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -7.2 ps, hold -16.3 ps, no overflow (open); first detailed-route stage 0 router violations; the rest not run on the current RTL | top_route_07 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
-| `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 99 with the read round trip spread over 50 to 100 ns and 100 with each B 50 to 100 ns after its last W beat, both on seed 1, the only seed that the bench runs | bench runs test=workload and test=round_trip, 3d43f6b |
+| `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 98 to 99 with the read round trip spread over 50 to 100 ns, depending on the seed, and 100 with each B 50 to 100 ns after its last W beat | bench runs test=workload and test=round_trip, 3d43f6b |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 (19 of 20 by the top's bench alone, which is what a release counts); top 26 of 30 and 19 of 20 | `make test`, 3d43f6b |
 | Coverage, lines and branches | 90% | partition 99.3% and 99.5%; top 99.2% and 98.3% | `make test`, 3d43f6b |
 
@@ -103,9 +103,14 @@ Open, with the reason in `signoff/pending` and in the run records:
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
   and X20), and the whole design, with the top not laid out yet, is well above the requirements' 223,000 cells (419,464
   after routing on the earlier RTL, run top_route_02).
-- `link_beats_pct` is 99 against 100: transmit loses 6 of 2,000 cycles in run test=workload and 16 in the
-  read-spread window of run test=round_trip whenever a read's fence wait sets a new maximum. Both runs use seed
-  1, the only seed that the bench runs; seeds 2 to 6 also gave 99 in both, in a trial (`runs/bench_workload.rst`).
+- `link_beats_pct` is 99 against 100: transmit loses 6 of 2,000 cycles in run test=workload, and up to 35
+  with the read round trip spread over 50 to 100 ns and up to 63 with both round trips spread (figures 98
+  and 96 at the lowest, depending on the seed), whenever a read's latency sets a new maximum
+  (`runs/bench_workload.rst`).
+- Partition utilization is 57.4% of the core against the required 53%. The read queue of 16 pieces added 3,502
+  cells at synthesis, and the partition was routed again in the strip that had been sized for 8 pieces. Sizing
+  the strip again changes the partition's outline and the top's floorplan, so it needs a new layout of both
+  levels, which has not been run.
 - The partition's lclk insertion from the mux, 354.3 ps against 350 on run port_route_07, not measured on runs
   port_route_08 to port_route_10 (the own tree check reads the top's final netlist too).
 - Mutants that survive at the top (26 of 30 are caught, which meets the target), each with no legal stimulus
