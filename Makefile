@@ -84,7 +84,15 @@ TOP_ROUTE_THREADS ?= 12
 top_route_detail_base := $(call key,$(top_route_global_base) $(TOP_ROUTE_THREADS),flow/route_detail_top.tcl flow/settings/atu_top_route_detail.tcl $(top_backend))
 top_route_clean_base := $(call key,$(top_route_detail_base) $(TOP_ROUTE_THREADS),flow/route_clean_top.tcl flow/drt_retry.tcl flow/routed_procs.tcl $(top_backend))
 top_touchup_base := $(call key,$(top_route_clean_base),flow/touchup_extract.tcl flow/touchup.tcl flow/drt_retry.tcl flow/eco_procs.tcl flow/settings/atu_top_touchup.tcl $(top_backend))
-top_final_base := $(call key,$(top_touchup_base) $(port_final_key),flow/final.tcl flow/gds.sh $(top_backend))
+# The top's final stage reads the second route stage's database. On run
+# top_route_07 the touch-up stage changed 877 cells (779 of them hold buffers)
+# and routed their 1,731 nets again; the route ended with 1,882 router
+# violations in the logic column east of the partitions, unchanged over its
+# last 61 passes. So the touch-up stays out of the top's chain until its route
+# converges: make top-touchup still runs it, and TOP_FINAL_INPUT=touchup puts
+# it back.
+TOP_FINAL_INPUT ?= route_clean
+top_final_base := $(call key,$(top_$(TOP_FINAL_INPUT)_base) $(TOP_FINAL_INPUT) $(port_final_key),flow/final.tcl flow/gds.sh $(top_backend))
 top_final_report_base := $(call key,$(top_final_base),flow/report.tcl $(top_backend))
 top_views_base := $(call key,$(top_final_base),flow/views.tcl $(top_common))
 $(foreach stage,floorplan pdn scan place report cts route_global route_detail route_clean touchup final final_report views,\
@@ -283,9 +291,9 @@ top-touchup: top-route-clean
 	  ( TOUCHUP_INPUT=route_clean $(call openroad_stage,atu_top,$(TOP_SDC),flow/touchup_extract.tcl) && \
 	    TOUCHUP_INPUT=route_clean $(call backend_stage,atu_top,$(TOP_SDC),flow/touchup.tcl) ))
 
-top-final: top-touchup port-final
+top-final: top-$(subst _,-,$(TOP_FINAL_INPUT)) port-final
 	$(call run_stage,atu_top,final,$(top_final_key),$(BUILD)/atu_top/final/atu_top.gds,\
-	  ( FINAL_INPUT=touchup $(call backend_stage,atu_top,$(TOP_SDC),flow/final.tcl) && LEVEL=atu_top sh flow/gds.sh ))
+	  ( FINAL_INPUT=$(TOP_FINAL_INPUT) $(call backend_stage,atu_top,$(TOP_SDC),flow/final.tcl) && LEVEL=atu_top sh flow/gds.sh ))
 
 top-final-report: top-final
 	$(call run_stage,atu_top,report_final,$(top_final_report_key),$(BUILD)/atu_top/report_final/summary.rpt,\

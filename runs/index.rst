@@ -342,14 +342,14 @@ before routing. Area is cell area without macros.
      - 0 router violations; 0 judged DRC items
      - 7,598.0
    * - top_route_07, the top on the current RTL
-     - 3d43f6b (RTL); flow of commit 6f4d21b, detailed route at 12 threads
-     - first detailed-route stage (0 router violations); second route stage running when written
-     - -7.2 (fclk, global route); -35.5 at the tree stage
-     - -15.2
-     - -16.3 (global route); -21.9 at the tree stage
+     - 3d43f6b (RTL); flow of commit 6f4d21b, detailed route at 12 threads, final from the second route stage
+     - GDS and views; whole sign-off stopped in its timing audit, before a verdict
+     - -27.6 (sign-off and flow report); -7.2 at global route
+     - -118.1 (fclk, flow report)
+     - -11.1 (flow report); link ports -309.4 (sign-off)
      - 0 (global route)
-     - 0 router violations; DRC not run
-     - not read
+     - 0 router violations; DRC and LVS pass
+     - 21,256.4
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (the figures of the last recorded run of each level).
 

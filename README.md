@@ -32,22 +32,35 @@ routed without violations, at 57.4% of its core against the required 53%, a miss
 --record` on it gives **SIGNOFF PASS atu_port**: setup +11.1 ps and hold +11.2 ps in every mode, with its figures
 recorded in `runs/signoff.csv`. The partition's own reset, scan flush and rate switch checks pass on its netlist.
 
-The top is being laid out on the current RTL in run top_route_07 (`runs/top_route_07.rst`), from synthesis on
-the final views of run port_route_10. Its own RTL is that of commit c8abc0c: synthesized at 73,087 cells and
-37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them), and checked early
-(`signoff run --early` on its netlist passes). The run's global route has no overflow and reads setup -7.2 ps
-(TNS -15.2 ps, three endpoints at NoC clock gate enables) and hold -16.3 ps. Its first detailed-route stage
-left no router violation after six passes. The second route stage was running when this was written. The
-touch-up, final and view stages, the sign-off and the own checks have not run on it, and its timing on the
-routed database has not been read. Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
+The top is laid out on the current RTL in run top_route_07 (`runs/top_route_07.rst`), from synthesis on the
+final views of run port_route_10, and streamed to GDS. Its own RTL is that of commit c8abc0c: synthesized at
+73,087 cells and 37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them).
+Global route has no overflow, and the detailed route leaves no router violation. The final stage reads the
+second route stage's database, since the touch-up stage's route of its 779 hold buffers ended at 1,882 router
+violations. The final report reads setup -27.6 ps at the slow corner (15 endpoints) and hold -11.1 ps at the
+fast corner. `signoff run signoff/atu_top.toml --record` on it was stopped after 2 h 56 min, before its
+verdict, in the timing audit behind the clocks, sdc, constrained and exceptions checks: its gen4 slow-corner
+session took about 70 minutes over the top's 5,677 ports, and its shift session was still in its first pass. Its printed checks: lock, structure,
+design, bench, coverage, equivalence, RTL match, placement, gate-level simulation, mutants, LVS, crossings,
+DRC, power, parasitics, corners and grid pass; size, electrical (34 pins over the slow corner's 320 ps slew)
+and slack stay open (setup -27.6 ps on 17 endpoints; the link ports' hold -309.4 ps and output setup
+-125.1 ps in gen5, which sign-off times from the top's own clock arrival, where flat timing counts from the
+partitions' link registers). In a second run, `--only macros,routing,ir,levels,goals`, macros, routing (5 of 5 items) and levels pass, and ir is open: 7.05% on VDD and 5.76% on VSS against 2.0%, with the worst nodes inside partition copies, where the own IR check below, which spreads each copy's current over its supply pins, passes; its goals check had no bench figures, since that run left the bench out. The own
+checks on the routed top: flat timing misses setup by 27.6 ps (15 endpoints) and hold at the fast corner by
+14.6 ps (69 endpoints), and shift hold by 17.1 ps (493 endpoints); the clock trees miss fclk skew (156.7 ps
+against 100), fclk insertion (670.6 ps against 600), the partitions' lclk insertion (376.1 ps against 350) and
+the port registers' spread (up to 90.0 ps against 30); scan flush passes on 34 of 36 chains (chains 33 and 34,
+two of the top's own, give the marker one shift early); reset and the IR check with each partition's current
+spread over its pins pass (the top's grid 1.41% on VDD and 1.30% on VSS, 2.00% and 1.89% with the partition's
+own drop, against 2% and 3%). Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
 and `runs/top_place_15.rst`) led to three changes in the top's flow for the NoC inputs, whose setup misses end at
 clock gate enables and write-combining RAM inputs: more input delay on those inputs until the tree is built, the
 clock gates with enables from NoC inputs moved to their registers with their enables' last gates, and delay cells
 ahead of RAM clock pins where the inputs need setup and the outputs have it to spare. Run top_route_07 adds a
 fourth: the test muxes at the clock roots are fixed for the tree builder, which had cloned the fclk root and
-balanced every fclk branch to one 172 ps later. The hold misses left at global route lie at RAM address and
-enable pins behind the NoC's `wready`, where a RAM clock pin behind a long last wire arrives late at the fast
-corner and early at the slow one, so that a delay cell costs more setup than the 30 ps that the flow keeps. The
+balanced every fclk branch to one 172 ps later. The hold misses left lie at RAM address, enable and write-data
+pins behind the NoC's `wready`, where a RAM clock pin behind a long last wire arrives late at the fast corner and
+early at the slow one, so that a delay cell costs more setup than the 30 ps that the flow keeps. The
 other top runs in `runs/` were made before the read queue change, and top_place_01 to top_place_12 and
 top_route_01 to top_route_06 before all six RTL changes. They record the flow and its fixes, and their figures
 no longer describe the design. The top's crossing
@@ -72,7 +85,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
 | Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_10 |
-| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | global route: setup -7.2 ps, hold -16.3 ps, no overflow (open); first detailed-route stage 0 router violations; the rest not run on the current RTL | top_route_07 |
+| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | routed with no router violation, DRC and LVS pass; setup -27.6 ps, hold -11.1 ps in the final report; sign-off stopped in its timing audit before a verdict; own IR passes, flat timing and trees miss (open) | top_route_07 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
 | `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 98 to 99 with the read round trip spread over 50 to 100 ns, depending on the seed, and 100 with each B 50 to 100 ns after its last W beat | bench runs test=workload and test=round_trip, 3d43f6b |
@@ -89,9 +102,12 @@ M8 and M9 mesh and its bump feed points, routing and hand-off views; our own che
 input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
-- The top on the current RTL: run top_route_07 from synthesis on the views of run port_route_10 reached global
-  route at setup -7.2 ps and hold -16.3 ps with no overflow. Its first detailed-route stage left no router
-  violation. The stages after it, its sign-off and the own checks on it are open. The flow's fixes from the top's passes stand: a tie cell for each
+- The top on the current RTL (run top_route_07): setup -27.6 ps and hold -11.1 ps in the final report, 34 pins
+  over the slow corner's slew limit, and the link ports' budgets as sign-off times them; fclk skew and insertion
+  and the partitions' lclk insertion through the top; shift hold and two of the top's scan chains. The
+  touch-up stage, which repairs the routed top, is out of the chain, since its route did not converge. The
+  whole sign-off run was stopped in its timing audit, so clocks, sdc, constrained, exceptions and the record
+  are not judged on it. The flow's fixes from the top's passes stand: a tie cell for each
   constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair
   leaves, scan chains ordered by clock gate, a detailed route in two stages (`runs/top_place_07.rst` to
   `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`), the NoC inputs' changes of
@@ -101,8 +117,7 @@ Open, with the reason in `signoff/pending` and in the run records:
   was stopped by the kernel. It runs at 12 threads. On this machine it ran with 24 GB of swap added, and its process held up
   to 53.6 GiB in memory and swap together, with up to 14.8 GiB in swap.
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
-  and X20), and the whole design, with the top not laid out yet, is well above the requirements' 223,000 cells (419,464
-  after routing on the earlier RTL, run top_route_02).
+  and X20), and the whole design is well above the requirements' 223,000 cells (504,127 cells in the routed design of run top_route_07, as the own SLVT check counts them).
 - `link_beats_pct` is 99 against 100: transmit loses 6 of 2,000 cycles in run test=workload, and up to 35
   with the read round trip spread over 50 to 100 ns and up to 63 with both round trips spread (figures 98
   and 96 at the lowest, depending on the seed), whenever a read's latency sets a new maximum
@@ -111,8 +126,8 @@ Open, with the reason in `signoff/pending` and in the run records:
   cells at synthesis, and the partition was routed again in the strip that had been sized for 8 pieces. Sizing
   the strip again changes the partition's outline and the top's floorplan, so it needs a new layout of both
   levels, which has not been run.
-- The partition's lclk insertion from the mux, 354.3 ps against 350 on run port_route_07, not measured on runs
-  port_route_08 to port_route_10 (the own tree check reads the top's final netlist too).
+- The partition's lclk insertion from the mux, 376.1 ps against 350 at the slow corner, measured through the
+  top's final netlist of run top_route_07 on the partition of run port_route_10.
 - Mutants that survive at the top (26 of 30 are caught, which meets the target), each with no legal stimulus
   that exposes it: a register-reset synchronizer stage (shows only in STATUS in the first access after a
   register reset, which the specification leaves free), the link side's cleared flag in FLUSH (needs a fabric
@@ -128,8 +143,8 @@ Open, with the reason in `signoff/pending` and in the run records:
   to Gen4 its clock follows the netlist's mux two cycles late.
 - The bench has no NoC that holds `arready` low while R is offered, so an R handshake waiting on a later AR
   is found only by reading the RTL.
-- `runs/signoff.csv` holds the partition's figures; the top has no recorded run yet, so its `record` check
-  stays open.
+- `runs/signoff.csv` holds the partition's figures; the top has no recorded run yet (run top_route_07's whole
+  sign-off was stopped before its verdict), so its `record` check stays open.
 
 ## Required tools
 
@@ -160,7 +175,8 @@ when the content of its inputs changes): synthesis, floorplan, power grid, scan 
 stitching, clock trees (with branch balancing at the top), global route, detailed route (at the top in two
 stages, a fixed number of passes and then the rest, each with its database), repair, touch-up, VT swap and
 setup ECO stages on the routed partition (the last takes hold buffers off the last setup misses where hold
-allows) and a touch-up stage on the routed top, final (fill, extraction, SDF, GDS) and
+allows), a touch-up stage on the routed top (`make top-touchup`, out of the top's chain: the final stage reads
+the second route stage unless `TOP_FINAL_INPUT=touchup`), final (fill, extraction, SDF, GDS) and
 the hand-off views
 (LEF and one Liberty file a corner). The top's stages read the partition only through its views, so their
 keys end in a digest of the views' content: a partition run again to the same views leaves the top as it is.
