@@ -65,7 +65,7 @@ other top runs in `runs/` were made before the read queue change, and top_place_
 top_route_01 to top_route_06 before all six RTL changes. They record the flow and its fixes, and their figures
 no longer describe the design. The top's crossing
 entries for the partitions' pins name their destinations by domain, and the top's crossings check passes with them
-on trial top_place_13's placed netlist (11 of 11 items, no unlisted crossing).
+on run top_route_07's routed netlist (11 of 11 items).
 
 Every miss stands in `signoff/pending` with its figure.
 
