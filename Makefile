@@ -11,7 +11,7 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-report port-cts port-views \
 	port-route-global port-route-detail port-eco port-touchup port-vt-swap port-setup-eco port-final port-final-report \
 	top top-synth top-floorplan top-pdn top-scan top-place top-report \
-	top-cts top-route-global top-route-detail top-route-clean top-touchup top-final top-final-report top-views \
+	top-cts top-route-global top-route-detail top-route-clean top-touchup top-vt-swap top-final top-final-report top-views \
 	check check-floorplan early test docs model clean power-sources signoff own-checks handoff
 
 all: port top
@@ -84,18 +84,19 @@ TOP_ROUTE_THREADS ?= 12
 top_route_detail_base := $(call key,$(top_route_global_base) $(TOP_ROUTE_THREADS),flow/route_detail_top.tcl flow/settings/atu_top_route_detail.tcl $(top_backend))
 top_route_clean_base := $(call key,$(top_route_detail_base) $(TOP_ROUTE_THREADS),flow/route_clean_top.tcl flow/drt_retry.tcl flow/routed_procs.tcl $(top_backend))
 top_touchup_base := $(call key,$(top_route_clean_base),flow/touchup_extract.tcl flow/touchup.tcl flow/drt_retry.tcl flow/eco_procs.tcl flow/settings/atu_top_touchup.tcl $(top_backend))
-# The top's final stage reads the second route stage's database. On run
-# top_route_07 the touch-up stage changed 877 cells (779 of them hold buffers)
-# and routed their 1,731 nets again; the route ended with 1,882 router
-# violations in the logic column east of the partitions, unchanged over its
-# last 61 passes. So the touch-up stays out of the top's chain until its route
-# converges: make top-touchup still runs it, and TOP_FINAL_INPUT=touchup puts
-# it back.
-TOP_FINAL_INPUT ?= route_clean
+# The top's VT swap stage and then its final stage read the second route
+# stage's database. On run top_route_07 the touch-up stage changed 877 cells
+# (779 of them hold buffers) and routed their 1,731 nets again; the route
+# ended with 1,882 router violations in the logic column east of the
+# partitions, unchanged over its last 61 passes. So the touch-up stays out of
+# the top's chain until its route converges: make top-touchup still runs it,
+# and TOP_FINAL_INPUT=touchup puts it in place of the VT swap stage.
+top_vt_swap_base := $(call key,$(top_route_clean_base),flow/vt_swap_extract.tcl flow/vt_swap.tcl flow/eco_procs.tcl flow/routed_procs.tcl flow/settings/atu_top_vt_swap.tcl $(top_backend))
+TOP_FINAL_INPUT ?= vt_swap
 top_final_base := $(call key,$(top_$(TOP_FINAL_INPUT)_base) $(TOP_FINAL_INPUT) $(port_final_key),flow/final.tcl flow/gds.sh $(top_backend))
 top_final_report_base := $(call key,$(top_final_base),flow/report.tcl $(top_backend))
 top_views_base := $(call key,$(top_final_base),flow/views.tcl $(top_common))
-$(foreach stage,floorplan pdn scan place report cts route_global route_detail route_clean touchup final final_report views,\
+$(foreach stage,floorplan pdn scan place report cts route_global route_detail route_clean touchup vt_swap final final_report views,\
   $(eval top_$(stage)_key = $(top_$(stage)_base)$$(port_views_digest)))
 
 # STAGE RUNNER
@@ -199,8 +200,8 @@ port-touchup: port-eco
 # a session of its own
 port-vt-swap: port-touchup
 	$(call run_stage,atu_port,vt_swap,$(port_vt_swap_key),$(BUILD)/atu_port/vt_swap/atu_port.odb,\
-	  ( $(call openroad_stage,atu_port,$(PORT_SDC),flow/vt_swap_extract.tcl) && \
-	    $(call backend_stage,atu_port,$(PORT_SDC),flow/vt_swap.tcl) ))
+	  ( VT_SWAP_INPUT=touchup $(call openroad_stage,atu_port,$(PORT_SDC),flow/vt_swap_extract.tcl) && \
+	    VT_SWAP_INPUT=touchup $(call backend_stage,atu_port,$(PORT_SDC),flow/vt_swap.tcl) ))
 
 # Hold buffers that sit on the last setup misses are taken out where hold
 # allows (flow/setup_eco.tcl), on the VT swap stage's routed database, with
@@ -290,6 +291,13 @@ top-touchup: top-route-clean
 	$(call run_stage,atu_top,touchup,$(top_touchup_key),$(BUILD)/atu_top/touchup/atu_top.odb,\
 	  ( TOUCHUP_INPUT=route_clean $(call openroad_stage,atu_top,$(TOP_SDC),flow/touchup_extract.tcl) && \
 	    TOUCHUP_INPUT=route_clean $(call backend_stage,atu_top,$(TOP_SDC),flow/touchup.tcl) ))
+
+# Threshold voltages swapped on the routed database for the last setup, slew
+# and hold misses, with every wire kept (flow/vt_swap.tcl)
+top-vt-swap: top-route-clean
+	$(call run_stage,atu_top,vt_swap,$(top_vt_swap_key),$(BUILD)/atu_top/vt_swap/atu_top.odb,\
+	  ( VT_SWAP_INPUT=route_clean $(call openroad_stage,atu_top,$(TOP_SDC),flow/vt_swap_extract.tcl) && \
+	    VT_SWAP_INPUT=route_clean $(call backend_stage,atu_top,$(TOP_SDC),flow/vt_swap.tcl) ))
 
 top-final: top-$(subst _,-,$(TOP_FINAL_INPUT)) port-final
 	$(call run_stage,atu_top,final,$(top_final_key),$(BUILD)/atu_top/final/atu_top.gds,\

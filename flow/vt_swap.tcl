@@ -22,7 +22,8 @@ source flow/settings/${level}_backend.tcl
 source flow/settings/${level}_vt_swap.tcl
 source flow/eco_procs.tcl
 source flow/routed_procs.tcl
-open_routed touchup
+set vt_swap_input [expr {[info exists ::env(VT_SWAP_INPUT)] ? $::env(VT_SWAP_INPUT) : "touchup"}]
+open_routed $vt_swap_input
 
 # The extraction comes from a session of its own (flow/vt_swap_extract.tcl).
 read_spef_and_report $build_dir/vt_swap/routed.spef "vt swap: before"
@@ -129,6 +130,204 @@ for {set pass 0} {$pass < $vt_swap_passes} {incr pass} {
   }
 }
 puts [format "vt swap: %d of %d tries kept; SLVT %d of %d cells" $swapped $tried $slvt_count $cell_count]
+
+# The cell's swappable flavour: {base vt flop} or an empty list for a cell
+# that stays (no ASAP7 name, a latch, a clock gate, a clock tree cell, more
+# than one output)
+proc vt_swap_cell {name} {
+  set inst [get_cells $name]
+  if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [get_property $inst ref_name] -> base vt]} {
+    return {}
+  }
+  if {[regexp {^(DHL|DLL|ICG|ASYNC)} $base]} {
+    return {}
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return {}
+    }
+  }
+  if {[llength [get_pins -of_objects $inst -filter "direction == output"]] != 1} {
+    return {}
+  }
+  return [list $base $vt [regexp {^(DFF|SDF)} $base]]
+}
+
+# The pins at which a swap is judged: the output, and for a flip-flop each
+# data input (every input but the clock)
+proc vt_swap_judged {name} {
+  set inst [get_cells $name]
+  set pins [get_pins -of_objects $inst -filter "direction == output"]
+  if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc vt_swap_worst {pins property} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin $property}]]
+}
+
+# Pins over Liberty's slew limit, read from the violators' report
+proc vt_swap_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The instance that drives a pin's net, by name, or an empty string
+proc vt_swap_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return ""
+  }
+  if {[get_property $pin direction] eq "output"} {
+    return [get_full_name [$pin instance]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_full_name [$driver instance]]
+  }
+  return ""
+}
+
+# SLEW: drivers of pins over the limit, one step quicker a pass
+set slew_swapped 0
+if {[info exists vt_swap_slew_passes]} {
+  for {set pass 0} {$pass < $vt_swap_slew_passes} {incr pass} {
+    set drivers {}
+    set slew_pins [vt_swap_slew_pins]
+    foreach pin_name $slew_pins {
+      set driver [vt_swap_driver $pin_name]
+      if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+      }
+    }
+    set pass_swaps 0
+    foreach name $drivers {
+      set flavour [vt_swap_cell $name]
+      if {$flavour eq ""} {
+        continue
+      }
+      lassign $flavour base vt flop
+      set rank [lsearch -exact $vt_swap_order $vt]
+      if {$rank < 0 || $rank == [llength $vt_swap_order] - 1} {
+        continue
+      }
+      set quicker [lindex $vt_swap_order [expr {$rank + 1}]]
+      if {$quicker eq "SL" && 100.0 * ($slvt_count + 1) / $cell_count > $vt_swap_slvt_pct} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$quicker] 0]
+      if {$lib_cell eq ""} {
+        continue
+      }
+      set inst [get_cells $name]
+      set out [get_pins -of_objects $inst -filter "direction == output"]
+      set judged [vt_swap_judged $name]
+      set slew_before [get_property $out slew_max]
+      set setup_before [vt_swap_worst $judged slack_max]
+      incr tried
+      replace_cell $inst $lib_cell
+      set slew_after [get_property $out slew_max]
+      set setup_after [vt_swap_worst $judged slack_max]
+      set hold_after [vt_swap_worst $judged slack_min]
+      if {$slew_after < $slew_before - 0.1 && $hold_after >= $vt_swap_hold_bar
+          && ($setup_after >= $vt_swap_setup_margin || $setup_after >= $setup_before)} {
+        incr pass_swaps
+        if {$quicker eq "SL"} {
+          incr slvt_count
+        }
+        puts [format "vt swap (slew): %s %s_ASAP7_75t_%s to %s, output slew %.1f to %.1f ps, hold %.1f ps" \
+          $name $base $vt [get_property $lib_cell name] $slew_before $slew_after $hold_after]
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_$vt] 0]
+      }
+    }
+    incr slew_swapped $pass_swaps
+    puts [format "vt swap slew pass %d: %d pins over the limit, %d drivers, %d swapped" \
+      $pass [llength $slew_pins] [llength $drivers] $pass_swaps]
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+}
+
+# HOLD: cells on hold paths under the target, one step slower a pass
+set hold_swapped 0
+if {[info exists vt_swap_hold_passes]} {
+  for {set pass 0} {$pass < $vt_swap_hold_passes} {incr pass} {
+    set path_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $vt_swap_hold_target -sort_by_slack]
+    if {[llength $path_ends] == 0} {
+      break
+    }
+    set pass_swaps 0
+    set names [lmap entry [path_instances $path_ends] {lindex $entry 0}]
+    foreach name $names {
+      set flavour [vt_swap_cell $name]
+      if {$flavour eq ""} {
+        continue
+      }
+      lassign $flavour base vt flop
+      set rank [lsearch -exact $vt_swap_order $vt]
+      if {$rank <= 0} {
+        continue
+      }
+      set slower [lindex $vt_swap_order [expr {$rank - 1}]]
+      set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$slower] 0]
+      if {$lib_cell eq ""} {
+        continue
+      }
+      set inst [get_cells $name]
+      set out [get_pins -of_objects $inst -filter "direction == output"]
+      set judged [vt_swap_judged $name]
+      set hold_before [vt_swap_worst $judged slack_min]
+      set setup_before [vt_swap_worst $judged slack_max]
+      incr tried
+      replace_cell $inst $lib_cell
+      set hold_after [vt_swap_worst $judged slack_min]
+      set setup_after [vt_swap_worst $judged slack_max]
+      set slew_after [get_property $out slew_max]
+      if {$hold_after > $hold_before + 0.1 && $slew_after <= $vt_swap_slew_limit
+          && ($setup_after >= $vt_swap_setup_margin || $setup_after >= $setup_before)} {
+        incr pass_swaps
+        if {$vt eq "SL"} {
+          incr slvt_count -1
+        }
+        puts [format "vt swap (hold): %s %s_ASAP7_75t_%s to %s, hold through it %.1f to %.1f ps, setup %.1f ps" \
+          $name $base $vt [get_property $lib_cell name] $hold_before $hold_after $setup_after]
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_$vt] 0]
+      }
+    }
+    incr hold_swapped $pass_swaps
+    puts [format "vt swap hold pass %d: %d paths under %.1f ps, %d cells on them, %d swapped" \
+      $pass [llength $path_ends] $vt_swap_hold_target [llength $names] $pass_swaps]
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+}
+if {[info exists vt_swap_slew_passes] || [info exists vt_swap_hold_passes]} {
+  puts [format "vt swap: %d slew and %d hold swaps kept; SLVT %d of %d cells" \
+    $slew_swapped $hold_swapped $slvt_count $cell_count]
+}
 # No figures after the swaps from this session: on run port_route_07 it read
 # -604.4 ps of setup after the 24 swaps, where a new session on the written
 # database with the same extraction, making the same 24 swaps one by one,
