@@ -173,6 +173,53 @@ proc vt_swap_worst {pins property} {
   return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin $property}]]
 }
 
+# The cell's flavour one step along vt_swap_order (1 quicker, -1 slower), as
+# {base vt next_vt lib_cell}, or an empty list where there is none
+proc vt_swap_neighbour {name step} {
+  global vt_swap_order
+  set flavour [vt_swap_cell $name]
+  if {$flavour eq ""} {
+    return {}
+  }
+  lassign $flavour base vt flop
+  set rank [lsearch -exact $vt_swap_order $vt]
+  set next [expr {$rank + $step}]
+  if {$rank < 0 || $next < 0 || $next >= [llength $vt_swap_order]} {
+    return {}
+  }
+  set next_vt [lindex $vt_swap_order $next]
+  set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$next_vt] 0]
+  if {$lib_cell eq ""} {
+    return {}
+  }
+  return [list $base $vt $next_vt $lib_cell]
+}
+
+# The output's slew and the worst setup and hold slacks at the judged pins
+proc vt_swap_figures {name} {
+  set out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set judged [vt_swap_judged $name]
+  return [list [get_property $out slew_max] [vt_swap_worst $judged slack_max] [vt_swap_worst $judged slack_min]]
+}
+
+# The cell takes lib_cell; returns the figures before and after, six numbers
+proc vt_swap_trial {name lib_cell} {
+  set before [vt_swap_figures $name]
+  replace_cell [get_cells $name] $lib_cell
+  return [concat $before [vt_swap_figures $name]]
+}
+
+# A trial swap stands (its line printed) or goes back to the cell's own flavour;
+# returns whether it stands
+proc vt_swap_settle {kept name base vt line} {
+  if {$kept} {
+    puts $line
+  } else {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_$vt] 0]
+  }
+  return $kept
+}
+
 # Pins over Liberty's slew limit, read from the violators' report
 proc vt_swap_slew_pins {} {
   sta::redirect_string_begin
@@ -220,43 +267,25 @@ if {[info exists vt_swap_slew_passes]} {
     }
     set pass_swaps 0
     foreach name $drivers {
-      set flavour [vt_swap_cell $name]
-      if {$flavour eq ""} {
+      set neighbour [vt_swap_neighbour $name 1]
+      if {$neighbour eq ""} {
         continue
       }
-      lassign $flavour base vt flop
-      set rank [lsearch -exact $vt_swap_order $vt]
-      if {$rank < 0 || $rank == [llength $vt_swap_order] - 1} {
-        continue
-      }
-      set quicker [lindex $vt_swap_order [expr {$rank + 1}]]
+      lassign $neighbour base vt quicker lib_cell
       if {$quicker eq "SL" && 100.0 * ($slvt_count + 1) / $cell_count > $vt_swap_slvt_pct} {
         continue
       }
-      set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$quicker] 0]
-      if {$lib_cell eq ""} {
-        continue
-      }
-      set inst [get_cells $name]
-      set out [get_pins -of_objects $inst -filter "direction == output"]
-      set judged [vt_swap_judged $name]
-      set slew_before [get_property $out slew_max]
-      set setup_before [vt_swap_worst $judged slack_max]
       incr tried
-      replace_cell $inst $lib_cell
-      set slew_after [get_property $out slew_max]
-      set setup_after [vt_swap_worst $judged slack_max]
-      set hold_after [vt_swap_worst $judged slack_min]
-      if {$slew_after < $slew_before - 0.1 && $hold_after >= $vt_swap_hold_bar
-          && ($setup_after >= $vt_swap_setup_margin || $setup_after >= $setup_before)} {
+      lassign [vt_swap_trial $name $lib_cell] slew_before setup_before hold_before slew_after setup_after hold_after
+      set kept [expr {$slew_after < $slew_before - 0.1 && $hold_after >= $vt_swap_hold_bar
+        && ($setup_after >= $vt_swap_setup_margin || $setup_after >= $setup_before)}]
+      if {[vt_swap_settle $kept $name $base $vt [format \
+          "vt swap (slew): %s %s_ASAP7_75t_%s to %s, output slew %.1f to %.1f ps, hold %.1f ps" \
+          $name $base $vt [get_property $lib_cell name] $slew_before $slew_after $hold_after]]} {
         incr pass_swaps
         if {$quicker eq "SL"} {
           incr slvt_count
         }
-        puts [format "vt swap (slew): %s %s_ASAP7_75t_%s to %s, output slew %.1f to %.1f ps, hold %.1f ps" \
-          $name $base $vt [get_property $lib_cell name] $slew_before $slew_after $hold_after]
-      } else {
-        replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_$vt] 0]
       }
     }
     incr slew_swapped $pass_swaps
@@ -280,40 +309,22 @@ if {[info exists vt_swap_hold_passes]} {
     set pass_swaps 0
     set names [lmap entry [path_instances $path_ends] {lindex $entry 0}]
     foreach name $names {
-      set flavour [vt_swap_cell $name]
-      if {$flavour eq ""} {
+      set neighbour [vt_swap_neighbour $name -1]
+      if {$neighbour eq ""} {
         continue
       }
-      lassign $flavour base vt flop
-      set rank [lsearch -exact $vt_swap_order $vt]
-      if {$rank <= 0} {
-        continue
-      }
-      set slower [lindex $vt_swap_order [expr {$rank - 1}]]
-      set lib_cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$slower] 0]
-      if {$lib_cell eq ""} {
-        continue
-      }
-      set inst [get_cells $name]
-      set out [get_pins -of_objects $inst -filter "direction == output"]
-      set judged [vt_swap_judged $name]
-      set hold_before [vt_swap_worst $judged slack_min]
-      set setup_before [vt_swap_worst $judged slack_max]
+      lassign $neighbour base vt slower lib_cell
       incr tried
-      replace_cell $inst $lib_cell
-      set hold_after [vt_swap_worst $judged slack_min]
-      set setup_after [vt_swap_worst $judged slack_max]
-      set slew_after [get_property $out slew_max]
-      if {$hold_after > $hold_before + 0.1 && $slew_after <= $vt_swap_slew_limit
-          && ($setup_after >= $vt_swap_setup_margin || $setup_after >= $setup_before)} {
+      lassign [vt_swap_trial $name $lib_cell] slew_before setup_before hold_before slew_after setup_after hold_after
+      set kept [expr {$hold_after > $hold_before + 0.1 && $slew_after <= $vt_swap_slew_limit
+        && ($setup_after >= $vt_swap_setup_margin || $setup_after >= $setup_before)}]
+      if {[vt_swap_settle $kept $name $base $vt [format \
+          "vt swap (hold): %s %s_ASAP7_75t_%s to %s, hold through it %.1f to %.1f ps, setup %.1f ps" \
+          $name $base $vt [get_property $lib_cell name] $hold_before $hold_after $setup_after]]} {
         incr pass_swaps
         if {$vt eq "SL"} {
           incr slvt_count -1
         }
-        puts [format "vt swap (hold): %s %s_ASAP7_75t_%s to %s, hold through it %.1f to %.1f ps, setup %.1f ps" \
-          $name $base $vt [get_property $lib_cell name] $hold_before $hold_after $setup_after]
-      } else {
-        replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_$vt] 0]
       }
     }
     incr hold_swapped $pass_swaps
