@@ -21,6 +21,25 @@ for netlist in "$@"; do
 done
 scripts/gate_cells.sh "$output/cells.v" || { echo "MISS $level scan: no cell models"; exit 1; }
 
+# CLOCK-TO-OUTPUT OF 1 PS
+# The flush judges the chains' order and length, not their timing: hold and
+# setup of the shift paths are flat timing's (make own-flat-shift-FF). The
+# models have no delay, so an edge reaches each flop after as many delta
+# cycles as its clock path has gates, and a flop whose clock passes more gates
+# than its neighbour's output path takes the neighbour's new value in the same
+# edge. On run top_route_07 that happened where chain 33 passes from an fclk
+# register behind a clock gate to a cclk register, whose sclk passes the 22
+# balancing buffers ahead of the cclk test mux, and the chain read one flop
+# short. Every flip-flop's and latch's output therefore changes 1 ps after its
+# clock, once every zero-delay clock edge has arrived.
+sed -E 's/^([[:space:]]*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.001) (\2, \3);/' "$output/cells.v" > "$output/cells_q.v"
+delayed=$(grep -c 'buf #(0.001) (QN\?, int_fwire_IQ' "$output/cells_q.v")
+if [ "$delayed" -ne 69 ]; then
+  echo "MISS $level scan: the flop models' outputs were not found ($delayed given a delay)"
+  exit 1
+fi
+mv "$output/cells_q.v" "$output/cells.v"
+
 # CHAINS FROM THE NETLIST
 # A chain that breaks, forks or misses a flop fails here already. The flush
 # still runs, so that it shows how the break behaves.
