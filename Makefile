@@ -439,8 +439,10 @@ own-reset-atu_top: own-start
 own-scan-atu_port: own-start
 	$(call own_check,scan-atu_port,GATE_DIR=$(OWN)/gate scripts/scan_flush.sh atu_port $(PORT_FINAL).v)
 
+# The top's flush took 4,260 s beside a sign-off run (run top_route_07), over
+# the script's default limit of an hour.
 own-scan-atu_top: own-start
-	$(call own_check,scan-atu_top,GATE_DIR=$(OWN)/gate scripts/scan_flush.sh atu_top $(TOP_FINAL).v $(PORT_FINAL).v)
+	$(call own_check,scan-atu_top,GATE_DIR=$(OWN)/gate GATE_TIMEOUT=10800 scripts/scan_flush.sh atu_top $(TOP_FINAL).v $(PORT_FINAL).v)
 
 own-rate: own-start
 	$(call own_check,rate,GATE_DIR=$(OWN)/gate GATE_SDF=$(PORT_FINAL)_slow.sdf scripts/gate_sim.sh rate atu_port $(PORT_FINAL).v)

@@ -342,11 +342,13 @@ before routing. Area is cell area without macros.
      - 0 router violations; 0 judged DRC items
      - 7,598.0
    * - top_route_07, the top on the current RTL
-     - 3d43f6b (RTL); flow of commit 6f4d21b, detailed route at 12 threads, final from the second route stage
+     - 3d43f6b (RTL); flow of commit 6f4d21b, detailed route at 12 threads, then the VT swap stage of commit
+       43940cd on the second route stage's database
      - GDS and views; whole sign-off stopped in its timing audit, before a verdict
-     - -27.6 (sign-off and flow report); -7.2 at global route
-     - -118.1 (fclk, flow report)
-     - -11.1 (flow report); link ports -309.4 (sign-off)
+     - -24.2 (sign-off); -13.8 (flow report, -27.6 before the VT swap); -7.2 at global route
+     - -15.4 (fclk, flow report)
+     - -0.4 (flow report, -11.1 before the VT swap); the top's own hold passes in sign-off, the link ports
+       read -309.4 there (sign-off counts them from the clock port)
      - 0 (global route)
      - 0 router violations; DRC and LVS pass
      - 21,256.4

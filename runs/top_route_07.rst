@@ -17,6 +17,10 @@ at ``NUM_THREADS=8``, alone on a machine of 15 cores:
 - The same command with the final stage reading the second route stage's database (``TOP_FINAL_INPUT``, at the
   commit that adds this part of the record): final, its report with the routed picture
   (``runs/atu_top_route_07.png``), and the views, then the sign-off and the own checks.
+- ``make port-views port-final-report`` and then ``make top-final-report top-views`` at commit 43940cd, with the
+  VT swap stage in the top's chain (``TOP_FINAL_INPUT=vt_swap``): the partition's stages from its VT swap on
+  again, the top's VT swap stage, final, its report and the views, then the sign-off and the own checks again,
+  see "VT swap stage" below.
 
 Figures are the flow's, in ps: setup at the slow corner and hold over both corners, on placement estimates up to
 the tree stage, on global-route estimates at global route, and on the stage's own extraction after routing.
@@ -299,3 +303,154 @@ partition's settings (10 ps margin, 15 ps hold bar, SLVT up to 10% of the cells)
 -13.8 ps (``noc1_wready`` to the clock gate of ``u_noc1.g_line_strb``, every gate on it SLVT already, and
 -1.6 ps at ``u_noc1.u_pong_low``'s ``addr_in[1]``) and hold -11.1 ps as before. A VT swap moves no wire, so it
 needs no routing. It is not in the chain yet.
+
+VT swap stage
+-------------
+
+``flow/vt_swap.tcl`` now reads the stage that ``VT_SWAP_INPUT`` names, and the top's chain runs it on the second
+route stage's database (``flow/settings/atu_top_vt_swap.tcl``: 10 ps setup margin, the top's 10 ps hold margin
+as the bar, SLVT up to 10% of the cells). Since the partition's scripts changed, its VT swap, setup ECO, final
+and views stages ran again. They wrote byte-identical databases and views, so the top's stages up to the
+second route stage stayed as they were. The partition's GDS and SPEF differed only in their date stamps
+(1,024 bytes of the GDS, all in the date records), and the files of the first build, which the partition's
+sign-off run had read, were put back.
+
+The top's stage read setup -27.6 ps and hold -11.1 ps on its extraction of the routed database, as the final
+report had, and then:
+
+- setup: 231 of 237 tries kept on 39 paths, in one pass; the second pass found 3 paths under the margin and
+  swapped none.
+- slew: 19 drivers of pins over 320 ps to a quicker threshold voltage in two passes (16 of them hold buffers,
+  HB4xp67 from RVT to LVT and two on to SLVT); the third pass found one pin left, ``_64209_/Y``, whose inverter
+  was SLVT already.
+- hold: 1,159 swaps to a slower threshold voltage in six passes (1,035, 76, 28, 8, 7 and 5), 1,127 of them
+  from LVT to RVT and 32 from SLVT to LVT, 731 of them flip-flops; the seventh pass found 18 paths under the
+  10 ps target and swapped none.
+
+The share of SLVT cells went from 0.7% to 0.9%. The final stage's report on its own extraction:
+
+.. code-block:: text
+
+   group              wns_ps       tns_ps  failing
+   fclk                -13.8        -15.4        2
+   cclk               4155.8          0.0        0
+   sclk               4351.5          0.0        0
+   block_inputs        135.4          0.0        0
+   block_outputs        13.5          0.0        0
+   path_delay          581.5          0.0        0
+   setup_slow          -13.8
+   hold_slow            10.1
+   setup_fast          131.0
+   hold_fast            -0.4
+
+   cells 102727  flops 37264  macros_um2 144471.5  cells_um2 21256.4  core_um2 217999.2  utilization_pct 76.2  target_pct 53
+   vt_share_pct  LVT 86.3  RVT 12.9  SLVT 0.9
+
+The two setup endpoints are the clock gate of ``u_noc1.g_line_strb`` (-13.8 ps, from ``noc1_wready`` through
+four cells, all SLVT; the last, ``noc_enable_copy_2``, drives 13.9 fF of wire to the gate's ``ENA`` at 80.5 ps
+of slew, and the gate's clock pin is 224.5 ps ahead of the budget's reference arrival) and ``u_noc1.u_pong_low``'s
+``addr_in[1]`` (-1.6 ps, behind ``place16551``, 141.2 ps of slew at the RAM pin). The hold endpoint is
+``u_noc0.u_ping_low``'s ``addr_in[3]`` behind ``noc0_wready`` (-0.4 ps). One pin is over 320 ps of slew:
+``_64209_/Y``, 348.8 ps. Each of these needs a cell moved, resized or added, and so a route; the top's
+touch-up stage, which would do it, is still out of the chain.
+
+Commit f63145c moves the new passes' shared steps into procedures. Runs of the stage in scratch folders, on
+the same input databases and extractions, wrote databases byte-identical to those of commit 43940cd at both
+levels. The build folder's stage keys are those of commit 43940cd, so ``make`` runs both levels' VT swap
+stages and the stages after them again; the GDS files then differ in their date stamps only, and the
+partition's sign-off run, which the top's levels check reads, has to be made again on its new GDS.
+
+Own checks on the VT swap stage's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 OWN_THREADS=3`` on the own checks but IR, beside the sign-off run below, then the scan flush again
+with the flush's change described after the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, gen5 and gen4
+     - setup -12.0 ps at the slow corner (1 endpoint, ``noc1_wready`` to the clock gate of
+       ``u_noc1.g_line_strb``), +133.5 ps at the fast; hold +6.4 ps at the slow and -3.9 ps at the fast corner
+       (1 endpoint, ``noc0_wready`` to ``u_noc0.u_ping_low``'s ``addr_in[3]``); every link clock group passes
+       (hold 13.4 ps and more at the fast corner)
+   * - Flat timing, shift
+     - setup passes; hold +15.0 ps at the slow and -17.1 ps at the fast corner (493 endpoints; the ten worst
+       are link inputs of ``u_port6`` and ``u_port7`` into their receive registers, whose sclk arrives
+       80.9 ps after the budget's reference)
+   * - Clock trees
+     - as on the second route stage: lclk skew 77.8 ps (limit 80), insertion 376.1 ps (limit 350); fclk skew
+       156.7 ps (limit 100), insertion 670.6 ps (limit 600); port registers up to 90.0 ps from their clock's
+       mean (limit 30)
+   * - Reset, the top
+     - pass
+   * - SLVT
+     - 0.9% of the top's cells, 0.8% of the whole design's 504,127
+   * - Utilization and channels
+     - as before: the partition's 57.4% misses its 53%; channels pass at both levels
+
+Scan flush: a race of the zero-delay simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the second route stage's netlist, chains 33 and 34 gave the marker one shift early, while flat timing reads
+no shift hold miss on a chain path (its shift misses are link inputs). A scratch bench (not committed) traced
+one marker bit through chain 33 on the VT swap stage's netlist, after 9,336 shifts of zeros, reading each
+flop's output at every shift. The marker stood in the expected flop up to stage 9,267 and then skipped stage
+9,268: ``u_noc0.g_return[3].g_line[5].line[387]_reg`` (clocked through the fclk test mux, a clock gate and three
+buffers) and the next stage, ``u_reg_port.reg_rdata[17]_reg`` (clocked through the 22 buffers that balance
+sclk ahead of the cclk test mux, the mux and two buffers), took it at the same edge. With no delay in the
+models, an edge reaches a flop after as many delta cycles as its clock path has gates, so the second flop saw
+the first one's new output. The flush's cell models now give every flip-flop's and latch's output 1 ps
+(``scripts/scan_flush.sh``); the shift paths' timing stays flat timing's to judge. With that change the
+partition's flush passes (4 chains, 90 s), and its bad-input run still fails on the chain with a flop left out. The
+top's flush then passes on all 36 chains in 4,260 s, with ``GATE_TIMEOUT=7200`` (its first try stopped at the
+script's default of 3,600 s, beside the sign-off run); ``make own-scan-atu_top`` now gives it three hours.
+
+Sign-off of the VT swap stage's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/atu_top.toml --record -j 12 --out build/signoff/atu_top``, started once the final stage
+had written the GDS, beside the top's report and views stages and the own checks. The pending list had the
+slack row split by item when it started (setup, hold, output setup), and no row for output hold. The checks
+that it printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, structure, design, bench, coverage, equiv, rtl, gatesim, mutants, placement, grid, crossings
+     - pass (placement 1,607 s, crossings 3,374 s)
+   * - parasitics, corners, drc, macros, power, lvs
+     - pass (drc 6,250 s, lvs 9,426 s)
+   * - size
+     - open: 71,650 cells against 45,000, buffers and ties aside
+   * - electrical
+     - open: one pin over the slow corner's 320 ps slew in each mode, ``_64209_/Y`` at 348.8 ps
+   * - slack
+     - fail, 30 of 54 items pass. Setup -24.2 ps in gen5 and gen4 (5 of 79,492 endpoints, ``noc1_wready`` to
+       the clock gate of ``u_noc1.g_line_strb``). Hold on the link inputs -309.4, -234.6 and -196.5 ps at the
+       slow, typical and fast corners (1,056 of 79,456 endpoints, the same count at every corner: the 61 more
+       at the fast corner before the VT swap are gone). Output setup on the link outputs -125.1 ps in gen5 and
+       -550.4 ps in gen4 at the slow corner. Output hold in shift -23.0, -27.6 and -30.8 ps at the slow,
+       typical and fast corners (``u_port7/rate_ack`` to ``p7_rate_ack``, ``u_port4/rx_np_ready``; 992 to
+       1,072 of 2,493 endpoints), which had no pending row, so the check fails
+   * - antenna, frozen, rebuilt
+     - not applicable
+
+The shift output-hold items were open in the earlier run as well, under the single slack row: that run also
+had 24 failing items, and printed 12 of them. In shift the budget counts from the mean arrival at the top's
+own sclk registers, and the partitions' link registers are clocked ahead of it (the own tree check reads the
+port registers up to 90.0 ps from their clock's mean).
+
+The timing audit ran its gen5 slow-corner session in 58 minutes (06:56 to 07:54, beside DRC, LVS, power and
+the own checks). Its shift session passed 6,837 port entries (a port and a clock each) in its first pass and 1,748
+in its second by 1 h 25 min, at about 60 a minute then, with its gen4 session still to come: at that rate a whole run takes about seven
+hours. The run was stopped to land, without a verdict, ``report.json`` or record.
+
+A second run, ``--only routing,ir,levels,goals,bench -j 3 --out build/signoff/atu_top.rest``, beside it:
+bench passes (33 of 33 items); ir is open at 7.05% on VDD (49.4 mV at ``u_port7``) and 5.76% on VSS (40.3 mV at
+``u_port1``), as before the VT swap (3,135 s). Routing, levels and goals had not printed when it was stopped with
+the first run, to land.

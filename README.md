@@ -35,37 +35,50 @@ recorded in `runs/signoff.csv`. The partition's own reset, scan flush and rate s
 The top is laid out on the current RTL in run top_route_07 (`runs/top_route_07.rst`), from synthesis on the
 final views of run port_route_10, and streamed to GDS. Its own RTL is that of commit c8abc0c: synthesized at
 73,087 cells and 37,264 flops of its own (35,629 and 14,682 before the hold lines, 24,576 of the flops in them).
-Global route has no overflow, and the detailed route leaves no router violation. The final stage reads the
-second route stage's database, since the touch-up stage's route of its 779 hold buffers ended at 1,882 router
-violations. The final report reads setup -27.6 ps at the slow corner (15 endpoints) and hold -11.1 ps at the
-fast corner. `signoff run signoff/atu_top.toml --record` on it was stopped after 2 h 56 min, before its
-verdict, in the timing audit behind the clocks, sdc, constrained and exceptions checks: its gen4 slow-corner
-session took about 70 minutes over the top's 5,677 ports, and its shift session was still in its first pass. Its printed checks: lock, structure,
-design, bench, coverage, equivalence, RTL match, placement, gate-level simulation, mutants, LVS, crossings,
-DRC, power, parasitics, corners and grid pass; size, electrical (34 pins over the slow corner's 320 ps slew)
-and slack stay open (setup -27.6 ps on 17 endpoints; the link ports' hold -309.4 ps and output setup
--125.1 ps in gen5, which sign-off times from the top's own clock arrival, where flat timing counts from the
-partitions' link registers). In a second run, `--only macros,routing,ir,levels,goals`, macros, routing (5 of 5 items) and levels pass, and ir is open: 7.05% on VDD and 5.76% on VSS against 2.0%, with the worst nodes inside partition copies, where the own IR check below, which spreads each copy's current over its supply pins, passes; its goals check had no bench figures, since that run left the bench out. The own
-checks on the routed top: flat timing misses setup by 27.6 ps (15 endpoints) and hold at the fast corner by
-14.6 ps (69 endpoints), and shift hold by 17.1 ps (493 endpoints); the clock trees miss fclk skew (156.7 ps
-against 100), fclk insertion (670.6 ps against 600), the partitions' lclk insertion (376.1 ps against 350) and
-the port registers' spread (up to 90.0 ps against 30); scan flush passes on 34 of 36 chains (chains 33 and 34,
-two of the top's own, give the marker one shift early); reset and the IR check with each partition's current
-spread over its pins pass (the top's grid 1.41% on VDD and 1.30% on VSS, 2.00% and 1.89% with the partition's
-own drop, against 2% and 3%). Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
+Global route has no overflow, and the detailed route leaves no router violation. A VT swap stage on the routed
+database (commit 43940cd), with every wire kept, then swaps 231 cells to a quicker threshold voltage for setup,
+19 drivers for slew and 1,159 cells to a slower one for hold; the final stage reads its database. The final
+report reads setup -13.8 ps at the slow corner (2 endpoints, against -27.6 ps on 15 before the swap) and hold
+-0.4 ps at the fast corner (1 endpoint, against -11.1 ps), with one pin over the slow corner's 320 ps slew
+(against 34). The touch-up stage, which would add and move cells for these last misses, is out of the chain,
+since its route of 779 hold buffers ended at 1,882 router violations.
+
+`signoff run signoff/atu_top.toml --record` on this layout was stopped before its verdict, to land: the
+timing audit behind the clocks, sdc, constrained and exceptions checks runs its three modes one after another,
+and after 58 minutes for gen5 its shift session had passed about a quarter of its second pass over the top's
+ports after 1 h 25 min, at about 60 port entries a minute, which puts a whole run at about seven hours. Its printed
+checks: lock, structure, design, bench, coverage, equivalence, RTL match, placement, gate-level simulation,
+mutants, grid, crossings, parasitics, corners, DRC, macros, power and LVS pass; size is open; electrical is
+open with one pin over the slow corner's 320 ps slew (348.8 ps, against 34 pins before the VT swap); slack
+fails on 24 of 54 items. Setup misses by 24.2 ps on 5 endpoints, at a NoC clock gate behind `noc1_wready`.
+The top's own hold passes at every corner. The link ports' hold (-309.4 ps at the slow corner) and output
+setup (-125.1 ps in gen5, -550.4 ps in gen4) in gen5 and gen4 are open with a `tool:` reason: no register of
+the top is on a link clock, so sign-off counts these budgets from the clock port, while the partition's
+sign-off counts them from its link registers, about 376 ps later; flat timing, below, stands in and passes
+every link clock group. Output hold in shift at the link outputs misses by 23.0 to 30.8 ps, where the
+partitions' link registers are clocked ahead of the top's sclk registers; those items had no pending row when
+the run started, which makes the check fail rather than stay open, and they have one now. A second run, `--only routing,ir,levels,goals,bench`, gives bench a pass and ir open as before the VT swap (7.05% on VDD and 5.76% on VSS against 2.0%, the worst nodes inside partition copies, where the own IR check below passes); its routing, levels and goals checks had not printed when it was stopped to land. On the second route stage's layout, a run of its own passed macros, routing (5 of 5 items) and levels.
+
+The own checks on the routed top: flat timing misses setup by 12.0 ps (1 endpoint) and hold at the fast corner
+by 3.9 ps (1 endpoint) in gen5 and gen4, passes every link clock group, and misses shift hold by 17.1 ps at the
+fast corner (493 endpoints, the worst at link inputs into the partitions' receive registers); the clock trees
+miss fclk skew (156.7 ps against 100), fclk insertion (670.6 ps against 600), the partitions' lclk insertion
+(376.1 ps against 350) and the port registers' spread (up to 90.0 ps against 30); scan flush passes on all 36
+chains, once the flush's cell models give each flop's output 1 ps after its clock (without it, chains 33 and
+34 read one flop short, where a chain passes between clock branches of different depth in the zero-delay
+simulation); reset and the IR check with each partition's current spread over its pins pass (the top's grid
+1.41% on VDD and 1.30% on VSS, 2.00% and 1.89% with the partition's own drop, against 2% and 3%, on the VT
+swap stage's final database and the power of the sign-off run above). Earlier runs on the views of run port_route_09 (runs top_place_14 and top_place_15, `runs/top_place_14.rst`
 and `runs/top_place_15.rst`) led to three changes in the top's flow for the NoC inputs, whose setup misses end at
 clock gate enables and write-combining RAM inputs: more input delay on those inputs until the tree is built, the
 clock gates with enables from NoC inputs moved to their registers with their enables' last gates, and delay cells
 ahead of RAM clock pins where the inputs need setup and the outputs have it to spare. Run top_route_07 adds a
-fourth: the test muxes at the clock roots are fixed for the tree builder, which had cloned the fclk root and
-balanced every fclk branch to one 172 ps later. The hold misses left lie at RAM address, enable and write-data
-pins behind the NoC's `wready`, where a RAM clock pin behind a long last wire arrives late at the fast corner and
-early at the slow one, so that a delay cell costs more setup than the 30 ps that the flow keeps. The
-other top runs in `runs/` were made before the read queue change, and top_place_01 to top_place_12 and
-top_route_01 to top_route_06 before all six RTL changes. They record the flow and its fixes, and their figures
-no longer describe the design. The top's crossing
-entries for the partitions' pins name their destinations by domain, and the top's crossings check passes with them
-on run top_route_07's routed netlist (11 of 11 items).
+fourth, the test muxes at the clock roots fixed for the tree builder, which had cloned the fclk root and
+balanced every fclk branch to one 172 ps later, and a fifth, the VT swap stage. The other top runs in `runs/`
+were made before the read queue change, and top_place_01 to top_place_12 and top_route_01 to top_route_06
+before all six RTL changes. They record the flow and its fixes, and their figures no longer describe the
+design. The top's crossing entries for the partitions' pins name their destinations by domain, and the top's
+crossings check passes with them on run top_route_07's routed netlist (11 of 11 items).
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -85,7 +98,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
 | Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_10 |
-| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | routed with no router violation, DRC and LVS pass; setup -27.6 ps, hold -11.1 ps in the final report; sign-off stopped in its timing audit before a verdict; own IR passes, flat timing and trees miss (open) | top_route_07 |
+| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | routed with no router violation, DRC and LVS pass; after the VT swap stage, setup -13.8 ps and hold -0.4 ps in the final report, sign-off setup -24.2 ps (5 endpoints) and one pin over the slew limit; sign-off stopped in its timing audit before a verdict (a whole run takes about seven hours); own IR and scan flush pass, flat timing and trees miss (open) | top_route_07 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
 | `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 98 to 99 with the read round trip spread over 50 to 100 ns, depending on the seed, and 100 with each B 50 to 100 ns after its last W beat | bench runs test=workload and test=round_trip, 3d43f6b |
@@ -102,20 +115,25 @@ M8 and M9 mesh and its bump feed points, routing and hand-off views; our own che
 input; coverage in CI.
 
 Open, with the reason in `signoff/pending` and in the run records:
-- The top on the current RTL (run top_route_07): setup -27.6 ps and hold -11.1 ps in the final report, 34 pins
-  over the slow corner's slew limit, and the link ports' budgets as sign-off times them; fclk skew and insertion
-  and the partitions' lclk insertion through the top; shift hold and two of the top's scan chains. The
-  touch-up stage, which repairs the routed top, is out of the chain, since its route did not converge. The
-  whole sign-off run was stopped in its timing audit, so clocks, sdc, constrained, exceptions and the record
-  are not judged on it. The flow's fixes from the top's passes stand: a tie cell for each
+- The top on the current RTL (run top_route_07 with its VT swap stage): setup -13.8 ps and hold -0.4 ps in the
+  final report (sign-off: setup -24.2 ps on 5 endpoints, at a NoC clock gate behind `noc1_wready`), one pin
+  over the slow corner's slew limit, output hold in shift at the link outputs (-23.0 to -30.8 ps, where the
+  partitions' link registers are clocked ahead of the top's sclk registers), fclk skew and insertion, the
+  partitions' lclk insertion and the port registers' spread through the top, and shift hold at the link
+  inputs in flat timing. Each of the last setup, hold and slew misses needs a cell moved, resized or added,
+  and so a route; the touch-up stage, which would do that on the routed top, is out of the chain, since its
+  route did not converge. The link ports' hold and output setup in gen5 and gen4 are open with a `tool:`
+  reason: no register of the top is on a link clock, so sign-off counts their budgets from the clock port,
+  while the partition counts them from its link registers; the own flat timing stands in and passes every
+  link clock group. A whole sign-off run takes about seven hours, so clocks, sdc, constrained, exceptions and the record are not judged on this layout. The flow's fixes from the top's passes stand: a tie cell for each
   constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair
   leaves, scan chains ordered by clock gate, a detailed route in two stages (`runs/top_place_07.rst` to
   `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`), the NoC inputs' changes of
-  run top_place_15 and the fixed clock roots of run top_route_07. The hold lines double the top's logic. The
-  90 um logic column holds them through global route with no overflow (runs top_place_14, top_place_15 and
-  top_route_07). The top's detailed route at 14 threads held 46.7 GiB on the machine's 48 GiB without swap and
-  was stopped by the kernel. It runs at 12 threads. On this machine it ran with 24 GB of swap added, and its process held up
-  to 53.6 GiB in memory and swap together, with up to 14.8 GiB in swap.
+  run top_place_15, the fixed clock roots of run top_route_07 and the VT swap stage. The hold lines double the
+  top's logic. The 90 um logic column holds them through global route with no overflow (runs top_place_14,
+  top_place_15 and top_route_07). The top's detailed route at 14 threads held 46.7 GiB on the machine's 48 GiB
+  without swap and was stopped by the kernel. It runs at 12 threads. On this machine it ran with 24 GB of swap
+  added, and its process held up to 53.6 GiB in memory and swap together, with up to 14.8 GiB in swap.
 - The top's own logic is 73,087 cells against the 15,000 estimate and the limits' 30,000 (review findings R10
   and X20), and the whole design is well above the requirements' 223,000 cells (504,127 cells in the routed design of run top_route_07, as the own SLVT check counts them).
 - `link_beats_pct` is 99 against 100: transmit loses 6 of 2,000 cycles in run test=workload, and up to 35
@@ -175,8 +193,9 @@ when the content of its inputs changes): synthesis, floorplan, power grid, scan 
 stitching, clock trees (with branch balancing at the top), global route, detailed route (at the top in two
 stages, a fixed number of passes and then the rest, each with its database), repair, touch-up, VT swap and
 setup ECO stages on the routed partition (the last takes hold buffers off the last setup misses where hold
-allows), a touch-up stage on the routed top (`make top-touchup`, out of the top's chain: the final stage reads
-the second route stage unless `TOP_FINAL_INPUT=touchup`), final (fill, extraction, SDF, GDS) and
+allows), a VT swap stage on the routed top (setup, slew and hold, with every wire kept), a touch-up stage on
+the routed top (`make top-touchup`, out of the top's chain: its route has not converged, and
+`TOP_FINAL_INPUT=touchup` puts it in place of the VT swap stage), final (fill, extraction, SDF, GDS) and
 the hand-off views
 (LEF and one Liberty file a corner). The top's stages read the partition only through its views, so their
 keys end in a digest of the views' content: a partition run again to the same views leaves the top as it is.
@@ -185,7 +204,7 @@ the tools repeat exactly only at a fixed count, and so is `TOP_ROUTE_THREADS` (d
 route. That route runs alone. In run top_route_07 its process held up to 53.6 GiB in memory and swap together,
 so a machine of 48 GiB needs swap for it. `make signoff` rebuilds every level to GDS and runs `signoff`
 and our own checks (`make own-checks`: utilization and channels, SLVT share, tree skew and insertion, flat
-timing across the hierarchy, a four-state reset simulation, a scan flush of every chain, the rate switch on
+timing across the hierarchy, a four-state reset simulation, a scan flush of every chain (cells without delay, each flop's output 1 ps after its clock), the rate switch on
 the routed netlist, and the top's static IR drop with each partition's current spread over its supply pins,
 which reads both levels' sign-off power). It takes hours and runs outside CI. `make power-sources` copies the top's bump feed points
 into `signoff/atu_top.power.toml`. `make model` runs the Murphi models.
