@@ -440,17 +440,18 @@ that it printed:
    * - antenna, frozen, rebuilt
      - not applicable
 
-The shift output-hold items were open in the earlier run as well, under the single slack row: that run also
-had 24 failing items, and printed 12 of them. In shift the budget counts from the mean arrival at the top's
+The earlier run also had 24 failing slack items under its single slack row and printed 12 of them, none in
+shift; whether the other 12 were these shift items is not known, since that run wrote no report. In shift the budget counts from the mean arrival at the top's
 own sclk registers, and the partitions' link registers are clocked ahead of it (the own tree check reads the
 port registers up to 90.0 ps from their clock's mean).
 
-The timing audit ran its gen5 slow-corner session in 58 minutes (06:56 to 07:54, beside DRC, LVS, power and
-the own checks). Its shift session passed 6,837 port entries (a port and a clock each) in its first pass and 1,748
-in its second by 1 h 25 min, at about 60 a minute then, with its gen4 session still to come: at that rate a whole run takes about seven
-hours. The run was stopped to land, without a verdict, ``report.json`` or record.
+The timing audit ran its three modes one after another: gen5 from 06:39 to 07:54 (74 minutes, beside DRC,
+LVS, power and the own checks), shift from 08:10 to 09:45 (94 minutes), and gen4 from 09:52, 4 h 19 min into
+the run; its gen4 session was in its first pass (388 of 5,677 ports at 10:06) when the run was stopped to land,
+without a verdict, ``report.json`` or record. At gen5's pace, a whole run takes more than five and a half
+hours. The ir check printed at 15,429 s: open at 7.05% on VDD and 5.76% on VSS, as below.
 
 A second run, ``--only routing,ir,levels,goals,bench -j 3 --out build/signoff/atu_top.rest``, beside it:
 bench passes (33 of 33 items); ir is open at 7.05% on VDD (49.4 mV at ``u_port7``) and 5.76% on VSS (40.3 mV at
-``u_port1``), as before the VT swap (3,135 s). Routing, levels and goals had not printed when it was stopped with
-the first run, to land.
+``u_port1``), as before the VT swap (3,135 s). Routing, levels and goals had not printed when it was stopped at 10:01, to
+leave memory for a CI run.

@@ -44,9 +44,9 @@ report reads setup -13.8 ps at the slow corner (2 endpoints, against -27.6 ps on
 since its route of 779 hold buffers ended at 1,882 router violations.
 
 `signoff run signoff/atu_top.toml --record` on this layout was stopped before its verdict, to land: the
-timing audit behind the clocks, sdc, constrained and exceptions checks runs its three modes one after another,
-and after 58 minutes for gen5 its shift session had passed about a quarter of its second pass over the top's
-ports after 1 h 25 min, at about 60 port entries a minute, which puts a whole run at about seven hours. Its printed
+timing audit behind the clocks, sdc, constrained and exceptions checks runs its three modes one after another
+(gen5 in 74 minutes, shift in 94), and its gen4 session, started 4 h 19 min into the run, was in its first
+pass when the run was stopped, so a whole run takes more than five and a half hours. Its printed
 checks: lock, structure, design, bench, coverage, equivalence, RTL match, placement, gate-level simulation,
 mutants, grid, crossings, parasitics, corners, DRC, macros, power and LVS pass; size is open; electrical is
 open with one pin over the slow corner's 320 ps slew (348.8 ps, against 34 pins before the VT swap); slack
@@ -57,7 +57,7 @@ the top is on a link clock, so sign-off counts these budgets from the clock port
 sign-off counts them from its link registers, about 376 ps later; flat timing, below, stands in and passes
 every link clock group. Output hold in shift at the link outputs misses by 23.0 to 30.8 ps, where the
 partitions' link registers are clocked ahead of the top's sclk registers; those items had no pending row when
-the run started, which makes the check fail rather than stay open, and they have one now. A second run, `--only routing,ir,levels,goals,bench`, gives bench a pass and ir open as before the VT swap (7.05% on VDD and 5.76% on VSS against 2.0%, the worst nodes inside partition copies, where the own IR check below passes); its routing, levels and goals checks had not printed when it was stopped to land. On the second route stage's layout, a run of its own passed macros, routing (5 of 5 items) and levels.
+the run started, which makes the check fail rather than stay open, and they have one now. A second run, `--only routing,ir,levels,goals,bench`, gives bench a pass and ir open as before the VT swap (7.05% on VDD and 5.76% on VSS against 2.0%, the worst nodes inside partition copies, where the own IR check below passes); its routing, levels and goals checks had not printed when it was stopped, to leave memory for a CI run. On the second route stage's layout, a run of its own passed macros, routing (5 of 5 items) and levels.
 
 The own checks on the routed top: flat timing misses setup by 12.0 ps (1 endpoint) and hold at the fast corner
 by 3.9 ps (1 endpoint) in gen5 and gen4, passes every link clock group, and misses shift hold by 17.1 ps at the
@@ -98,7 +98,7 @@ Every miss stands in `signoff/pending` with its figure.
 | Partition SLVT share | at most 28% | 0.8% | flow report, port_route_10 |
 | Partition crossings, equivalence, gate-level bench | pass | pass, the completer ID handshake's entries among the crossings | `signoff run` atu_port, port_route_10 |
 | Rate switch, four-state reset and scan flush on the routed partition | as the specification | pass (18 reads and 18 writes across the switch and back; no unknown control output after reset; 4 chains flush) | own checks, port_route_10 |
-| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | routed with no router violation, DRC and LVS pass; after the VT swap stage, setup -13.8 ps and hold -0.4 ps in the final report, sign-off setup -24.2 ps (5 endpoints) and one pin over the slew limit; sign-off stopped in its timing audit before a verdict (a whole run takes about seven hours); own IR and scan flush pass, flat timing and trees miss (open) | top_route_07 |
+| Top layout, timing, IR, DRC, LVS, flat timing, trees | as the limits | routed with no router violation, DRC and LVS pass; after the VT swap stage, setup -13.8 ps and hold -0.4 ps in the final report, sign-off setup -24.2 ps (5 endpoints) and one pin over the slew limit; sign-off stopped in its timing audit before a verdict (a whole run takes more than five and a half hours); own IR and scan flush pass, flat timing and trees miss (open) | top_route_07 |
 | Bench | every run passes, under 40 s together | 12 of 12 runs pass at both levels, 28.9 s of simulation together at the top | `make test`, 3d43f6b |
 | `read512_cycles` | at most 34 | 34 over 320 reads, a quarter of them with the latest NoC answers allowed to the second piece | bench run test=read512, 3d43f6b |
 | `link_beats_pct` | at least 100 | 99 (open), with the NoC answering each read when due; run test=round_trip 98 to 99 with the read round trip spread over 50 to 100 ns, depending on the seed, and 100 with each B 50 to 100 ns after its last W beat | bench runs test=workload and test=round_trip, 3d43f6b |
@@ -125,7 +125,7 @@ Open, with the reason in `signoff/pending` and in the run records:
   route did not converge. The link ports' hold and output setup in gen5 and gen4 are open with a `tool:`
   reason: no register of the top is on a link clock, so sign-off counts their budgets from the clock port,
   while the partition counts them from its link registers; the own flat timing stands in and passes every
-  link clock group. A whole sign-off run takes about seven hours, so clocks, sdc, constrained, exceptions and the record are not judged on this layout. The flow's fixes from the top's passes stand: a tie cell for each
+  link clock group. A whole sign-off run takes more than five and a half hours, and the one on this layout was stopped in its timing audit, so clocks, sdc, constrained, exceptions and the record are not judged on it. The flow's fixes from the top's passes stand: a tie cell for each
   constant load, the RAM clock buffers fed at a leaf's depth, delay cells ahead of RAM inputs that hold repair
   leaves, scan chains ordered by clock gate, a detailed route in two stages (`runs/top_place_07.rst` to
   `runs/top_place_12.rst`, `runs/top_route_05.rst` and `runs/top_route_06.rst`), the NoC inputs' changes of
