@@ -189,7 +189,10 @@ with no access point (DRT-1231) on a net that was not touched, and ``flow/drt_re
 The third call ran 64 passes in 41 minutes: 4,819 violations after the first, 2,039, 1,980, 1,883, and 1,882
 from the fifth to the last. They are 918 shorts, 655 end-of-line keep-outs, 108 end-of-line spacings, 106 metal
 spacings, 80 cut spacings and 15 cut shorts, all in the logic column between the partitions and the RAM column
-(x 292 to 398 um), many of them on lines about 8 um apart. The cause has not been found. The database was
+(x 292 to 398 um), many of them on lines about 8 um apart. The cause has not been found. A later reading of
+the stage's DRC report found 617 of the 1,882 within 0.25 um of a vertical line at a multiple of 3.99 um,
+seven of the global router's 0.57 um cells and so the detailed router's worker size, about three times the
+share that an even spread would give; 749 lie that close to such a line in x or in y. The database was
 not used further: the Makefile's ``TOP_FINAL_INPUT`` now makes the final stage read the second route stage's
 database, and ``make top-touchup`` still runs the touch-up on its own.
 
